@@ -23,7 +23,7 @@ set                 ``addr[15:6] ^ addr[25:16]`` (10 bits)
 group               ``set[log2(GROUPS)-1:0]``
 tag sub-bank        ``set[1:0] ^ set[3:2] ^ set[5:4] ^ set[7:6] ^ set[9:8]``
 line in group       ``{set[9:log2(GROUPS)], way[3:0]}``
-array row           the line in group without its lowest bit
+array row           the upper 9 bits of the line in group (512 rows)
 ==================  ==========================================================
 
 A victim's line address is rebuilt from its tag and set: ``addr[45:16]`` is
@@ -223,9 +223,9 @@ port             dir  width per group         meaning
 ===============  ===  ======================  ================================
 grp_cmd_valid    out  1                       command this cycle
 grp_cmd_op       out  2                       grp op
-grp_cmd_line     out  log2(16384/GROUPS)      line in group; row is the upper
-                                              bits, the lowest bit is 0 for
-                                              REFRESH
+grp_cmd_line     out  log2(16384/GROUPS)      line in group; the row is the
+                                              upper 9 bits, and the lower bits
+                                              are 0 for REFRESH
 grp_wr_valid     out  1                       write beat
 grp_wr_beat      out  144                     two words
 grp_rd_valid     in   1                       read beat
@@ -330,16 +330,22 @@ Resets
 
 Both reset pins are active low and asynchronous at the pin. Each passes a
 two-flop synchronizer in its own domain, and all flops behind it reset
-synchronously.
+synchronously. A reset therefore takes effect at the second rising edge of
+its clock after the pin falls, and ends at the second rising edge after the
+pin rises. A reset pulse must span at least three rising edges of its clock.
+"In reset" below means this synchronized interval.
 
 Core reset alone (``core_rst_n``):
 
 - The queue, buffers, scheduler, refresh counters and error counters are
   emptied. Lines and data in flight are lost, and no completion or beat for
   them leaves. The array contents are lost.
-- While it is low, and until the sweep and the copy below are done,
-  ``rs_req_ready`` and ``rs_wr_ready`` are low, and ``rs_rd_valid``,
+- In reset ``rs_req_ready``, ``rs_wr_ready``, ``rs_rd_valid``,
   ``rs_cpl_valid``, ``grp_cmd_valid`` and ``grp_wr_valid`` are low.
+  ``rs_req_ready`` and ``rs_wr_ready`` stay low until the sweep and the copy
+  below are done.
+- Refresh restarts from row 0 as soon as the reset ends, with the default
+  settings until the copy lands.
 - After it ends the tag array and pseudo-LRU are swept to invalid (256
   cycles) and the core asks the ring node for every register again.
   ``rs_req_ready`` rises once both are done and the first request can be
@@ -361,6 +367,7 @@ Test ports (east)
 
 ``scan_en``, ``scan_mode`` and ``scan_in[31:0]`` are inputs and
 ``scan_out[31:0]`` outputs. In functional use all three inputs are held at 0.
-In shift both clocks run at 100 MHz with ``scan_en`` and ``scan_mode`` at 1.
+In shift both clocks run at 100 MHz with ``scan_en`` and ``scan_mode`` at 1,
+and the functional outputs carry no meaning.
 The chains are stitched in layout: 31 chains on core_clk and chain 31 on
 ring_clk. In the RTL ``scan_out`` is 0.
