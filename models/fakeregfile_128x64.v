@@ -1,0 +1,29 @@
+// Behavioural model of the 128x64 two-port register file with a bit write mask.
+module fakeregfile_128x64 (
+  output reg [63:0] rdata_out,
+  input      [6:0]  raddr_in,
+  input             ren_in,
+  input             rclk,
+  input      [6:0]  waddr_in,
+  input      [63:0] wdata_in,
+  input      [63:0] wmask_in,
+  input             wen_in,
+  input             wclk
+);
+
+  reg [63:0] memory [0:127];
+
+  // A read of the row being written returns the old data
+  always @(posedge rclk) begin
+    if (ren_in)
+      rdata_out <= memory[raddr_in];
+    else if (ren_in !== 1'b0)
+      rdata_out <= {64{1'bx}};
+  end
+
+  always @(posedge wclk) begin
+    if (wen_in)
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+  end
+
+endmodule
