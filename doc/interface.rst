@@ -201,8 +201,13 @@ Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
 - The bank looks up one request a cycle while the tag updates it owes
-  spread over the four sub-banks. Updates that all fall in one sub-bank
-  slow the lookup to about two in three cycles.
+  spread over the four sub-banks. A tag update is owed by a FILL, by an
+  INVAL that hits, and by a WRITE that hits a line not in M. When every
+  lookup owes an update in one sub-bank, each lookup needs a read and a
+  write of that single-port sub-bank, so the rate falls to one lookup in two
+  cycles for distinct sets. A FILL followed by the first WRITE of the same
+  line merge their updates in the queue and run at two lookups in three
+  cycles.
 - It sustains one line every two cycles on ``rs_wr`` and on ``rs_rd`` at
   once, for half reads and half full writes to random lines that hit.
 - With no request queued ahead, a READ that hits and finds its group idle
