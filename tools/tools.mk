@@ -1,0 +1,17 @@
+SYNTHESIS := gatesyn
+LAYOUT := laypnr
+TOOL_THREADS ?= 8
+
+# SYNTHESIS
+# $(1) output folder, $(2) constraints, $(3) RTL files
+synthesize = SYNTH_THREADS=$(TOOL_THREADS) $(SYNTHESIS) tools/synth.tcl $(1) $(2) $(3) > $(1)/synth.log 2>&1 \
+	|| { tail -n 20 $(1)/synth.log; exit 1; }
+
+# LAYOUT
+# $(1) stage script, $(2) build folder, $(3) netlist, $(4) log file
+layout_stage = FLOW_BUILD_DIR=$(2) FLOW_NETLIST=$(3) FLOW_THREADS=$(TOOL_THREADS) $(LAYOUT) -exit $(1) > $(4) 2>&1 \
+	|| { tail -n 20 $(4); exit 1; }
+
+tool-versions:
+	@$(SYNTHESIS) --version
+	@$(LAYOUT) --version
