@@ -1,0 +1,80 @@
+set top llc_bank
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set build_dir [expr {[info exists ::env(FLOW_BUILD_DIR)] ? $::env(FLOW_BUILD_DIR) : "build/pnr"}]
+set func_sdc constraints/func.sdc
+set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
+
+# LIBRARIES
+# Timing in the flow is at the slow corner, where setup is judged.
+set lib_dir $platform_dir/lib/NLDM
+set slow_libs {}
+foreach vt {RVT LVT SLVT} {
+    lappend slow_libs $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+    foreach group {AO INVBUF OA SIMPLE} {
+        set date [expr {$group eq "INVBUF" ? "220122" : "211120"}]
+        lappend slow_libs $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_${date}.lib.gz
+    }
+}
+set macro_masters {fakeram_256x128 fakeram7_64x256 fakeregfile_128x64}
+foreach macro $macro_masters {
+    lappend slow_libs $lib_dir/$macro.lib
+}
+
+set lef_files [list $platform_dir/lef/asap7_tech_1x_201209.lef]
+foreach vt {R L SL} {
+    lappend lef_files $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $macro_masters {
+    lappend lef_files $platform_dir/lef/$macro.lef
+}
+
+# The weakest drives crowd the pins and are left to no step.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7*}
+
+# FLOORPLAN
+set start_utilization 0.62
+set aspect_ratio 2.6                   ;# width over height
+set die_margin 1.08                    ;# core inset from the die edge, four rows
+set site_name asap7sc7p5t
+set keepout_size 35.0                  ;# fuse bank corner, south-east
+set group_gap_max 30.0                 ;# port registers and edge decoders under a group's pins
+set tag_channel 8.0                    ;# between back-to-back tag pairs
+set spine_share 0.6                    ;# of the tag row's free width, between the two tag blocks
+set ring_stop_share 0.25               ;# west of the tag blocks; the register ring takes the rest
+set row_halo 2.0                       ;# rows cut around macros
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Macro roles by instance name on the flat netlist. The numbers in a name, in order, give the group, the write-buffer
+# word, or the tag sub-bank and macro.
+set row_buffer_pattern {rowbuf|row_buf}
+set write_buffer_pattern {wbuf|write_buf}
+set write_buffer_words {low high}      ;# word 0 goes north, word 1 south
+set tag_pattern {tag}
+
+# PINS
+set pin_hor_layers {M4 M6}
+set pin_ver_layers {M5 M7}
+
+# POWER GRID
+set rail_width 0.018
+set rail_pitch 0.54
+set strap_m5_width 0.12
+set strap_m5_pitch 10.8
+set mesh_width 1.6
+set mesh_pitch 21.6
+
+# PLACEMENT
+set place_density 0.70
+set signal_layers M2-M7
+set clock_layers M4-M7
+set layer_adjustment 0.25
+
+proc read_libraries {} {
+    foreach lef $::lef_files {
+        read_lef $lef
+    }
+    foreach lib $::slow_libs {
+        read_liberty $lib
+    }
+}

@@ -1,0 +1,43 @@
+source flow/config.tcl
+set_thread_count $threads
+
+read_libraries
+read_db $build_dir/floorplan.odb
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# Rails on M1 and M2 along the rows, picked up by M5 straps, which drop onto the main mesh of M8 and M9 through
+# stacked vias. M6 and M7 carry no supply wire, so they stay free for the long buses over the tiers and the tag row.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M5 -width $strap_m5_width -pitch $strap_m5_pitch -offset [expr {$strap_m5_pitch / 4}]
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch -offset [expr {$mesh_pitch / 4}]
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch -offset [expr {$mesh_pitch / 4}]
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+# The stack from M5 to M8 passes V6, whose cuts need 78 nm of pitch to meet the deck's spacing.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# Cuts between M8 and M9 at the default pitch break the deck's rules on the final wires.
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# MACRO GRID
+# The memories bring their supplies on M4 along their full width. The core's M5 straps cross them and take them up.
+define_pdn_grid -name memories -macro -default -halo [list $row_halo $row_halo]
+add_pdn_connect -grid memories -layers {M4 M5}
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# M8 and M9 carry no resistance in the platform's rules, which stops drop analysis. These are the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+write_db $build_dir/pdn.odb
+write_def $build_dir/pdn.def

@@ -1,0 +1,46 @@
+source flow/config.tcl
+source flow/scan.tcl
+set_thread_count $threads
+
+read_libraries
+read_db $build_dir/pdn.odb
+read_sdc $func_sdc
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+
+# SCAN CHAINS
+# A first placement without timing gives the flops rough places, and the chains are stitched along them.
+global_placement -density $place_density -skip_nesterov_place
+stitch_scan_chains $build_dir/scan_chains.txt
+
+# GLOBAL PLACEMENT
+# The buffers that timing-driven placement tries out are dropped again (keep below an overflow of 0). Kept, they
+# added 67,000 cells and 20 points of SLVT share, for a worse slack than repair_design gives on its own.
+global_placement -timing_driven -routability_driven -density $place_density -keep_resize_below_overflow 0
+
+# PORTS AND DESIGN RULES
+# Buffers go on every port that switches. The scan enable is held by case analysis, yet it fans out to every flop,
+# so repair_design buffers it too.
+estimate_parasitics -placement
+buffer_ports
+repair_design -case_ports
+
+# LEGALIZATION
+detailed_placement
+optimize_mirroring
+check_placement
+
+# REPORTS
+estimate_parasitics -placement
+report_worst_slack -max > $build_dir/place_timing.rpt
+report_tns >> $build_dir/place_timing.rpt
+report_worst_slack -min >> $build_dir/place_timing.rpt
+report_checks -path_delay max -group_path_count 200 -format end > $build_dir/place_endpoints.rpt
+report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} > $build_dir/place_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/place_drv.rpt
+report_design_area > $build_dir/place_area.rpt
+
+write_db $build_dir/place.odb
+write_def $build_dir/place.def

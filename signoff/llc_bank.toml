@@ -1,0 +1,73 @@
+include = "signoff/llc_bank.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/llc_bank.v"
+def = "build/pnr/final.def"
+gds = "build/pnr/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# MACROS
+# The kit's models of fakeram7_64x256 and fakeregfile_128x64 are empty or have the wrong ports.
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped to scan flops after the floorplan and the chains are stitched after the first placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "both reset pins are asynchronous and pass a two-flop synchronizer in their own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "scan_mode holds the synchronized resets inactive while the chains shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = [
+    "u_register_ring.u_config_crossing.request",
+    "u_register_ring.u_config_crossing.acknowledge",
+    "u_register_ring.u_counter_crossing.request",
+    "u_register_ring.u_counter_crossing.acknowledge",
+    "u_register_ring.resend_request",
+]
+reason = "request and acknowledge of the four-phase handshakes, and the core's request for a fresh register copy"
+
+[[crossing]]
+scheme = "qualified"
+from = [
+    "u_register_ring.u_config_crossing.launch_data",
+    "u_register_ring.u_counter_crossing.launch_data",
+]
+reason = "held from the launch until the acknowledge returns, and captured through a clock gate opened by the synchronized request"
+
+# POWER
+[power]
+mode = "func"
