@@ -182,7 +182,8 @@ Array words are (72,64) SEC-DED: each 144-bit beat holds two words. Tags are
   ERROR with state I and no data, and change nothing, until a core reset.
   Each such lookup is counted.
 
-ERROR with state I never carries data; ERROR with another state always does.
+For READ, INVAL and FILL, ERROR with state I never carries data and ERROR
+with another state always does. A WRITE never returns data.
 
 Order
 ~~~~~

@@ -1,0 +1,320 @@
+// Read-return buffer, line sender and the rs_rd output register.
+module llc_return_buffer #(
+  parameter SLOTS = 7
+) (
+  input          clk,
+  input          rst_n,
+  input          scan_en,
+
+  // an array READ bound for rs_rd picked
+  input          alloc,
+  input  [3:0]   alloc_entry,
+  input  [11:0]  alloc_id,
+  input  [45:0]  alloc_completion,     // {status, state, addr}
+  output [2:0]   alloc_slot,
+
+  // a row-buffer READ issued beside the pick
+  input          buffer_alloc,
+  input  [3:0]   buffer_entry,
+  input  [11:0]  buffer_id,
+  input  [45:0]  buffer_completion,
+  output [2:0]   buffer_slot,
+
+  output [3:0]   free_base,            // slots free next cycle before this cycle's issues
+
+  // array quarters
+  input  [3:0]   quarter_valid,
+  input  [11:0]  quarter_slot,
+  input  [511:0] quarter_data,
+  input  [7:0]   quarter_double,
+
+  // row-buffer words
+  input          word_valid,
+  input          word,
+  input  [2:0]   word_slot,
+  input  [255:0] word_data,
+
+  // completions that wait for the line's words
+  input          cpl_room,
+  output         cpl_push,
+  output [57:0]  cpl_data,
+  output [3:0]   cpl_entry,
+
+  output         rs_rd_valid,
+  input          rs_rd_ready,
+  output [255:0] rs_rd_data,
+  output [11:0]  rs_rd_id,
+  output         rs_rd_last,
+  output         leave,
+  output [3:0]   leave_entry
+);
+
+  localparam [2:0] STATUS_ERROR = 3'd4;
+
+  // SLOT STATE
+  reg  [SLOTS-1:0] held;
+  wire [SLOTS-1:0] from_buffer;
+  reg  [SLOTS-1:0] started;
+  reg  [SLOTS-1:0] sent;
+  reg  [SLOTS-1:0] cpl_done;
+  reg  [3:0]       written [0:SLOTS-1];
+  reg  [7:0]       double  [0:SLOTS-1];
+  wire [127:0]     data    [0:SLOTS*4-1];
+  wire [3:0]       entry   [0:SLOTS-1];
+  wire [57:0]      info    [0:SLOTS-1];   // {id, status, state, addr}
+  reg  [2:0]       alloc_q;
+  reg  [2:0]       buffer_q;
+  wire [SLOTS-1:0] alloc_hit;
+  wire [SLOTS-1:0] buffer_hit;
+  wire [SLOTS-1:0] take_hit;
+  wire [SLOTS-1:0] release_now;
+  wire [SLOTS-1:0] held_next;
+  wire [SLOTS-1:0] start_now;
+  wire [SLOTS-1:0] finish_now;
+  wire [SLOTS-1:0] push_now;
+  reg  [SLOTS-1:0] write_now [0:3];
+  integer          slot;
+  integer          quarter;
+
+  always @(*) begin
+    for (quarter = 0; quarter < 4; quarter = quarter + 1) begin
+      for (slot = 0; slot < SLOTS; slot = slot + 1) begin
+        write_now[quarter][slot] = (quarter_valid[quarter] & (quarter_slot[quarter*3 +: 3] == slot[2:0]))
+                                 | (word_valid & (word == quarter[1]) & (word_slot == slot[2:0]));
+      end
+    end
+  end
+
+  genvar index;
+  generate
+    for (index = 0; index < SLOTS; index = index + 1) begin : g_slot
+      assign alloc_hit[index] = alloc & (alloc_q == index);
+      assign buffer_hit[index] = buffer_alloc & (buffer_q == index);
+      assign take_hit[index] = alloc_hit[index] | buffer_hit[index];
+      assign release_now[index] = held[index] & sent[index] & cpl_done[index];
+    end
+  endgenerate
+
+  assign held_next = (held | take_hit) & ~release_now;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      held <= {SLOTS{1'b0}};
+      started <= {SLOTS{1'b0}};
+      sent <= {SLOTS{1'b0}};
+      cpl_done <= {SLOTS{1'b0}};
+      for (slot = 0; slot < SLOTS; slot = slot + 1) begin
+        written[slot] <= 4'd0;
+        double[slot] <= 8'd0;
+      end
+    end else begin
+      held <= held_next;
+      started <= (started | start_now) & ~take_hit;
+      sent <= (sent | finish_now) & ~take_hit;
+      cpl_done <= (cpl_done | push_now) & ~take_hit;
+      for (slot = 0; slot < SLOTS; slot = slot + 1) begin
+        if (take_hit[slot]) begin
+          written[slot] <= 4'd0;
+          double[slot] <= 8'd0;
+        end else begin
+          for (quarter = 0; quarter < 4; quarter = quarter + 1) begin
+            if (write_now[quarter][slot]) begin
+              written[slot][quarter] <= 1'b1;
+              if (quarter_valid[quarter])
+                double[slot][quarter*2 +: 2] <= quarter_double[quarter*2 +: 2];
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // NEXT FREE SLOTS
+  // The pick takes the lowest free slot and the row-buffer port the
+  // highest, so the two never meet while two are free.
+  reg [2:0] lowest_free;
+  reg [2:0] highest_free;
+
+  always @(*) begin
+    lowest_free = 3'd0;
+    highest_free = 3'd0;
+    for (slot = SLOTS - 1; slot >= 0; slot = slot - 1) begin
+      if (!held_next[slot])
+        lowest_free = slot[2:0];
+    end
+    for (slot = 0; slot < SLOTS; slot = slot + 1) begin
+      if (!held_next[slot])
+        highest_free = slot[2:0];
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      alloc_q <= 3'd0;
+      buffer_q <= 3'd0;
+    end else begin
+      alloc_q <= lowest_free;
+      buffer_q <= highest_free;
+    end
+  end
+
+  reg [3:0] free_count;
+
+  always @(*) begin
+    free_count = 4'd0;
+    for (slot = 0; slot < SLOTS; slot = slot + 1)
+      free_count = free_count + {3'd0, ~held[slot] | release_now[slot]};
+  end
+
+  // SLOT FIELDS
+  generate
+    for (index = 0; index < SLOTS; index = index + 1) begin : g_fields
+      wire        field_clk;
+      reg         from_q;
+      reg  [3:0]  entry_q;
+      reg  [57:0] info_q;
+      genvar      part;
+
+      llc_clock_gate u_field_gate (
+        .clk         (clk),
+        .enable      (take_hit[index]),
+        .test_enable (scan_en),
+        .gated_clk   (field_clk)
+      );
+
+      always @(posedge field_clk) begin
+        from_q <= buffer_hit[index];
+        entry_q <= buffer_hit[index] ? buffer_entry : alloc_entry;
+        info_q <= buffer_hit[index] ? {buffer_id, buffer_completion} : {alloc_id, alloc_completion};
+      end
+
+      assign from_buffer[index] = from_q;
+      assign entry[index] = entry_q;
+      assign info[index] = info_q;
+
+      for (part = 0; part < 4; part = part + 1) begin : g_quarter
+        wire         data_clk;
+        wire         from_array;
+        reg  [127:0] data_q;
+
+        assign from_array = quarter_valid[part] & (quarter_slot[part*3 +: 3] == index);
+
+        llc_clock_gate u_data_gate (
+          .clk         (clk),
+          .enable      (write_now[part][index]),
+          .test_enable (scan_en),
+          .gated_clk   (data_clk)
+        );
+
+        always @(posedge data_clk) begin
+          data_q <= from_array ? quarter_data[part*128 +: 128] : word_data[(part%2)*128 +: 128];
+        end
+
+        assign data[index*4+part] = data_q;
+      end
+    end
+  endgenerate
+
+  // COMPLETIONS
+  // A line is complete once its last quarter is written
+  reg [2:0] push_slot;
+  reg       push_any;
+
+  always @(*) begin
+    push_slot = 3'd0;
+    push_any = 1'b0;
+    for (slot = SLOTS - 1; slot >= 0; slot = slot - 1) begin
+      if (held[slot] & ~cpl_done[slot] & written[slot][3]) begin
+        push_slot = slot[2:0];
+        push_any = 1'b1;
+      end
+    end
+  end
+
+  assign push_now = {{(SLOTS-1){1'b0}}, push_any & cpl_room} << push_slot;
+  assign cpl_push = push_any & cpl_room;
+  assign cpl_entry = entry[push_slot];
+  assign cpl_data = {info[push_slot][57:46], (|double[push_slot]) ? STATUS_ERROR : info[push_slot][45:43], info[push_slot][42:0]};
+
+  // SENDER
+  // A row-buffer word that arrives while the sender is free goes straight
+  // to the output register. An array line starts once three quarters are
+  // in, because the fourth is written in that same cycle.
+  reg          out_valid;
+  reg  [255:0] out_data;
+  reg  [11:0]  out_id;
+  reg          out_last;
+  reg  [3:0]   out_entry;
+  reg          middle;
+  reg  [2:0]   current;
+  wire         load;
+  wire         bypass_start;
+  reg  [2:0]   ready_slot;
+  reg          ready_any;
+  wire         start;
+  wire [2:0]   start_slot;
+  wire         second_bypass;
+  wire [255:0] first_data;
+  wire [255:0] second_data;
+
+  always @(*) begin
+    ready_slot = 3'd0;
+    ready_any = 1'b0;
+    for (slot = SLOTS - 1; slot >= 0; slot = slot - 1) begin
+      if (held[slot] & ~started[slot] & (from_buffer[slot] ? written[slot][1] : written[slot][2])) begin
+        ready_slot = slot[2:0];
+        ready_any = 1'b1;
+      end
+    end
+  end
+
+  assign load = ~out_valid | rs_rd_ready;
+  assign bypass_start = word_valid & ~word;
+  assign start = load & ~middle & (bypass_start | ready_any);
+  assign start_slot = bypass_start ? word_slot : ready_slot;
+  assign start_now = {{(SLOTS-1){1'b0}}, start} << start_slot;
+  assign finish_now = {{(SLOTS-1){1'b0}}, load & middle} << current;
+  assign second_bypass = word_valid & word & (word_slot == current);
+  assign first_data = bypass_start ? word_data : {data[start_slot*4+1], data[start_slot*4]};
+  assign second_data = second_bypass ? word_data : {data[current*4+3], data[current*4+2]};
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      middle <= 1'b0;
+      current <= 3'd0;
+    end else if (load) begin
+      out_valid <= middle | start;
+      middle <= start;
+      if (start)
+        current <= start_slot;
+    end
+  end
+
+  wire out_clk;
+
+  llc_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (load & (middle | start)),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always @(posedge out_clk) begin
+    out_data <= middle ? second_data : first_data;
+    out_id <= middle ? info[current][57:46] : info[start_slot][57:46];
+    out_last <= middle;
+    out_entry <= middle ? entry[current] : entry[start_slot];
+  end
+
+  assign alloc_slot = alloc_q;
+  assign buffer_slot = buffer_q;
+  assign free_base = free_count;
+  assign rs_rd_valid = out_valid;
+  assign rs_rd_data = out_data;
+  assign rs_rd_id = out_id;
+  assign rs_rd_last = out_last;
+  assign leave = out_valid & rs_rd_ready & out_last;
+  assign leave_entry = out_entry;
+
+endmodule

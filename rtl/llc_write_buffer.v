@@ -1,0 +1,230 @@
+// Write-data intake, the 64-line write buffer and its partial-write byte-enable table.
+module llc_write_buffer (
+  input          clk,
+  input          rst_n,
+  input          scan_en,
+  input          enable,               // sweep and configuration copy done
+
+  input          rs_wr_valid,
+  output         rs_wr_ready,
+  input  [255:0] rs_wr_data,
+  input  [31:0]  rs_wr_be,
+
+  // a line has both beats in the buffer
+  output         line_done,
+  output [5:0]   line_slot,
+  output         line_partial,
+
+  // state of the slot of the request in stage 4
+  input  [5:0]   lookup_slot,
+  output         lookup_full,
+  output         lookup_partial,
+
+  // byte enables of a slot that a write lane takes
+  input  [5:0]   enable_slot,
+  output [63:0]  enable_mask,
+
+  // write lane reads, lane 0 first
+  input  [1:0]   lane_want_low,
+  input  [1:0]   lane_want_high,
+  input  [11:0]  lane_slot,
+  output [1:0]   grant_low,
+  output [1:0]   grant_high,
+  output [255:0] read_low,
+  output [255:0] read_high,
+
+  // slots given back
+  input  [1:0]   lane_release,
+  input          drop_release,
+  input  [5:0]   drop_slot
+);
+
+  // INTAKE CONTROL
+  reg          ready_q;
+  reg          beat;                 // next beat to accept is beat 1
+  reg  [5:0]   pointer;
+  reg          in_valid;
+  reg          in_beat;
+  reg  [5:0]   in_slot;
+  reg  [255:0] in_data;
+  reg  [31:0]  in_enable;
+  reg  [31:0]  first_enable;
+  reg  [63:0]  slot_busy;
+  reg  [63:0]  slot_full;
+  reg  [63:0]  slot_partial;
+  reg  [2:0]   slot_table [0:63];
+  reg  [7:0]   table_valid;
+  wire         accept;
+  wire         beat_next;
+  wire [5:0]   pointer_next;
+  wire [63:0]  release_mask;
+  wire [63:0]  busy_next;
+  wire [7:0]   table_next;
+  wire         line_end;
+  wire         line_whole;
+  wire [7:0]   table_free;
+  wire [7:0]   table_take;
+  reg  [2:0]   table_index;
+  integer      index;
+
+  assign accept = rs_wr_valid & ready_q;
+  assign beat_next = beat ^ accept;
+  assign pointer_next = pointer + {5'd0, accept & beat};
+
+  assign release_mask = ({64{lane_release[0]}} & (64'd1 << lane_slot[5:0]))
+                      | ({64{lane_release[1]}} & (64'd1 << lane_slot[11:6]))
+                      | ({64{drop_release}} & (64'd1 << drop_slot));
+  assign busy_next = (slot_busy | ({64{accept & ~beat}} & (64'd1 << pointer))) & ~release_mask;
+
+  // A line holds its table entry until its slot is given back
+  assign line_end = in_valid & in_beat;
+  assign line_whole = &{in_enable, first_enable};
+  assign table_free = ~table_valid & (table_valid + 8'd1);
+  assign table_take = {8{line_end & ~line_whole}} & table_free;
+
+  always @(*) begin
+    table_index = 3'd0;
+    for (index = 0; index < 8; index = index + 1) begin
+      if (table_free[index])
+        table_index = index[2:0];
+    end
+  end
+
+  reg [7:0] table_release;
+
+  always @(*) begin
+    table_release = 8'd0;
+    for (index = 0; index < 64; index = index + 1) begin
+      if (release_mask[index] & slot_partial[index])
+        table_release = table_release | (8'd1 << slot_table[index]);
+    end
+  end
+
+  assign table_next = (table_valid | table_take) & ~table_release;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      ready_q <= 1'b0;
+      beat <= 1'b0;
+      pointer <= 6'd0;
+      in_valid <= 1'b0;
+      slot_busy <= 64'd0;
+      slot_full <= 64'd0;
+      slot_partial <= 64'd0;
+      table_valid <= 8'd0;
+    end else begin
+      ready_q <= enable & (beat_next | ~busy_next[pointer_next]) & ~&table_next;
+      beat <= beat_next;
+      pointer <= pointer_next;
+      in_valid <= accept;
+      slot_busy <= busy_next;
+      slot_full <= (slot_full | ({64{line_end}} & (64'd1 << in_slot))) & ~release_mask;
+      slot_partial <= (slot_partial | ({64{line_end & ~line_whole}} & (64'd1 << in_slot))) & ~release_mask;
+      table_valid <= table_next;
+    end
+  end
+
+  // INTAKE REGISTER
+  wire in_clk;
+
+  llc_clock_gate u_in_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (in_clk)
+  );
+
+  always @(posedge in_clk) begin
+    in_beat <= beat;
+    in_slot <= pointer;
+    in_data <= rs_wr_data;
+    in_enable <= rs_wr_be;
+  end
+
+  wire first_clk;
+
+  llc_clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      (in_valid & ~in_beat),
+    .test_enable (scan_en),
+    .gated_clk   (first_clk)
+  );
+
+  always @(posedge first_clk) begin
+    first_enable <= in_enable;
+  end
+
+  always @(posedge clk) begin
+    if (line_end & ~line_whole)
+      slot_table[in_slot] <= table_index;
+  end
+
+  // BYTE-ENABLE TABLE
+  wire [63:0] table_mask [0:7];
+
+  genvar entry;
+  generate
+    for (entry = 0; entry < 8; entry = entry + 1) begin : g_table
+      wire        table_clk;
+      reg  [63:0] mask_q;
+
+      llc_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (table_take[entry]),
+        .test_enable (scan_en),
+        .gated_clk   (table_clk)
+      );
+
+      always @(posedge table_clk) begin
+        mask_q <= {in_enable, first_enable};
+      end
+
+      assign table_mask[entry] = mask_q;
+    end
+  endgenerate
+
+  assign enable_mask = slot_partial[enable_slot] ? table_mask[slot_table[enable_slot]] : {64{1'b1}};
+
+  // MACRO PORTS
+  // The intake writes in the cycle after each beat is taken and always
+  // wins the macro, so the ring never waits on a write lane.
+  wire       intake_low;
+  wire       intake_high;
+  wire [5:0] low_addr;
+  wire [5:0] high_addr;
+
+  assign intake_low = in_valid & ~in_beat;
+  assign intake_high = in_valid & in_beat;
+  assign grant_low[0] = lane_want_low[0] & ~intake_low;
+  assign grant_low[1] = lane_want_low[1] & ~intake_low & ~lane_want_low[0];
+  assign grant_high[0] = lane_want_high[0] & ~intake_high;
+  assign grant_high[1] = lane_want_high[1] & ~intake_high & ~lane_want_high[0];
+  assign low_addr = intake_low ? in_slot : (grant_low[0] ? lane_slot[5:0] : lane_slot[11:6]);
+  assign high_addr = intake_high ? in_slot : (grant_high[0] ? lane_slot[5:0] : lane_slot[11:6]);
+
+  llc_line_ram u_low_ram (
+    .clk   (clk),
+    .ce    (intake_low | (|grant_low)),
+    .we    (intake_low),
+    .addr  (low_addr),
+    .wdata (in_data),
+    .rdata (read_low)
+  );
+
+  llc_line_ram u_high_ram (
+    .clk   (clk),
+    .ce    (intake_high | (|grant_high)),
+    .we    (intake_high),
+    .addr  (high_addr),
+    .wdata (in_data),
+    .rdata (read_high)
+  );
+
+  assign rs_wr_ready = ready_q;
+  assign line_done = line_end;
+  assign line_slot = in_slot;
+  assign line_partial = ~line_whole;
+  assign lookup_full = slot_full[lookup_slot];
+  assign lookup_partial = slot_partial[lookup_slot];
+
+endmodule
