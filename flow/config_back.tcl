@@ -1,0 +1,60 @@
+# CORNERS
+# From the tree on, timing is repaired at SS and FF together. Figures are reported one corner a session. The
+# memories have one view, used at both corners.
+set fast_libs {}
+foreach vt {RVT LVT SLVT} {
+    lappend fast_libs $lib_dir/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib
+    foreach group {AO INVBUF OA SIMPLE} {
+        set date [expr {$group eq "INVBUF" ? "220122" : "211120"}]
+        lappend fast_libs $lib_dir/asap7sc7p5t_${group}_${vt}_FF_nldm_${date}.lib.gz
+    }
+}
+foreach macro $macro_masters {
+    lappend fast_libs $lib_dir/$macro.lib
+}
+
+proc read_corner_libraries {} {
+    define_corners slow fast
+    foreach lef $::lef_files {
+        read_lef $lef
+    }
+    foreach lib $::slow_libs {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $::fast_libs {
+        read_liberty -corner fast $lib
+    }
+}
+
+# CLOCK TREE
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_wire_layer M5
+set clock_max_skew 45                  ;# 15 ps under the 60 ps limit, kept for routing and the SRAM advance
+set clock_max_slew 50                  ;# at SS, leaving room under the 80 ps clock-net limit for repair
+set sram_clock_pins {clk rclk wclk}
+set sram_clock_buffer BUFx16f_ASAP7_75t_SL   ;# each SRAM clock pin loads 25 fF
+set sram_clock_advance 15              ;# ps ahead of the median input arrival of the leaf buffers
+set sram_leaf_window 15                ;# ps either side of that
+
+# TIMING REPAIR
+# A0 is repaired to the B0 figures where that costs no setup: transition to 90 ps (150 ps less 40%) and hold to
+# 10 ps plus 3 ps for correlation with sign-off.
+set slew_margin 40
+set hold_margin 13
+set hold_report_floor 10               ;# endpoints under this hold slack are counted for B0
+set b0_max_transition 100              ;# pins over it are counted for B0
+
+# ROUTING
+# Signals stay on the placement's layers, inside M1 to M7, and M8 and M9 carry only the power mesh.
+set route_threads 8                    ;# fixed, so that the route does not follow the make setting
+set route_wns_gate -100                ;# ps of setup on global routes, below which detailed routing is not started
+
+# FINISHING
+# Every Vt needs fillers of its own implant beside its cells.
+set fill_cells [concat {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
+set extraction_rules $platform_dir/rcx_patterns.rules
+set klayout_tech $platform_dir/KLayout/asap7.lyt
+set cell_gds [lmap vt {R L SL} {string cat $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds}]
+# The kit has no layout for the memories. They are streamed as empty cells and stay black boxes at sign-off.
+set empty_gds_cells {fake.*}
