@@ -97,7 +97,9 @@ Write data
 WRITE and every FILL take exactly two beats on ``rs_wr``, beat 0 then beat 1,
 and the beats of successive requests follow their request order. The beats
 may be sent before or after their request; the request waits in the bank
-until its data is there. A FILL writes the whole line and ignores
+until its data is there. The ring stop must send a request's write beats
+without waiting for any completion or read beat, because lookups are taken
+in order and a request whose data never comes holds every later one. A FILL writes the whole line and ignores
 ``rs_wr_be``. A WRITE with all 64 enables set is a full write. Any other
 WRITE is a partial write: the bank reads the line, merges the enabled bytes
 and writes it back.
@@ -192,8 +194,9 @@ Order
   result is that of the requests taken one at a time in that order.
 - Two requests touch the same line when their line addresses are equal, or
   when one of them is a FILL whose victim is the other's line. For two such
-  requests the later one's completion is sent after the earlier one's
-  completion and after the earlier one's last beat on ``rs_rd``.
+  requests the later one's completion and its line on ``rs_rd`` are sent
+  after the earlier one's completion and after the earlier one's last beat
+  on ``rs_rd``.
 - Completions and lines of requests that touch different lines may leave in
   any order. The completion and the data of one request may leave in either
   order.
