@@ -65,7 +65,9 @@ set mesh_width 1.6
 set mesh_pitch 21.6
 
 # PLACEMENT
-set place_density 0.70
+# The buses that meet at the spine overflow the channels beside the tag row at global routing. A lower density spreads
+# the channel logic and left a fifth less overflow, for a slightly worse slack on placement estimates.
+set place_density 0.60
 set signal_layers M2-M7
 set clock_layers M4-M7
 set layer_adjustment 0.25

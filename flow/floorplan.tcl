@@ -85,7 +85,7 @@ foreach inst $macros {
         set word [lsearch -exact [lmap word $write_buffer_words {expr {[string first $word $name] >= 0}}] 1]
         lappend write_buffers [list [concat $word [name_key $name]] $inst]
     } elseif {$master eq "fakeram_256x128" && [regexp -nocase $tag_pattern $name]} {
-        lappend tags $item
+        lappend tags [list [lreverse [name_key $name]] $inst]
     } elseif {$master eq "fakeregfile_128x64"} {
         lappend plrus $item
     } else {
@@ -143,7 +143,9 @@ foreach tier {north south} {
 
 # TAG ROW
 # Two blocks of ten tag macros in back-to-back pairs, pins facing channels, around a spine that holds the pLRU macros
-# and the queue, scheduler and return logic.
+# and the queue, scheduler and return logic. The macros stand in column order, the four sub-banks of a column side by
+# side. A column holds the same 128 bits of a row in every sub-bank, so the sub-bank read select and the fan-out of
+# each write data bit stay within about 70 um. In sub-bank order every write data bit spanned the whole tag row.
 lassign [macro_size [lindex $tags 0]] tag_width tag_height
 set tag_y [expr {$core_y0 + [snap [expr {($core_height - $tag_height) / 2}] $row_height]}]
 set block_width [expr {10 * $tag_width + 6 * $tag_channel}]

@@ -10,15 +10,15 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 
-# SCAN CHAINS
-# A first placement without timing gives the flops rough places, and the chains are stitched along them.
-global_placement -density $place_density -skip_nesterov_place
-stitch_scan_chains $build_dir/scan_chains.txt
-
 # GLOBAL PLACEMENT
 # The buffers that timing-driven placement tries out are dropped again (keep below an overflow of 0). Kept, they
 # added 67,000 cells and 20 points of SLVT share, for a worse slack than repair_design gives on its own.
 global_placement -timing_driven -routability_driven -density $place_density -keep_resize_below_overflow 0
+
+# SCAN CHAINS
+# The chains are stitched along the final global placement. Stitched along a rough placement without timing, the
+# flops moved away from their neighbours afterwards and the chain links needed thousands of slew buffers.
+stitch_scan_chains $build_dir/scan_chains.txt
 
 # PORTS AND DESIGN RULES
 # Buffers go on every port that switches. The scan enable is held by case analysis, yet it fans out to every flop,
@@ -28,6 +28,13 @@ buffer_ports
 repair_design -case_ports
 
 # LEGALIZATION
+detailed_placement
+
+# SETUP REPAIR
+# The slew repair leaves long nets as chains of small buffers, which cost most of the cycle on the buses between the
+# spine and the edges. Setup repair rebuilds those chains and sizes the logic along the late paths.
+estimate_parasitics -placement
+repair_timing -setup
 detailed_placement
 optimize_mirroring
 check_placement
