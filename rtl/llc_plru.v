@@ -7,7 +7,8 @@ module llc_plru (
   input  [6:0]  sweep_row,
 
   // READ IN STAGE 0, TREE IN STAGE 1
-  input         read,
+  input         read,                   // may read for a lookup that is not taken
+  input         take,                   // the lookup enters stage 1
   input  [9:2]  read_set,
   input  [9:0]  lookup_set,
   output [14:0] lookup_tree,
@@ -46,8 +47,8 @@ module llc_plru (
   endgenerate
 
   // READ LANE
-  // The lane is kept in a register after its first cycle, so a held stage 1
-  // does not depend on the macro output staying put.
+  // The lane is kept in a register after the lookup's first cycle in stage 1,
+  // because the macros are read again while that lookup waits there.
   reg         fresh_q;
   reg  [14:0] held_tree_q;
   wire        held_clk;
@@ -63,7 +64,7 @@ module llc_plru (
     if (!rst_n)
       fresh_q <= 1'b0;
     else
-      fresh_q <= read;
+      fresh_q <= take;
   end
 
   llc_clock_gate u_held_gate (

@@ -1,4 +1,4 @@
-// Three-stage tag lookup over 16 ways by 1,024 sets, with SEC-DED tags and a tag write queue.
+// Tag lookup over 16 ways by 1,024 sets, with SEC-DED tags and a tag write queue.
 module llc_tag_pipe #(
   parameter GROUPS = 16
 ) (
@@ -65,15 +65,13 @@ module llc_tag_pipe #(
     end
   endfunction
 
-  function [3:0] victim_way;
+  // The way that the node bits lead to, as a one-hot vector
+  function [WAYS-1:0] victim_onehot;
     input [14:0] tree;
-    reg   [3:0]  way;
+    integer way;
     begin
-      way[3] = tree[0];
-      way[2] = tree[1 + way[3]];
-      way[1] = tree[3 + way[3:2]];
-      way[0] = tree[7 + way[3:1]];
-      victim_way = way;
+      for (way = 0; way < WAYS; way = way + 1)
+        victim_onehot[way] = (tree[0] == way[3]) && (tree[1 + way[3]] == way[2]) && (tree[3 + way[3:2]] == way[1]) && (tree[7 + way[3:1]] == way[0]);
     end
   endfunction
 
@@ -122,15 +120,18 @@ module llc_tag_pipe #(
   endfunction
 
   // PIPE CONTROL
+  // Stages 0 to 2 advance together. Stage 2 also advances alone while
+  // stage 1 waits for its sub-bank to be read again.
   reg          s1_valid;
   reg          s2_valid;
   reg          s3_valid;
+  reg          stale_q;                  // stage 1 read data was overwritten
   wire         hold;
+  wire         advance;
   wire         accept;
 
-  // The whole pipe stops while the result waits, and no macro is enabled,
-  // so stage 1 finds its read data still on the macro outputs.
   assign hold = s3_valid && !out_ready;
+  assign advance = !hold && !stale_q;
 
   // SWEEP
   wire [7:0]   sweep_row;
@@ -145,97 +146,84 @@ module llc_tag_pipe #(
   // STAGE 0 MAPPING
   wire [9:0]   lookup_set;
   wire [1:0]   lookup_sub_bank;
-  wire [3:0]   lookup_read;
+  wire [3:0]   lookup_want;
 
   assign lookup_set = in_line[9:0] ^ in_line[19:10];
   assign lookup_sub_bank = lookup_set[1:0] ^ lookup_set[3:2] ^ lookup_set[5:4] ^ lookup_set[7:6] ^ lookup_set[9:8];
-  assign lookup_read = {4{accept}} & (4'b0001 << lookup_sub_bank);
+  assign lookup_want = {4{in_valid && !stale_q}} & (4'b0001 << lookup_sub_bank);
 
   // QUEUE ROOM
-  // A taken lookup needs a slot two cycles later. The lookups in stages 1
-  // and 2 may take one each before it, and a row that drains this cycle
-  // frees one in time.
+  // A taken lookup adds its row at most three cycles later. The rows
+  // pending and those that the lookups in stages 1 to 3 may still add are
+  // counted. A lookup of the set of the one just ahead writes into that
+  // one's slot, so the pair counts once. At four the queue is full, so the
+  // oldest row takes its sub-bank and a lookup of that sub-bank waits.
   reg  [2:0]   s1_op;
   reg  [2:0]   s2_op;
+  reg  [9:0]   s1_set;
+  reg  [9:0]   s2_set;
+  reg  [9:0]   s3_set;
+  reg          s3_update;
+  reg          s3_touch;
   wire [2:0]   dirty_count;
-  wire         drain_sure;
-  wire [3:0]   free_slot;
-  wire [2:0]   update_demand;
-  wire [3:0]   slot_demand;
-  wire         queue_room;
+  wire         s3_demand;
+  wire         s2_demand;
+  wire         s1_demand;
+  wire [2:0]   slot_demand;
+  wire         full;
+  wire         force_write;
 
-  assign update_demand = {2'd0, in_valid && may_update(in_op)} + {2'd0, s1_valid && may_update(s1_op)} + {2'd0, s2_valid && may_update(s2_op)};
-  assign slot_demand = {1'b0, dirty_count} + {1'b0, update_demand};
-  assign queue_room = slot_demand <= (drain_sure ? 4'd5 : 4'd4);
-  assign in_ready = !sweep_busy && !hold && queue_room;
+  assign s3_demand = s3_valid && s3_update;
+  assign s2_demand = s2_valid && may_update(s2_op) && !(s3_demand && (s3_set == s2_set));
+  assign s1_demand = s1_valid && may_update(s1_op) && !(s2_valid && may_update(s2_op) && (s2_set == s1_set));
+  assign slot_demand = dirty_count + {2'd0, s3_demand} + {2'd0, s2_demand} + {2'd0, s1_demand};
+  assign full = (slot_demand >= 3'd4);
+  assign force_write = full || sweep_busy;
+
+  // SUB-BANK ACCESS
+  // Reads go out whether or not the lookup is taken, so no enable waits for
+  // the hold. A stage 1 whose data was overwritten reads its row again.
+  reg  [3:0]   s1_bank;
+  wire [3:0]   queue_bank;
+  wire [7:0]   queue_row;
+  wire [639:0] write_data;
+  wire [3:0]   write_target;
+  wire [3:0]   bank_write;
+  wire [3:0]   bank_read;
+  wire [3:0]   bank_reread;
+  wire [3:0]   bank_use_write_row;
+  wire [7:0]   write_row;
+  wire         drain;
+  wire [3:0]   write_sub_bank;
+
+  assign write_target = queue_bank | {4{sweep_busy}};
+  assign bank_reread = {4{stale_q}} & s1_bank;
+  assign bank_use_write_row = write_target & ({4{force_write}} | ~lookup_want);
+  assign bank_write = bank_use_write_row & ~bank_reread;
+  assign bank_read = lookup_want & ~({4{force_write}} & write_target);
+  assign write_row = sweep_busy ? sweep_row : queue_row;
+  assign drain = |(bank_write & queue_bank);
+  assign write_sub_bank = bank_write;
+
+  assign in_ready = !sweep_busy && !hold && !stale_q && !(full && |(lookup_want & queue_bank));
   assign accept = in_valid && in_ready;
 
-  // TAG WRITE QUEUE
-  wire                 push;
-  wire [3:0]           fill_slot;
-  wire                 fill_reuse;
-  wire [9:0]           push_set;
-  wire [WAYS*33-1:0]   push_row;
-  wire [3:0]           push_inject_way;
-  wire                 push_inject_single;
-  wire                 push_inject_double;
-  wire [SLOTS-1:0]     slot_valid;
-  wire [SLOTS*10-1:0]  slot_set;
-  wire [SLOTS*528-1:0] slot_row;
-  wire [SLOTS*4-1:0]   slot_inject_way;
-  wire [SLOTS-1:0]     slot_inject_single;
-  wire [SLOTS-1:0]     slot_inject_double;
-  wire [3:0]           write_sub_bank;
-  wire [7:0]           write_row;
-  wire [639:0]         write_data;
-
-  llc_tag_write_queue u_queue (
-    .clk                (clk),
-    .rst_n              (rst_n),
-    .scan_en            (scan_en),
-    .lookup_valid       (in_valid),
-    .lookup_read        (accept),
-    .lookup_sub_bank    (lookup_sub_bank),
-    .hold               (hold),
-    .dirty_count        (dirty_count),
-    .drain_sure         (drain_sure),
-    .free_slot          (free_slot),
-    .sweep_busy         (sweep_busy),
-    .sweep_row          (sweep_row),
-    .fill_slot          (fill_slot),
-    .fill_reuse         (fill_reuse),
-    .push               (push),
-    .push_set           (push_set),
-    .push_row           (push_row),
-    .push_inject_way    (push_inject_way),
-    .push_inject_single (push_inject_single),
-    .push_inject_double (push_inject_double),
-    .slot_valid         (slot_valid),
-    .slot_set           (slot_set),
-    .slot_row           (slot_row),
-    .slot_inject_way    (slot_inject_way),
-    .slot_inject_single (slot_inject_single),
-    .slot_inject_double (slot_inject_double),
-    .write_sub_bank     (write_sub_bank),
-    .write_row          (write_row),
-    .write_data         (write_data)
-  );
-
-  // TAG MACROS
-  // Sub-bank b holds the sets whose folded index is b, five macros to a
-  // row. Way w is bits [40w+39:40w] of the row: check, state, tag.
   wire [4*640-1:0] bank_read_data;
 
   genvar bank;
   genvar macro;
   generate
     for (bank = 0; bank < 4; bank = bank + 1) begin : g_bank
+      wire [7:0] address;
+
+      assign address = bank_reread[bank] ? s1_set[9:2] : (bank_use_write_row[bank] ? write_row : lookup_set[9:2]);
+
       for (macro = 0; macro < 5; macro = macro + 1) begin : g_macro
         llc_tag_ram u_ram (
           .clk   (clk),
-          .ce    (lookup_read[bank] | write_sub_bank[bank]),
-          .we    (write_sub_bank[bank]),
-          .addr  (lookup_read[bank] ? lookup_set[9:2] : write_row),
+          .ce    (bank_read[bank] | bank_write[bank] | bank_reread[bank]),
+          .we    (bank_write[bank]),
+          .addr  (address),
           .wdata (write_data[macro*128 +: 128]),
           .rdata (bank_read_data[bank*640+macro*128 +: 128])
         );
@@ -243,11 +231,19 @@ module llc_tag_pipe #(
     end
   endgenerate
 
+  // STALE READ DATA
+  // While stage 1 is held, a read or write of its sub-bank replaces its
+  // data on the macro outputs. It then reads the row again before it moves.
+  always @(posedge clk) begin
+    if (!rst_n)
+      stale_q <= 1'b0;
+    else
+      stale_q <= s1_valid && hold && !stale_q && (|(s1_bank & (bank_read | bank_write)));
+  end
+
   // STAGE 1 REGISTERS
   reg  [39:0]  s1_line;
   reg  [11:0]  s1_id;
-  reg  [9:0]   s1_set;
-  reg  [3:0]   s1_bank;
   wire         s1_clk;
 
   llc_clock_gate u_s1_gate (
@@ -262,59 +258,62 @@ module llc_tag_pipe #(
     s1_line <= in_line;
     s1_id <= in_id;
     s1_set <= lookup_set;
-    s1_bank <= lookup_read;
+    s1_bank <= 4'b0001 << lookup_sub_bank;
   end
 
   always @(posedge clk) begin
     if (!rst_n)
       s1_valid <= 1'b0;
-    else if (!hold)
+    else if (advance)
       s1_valid <= accept;
   end
 
-  // STAGE 1 READ AND CORRECTION
-  reg  [639:0]        read_row;
-  wire [WAYS*33-1:0]  s1_way_data;
-  wire [WAYS-1:0]     s1_way_single;
-  wire [WAYS-1:0]     s1_way_double;
-  integer             read_bank;
+  // TAG WRITE QUEUE
+  wire                 push;
+  wire [9:0]           push_set;
+  wire [639:0]         push_codeword;
+  wire [SLOTS-1:0]     slot_valid;
+  wire [SLOTS*10-1:0]  slot_set;
+  wire [SLOTS*640-1:0] slot_codeword;
 
-  always @(*) begin
-    read_row = 640'd0;
-    for (read_bank = 0; read_bank < 4; read_bank = read_bank + 1) begin
-      if (s1_bank[read_bank])
-        read_row = read_row | bank_read_data[read_bank*640 +: 640];
-    end
-  end
+  llc_tag_write_queue u_queue (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .push          (push),
+    .push_set      (push_set),
+    .push_codeword (push_codeword),
+    .drain         (drain),
+    .dirty_count   (dirty_count),
+    .write_bank    (queue_bank),
+    .write_row     (queue_row),
+    .write_data    (write_data),
+    .slot_valid    (slot_valid),
+    .slot_set      (slot_set),
+    .slot_codeword (slot_codeword)
+  );
 
-  genvar way;
-  generate
-    for (way = 0; way < WAYS; way = way + 1) begin : g_decode
-      llc_secded40_dec u_decoder (
-        .data     (read_row[way*40 +: 33]),
-        .check    (read_row[way*40+33 +: 7]),
-        .data_out (s1_way_data[way*33 +: 33]),
-        .single   (s1_way_single[way]),
-        .double   (s1_way_double[way])
-      );
-    end
-  endgenerate
+  // STAGE 1 NEWEST COPY
+  // The row that stage 3 writes at the end of this cycle is newer than a
+  // queued row, and a queued row is newer than the macro copy. A bypassed
+  // row is taken as a codeword, so it decodes with the flips that the
+  // macro will hold.
+  wire [14:0]          s3_tree_new;
+  wire [14:0]          stored_tree;
+  wire [14:0]          s1_tree;
+  wire                 s1_prev_match;
+  wire                 s1_stage3_match;
+  wire [SLOTS-1:0]     s1_slot_match;
+  reg  [639:0]         slot_pick;
+  reg  [639:0]         bank_pick;
+  wire [639:0]         s1_codeword;
+  wire [WAYS*33-1:0]   s1_data;
+  wire [WAYS*7-1:0]    s1_syndrome;
+  integer              pick;
 
-  // STAGE 1 BYPASS MATCHES
-  // The pseudo-LRU tree of a lookup still in stage 3 is newer than the
-  // macro copy. So is a queued row of the set, and the row that the lookup
-  // now in stage 2 writes back at the end of this cycle.
-  reg  [9:0]        s2_set;
-  reg  [9:0]        s3_set;
-  reg  [14:0]       s3_tree;
-  reg               s3_touch;
-  wire [14:0]       stored_tree;
-  wire [14:0]       s1_tree;
-  wire              s1_prev_match;
-  wire [SLOTS-1:0]  s1_slot_match;
-
-  assign s1_tree = (s3_valid && s3_touch && (s3_set == s1_set)) ? s3_tree : stored_tree;
+  assign s1_stage3_match = s3_valid && s3_update && (s3_set == s1_set);
   assign s1_prev_match = s2_valid && (s2_set == s1_set);
+  assign s1_tree = (s3_valid && s3_touch && (s3_set == s1_set)) ? s3_tree_new : stored_tree;
 
   genvar slot;
   generate
@@ -323,60 +322,75 @@ module llc_tag_pipe #(
     end
   endgenerate
 
-  // A queued row carries its injected flips as flags, so a lookup that
-  // takes it sees the error that the macro will hold
-  reg  [WAYS*33-1:0] slot_pick_row;
-  reg  [WAYS-1:0]    slot_pick_single;
-  reg  [WAYS-1:0]    slot_pick_double;
-  integer            pick_slot;
-
   always @(*) begin
-    slot_pick_row = {WAYS*33{1'b0}};
-    slot_pick_single = {WAYS{1'b0}};
-    slot_pick_double = {WAYS{1'b0}};
-    for (pick_slot = 0; pick_slot < SLOTS; pick_slot = pick_slot + 1) begin
-      if (s1_slot_match[pick_slot]) begin
-        slot_pick_row = slot_pick_row | slot_row[pick_slot*528 +: 528];
-        slot_pick_single = slot_pick_single | ({WAYS{slot_inject_single[pick_slot] & !slot_inject_double[pick_slot]}} & (16'd1 << slot_inject_way[pick_slot*4 +: 4]));
-        slot_pick_double = slot_pick_double | ({WAYS{slot_inject_double[pick_slot]}} & (16'd1 << slot_inject_way[pick_slot*4 +: 4]));
-      end
+    slot_pick = 640'd0;
+    for (pick = 0; pick < SLOTS; pick = pick + 1) begin
+      if (s1_slot_match[pick])
+        slot_pick = slot_pick | slot_codeword[pick*640 +: 640];
     end
   end
 
+  always @(*) begin
+    bank_pick = 640'd0;
+    for (pick = 0; pick < 4; pick = pick + 1) begin
+      if (s1_bank[pick])
+        bank_pick = bank_pick | bank_read_data[pick*640 +: 640];
+    end
+  end
+
+  assign s1_codeword = s1_stage3_match ? push_codeword : ((|s1_slot_match) ? slot_pick : bank_pick);
+
+  // STAGE 1 SYNDROMES
+  genvar way;
+  generate
+    for (way = 0; way < WAYS; way = way + 1) begin : g_syndrome
+      wire [6:0] check;
+
+      llc_secded40_enc u_encoder (
+        .data  (s1_codeword[way*40 +: 33]),
+        .check (check)
+      );
+
+      assign s1_data[way*33 +: 33] = s1_codeword[way*40 +: 33];
+      assign s1_syndrome[way*7 +: 7] = check ^ s1_codeword[way*40+33 +: 7];
+    end
+  endgenerate
+
   // PSEUDO-LRU STORE
+  // Stage 3 writes its tree as it moves on, and in a cycle that reads the
+  // tag row again that is not the edge that takes stage 1 on. The tree is
+  // then read again too, so one write after the read is all that the
+  // store's bypass needs to cover.
+  wire               plru_write;
+
   llc_plru u_plru (
     .clk         (clk),
     .rst_n       (rst_n),
     .scan_en     (scan_en),
     .sweep_busy  (sweep_busy),
     .sweep_row   (sweep_row[6:0]),
-    .read        (accept),
-    .read_set    (lookup_set[9:2]),
+    .read        (in_valid || stale_q),
+    .take        (accept || stale_q),
+    .read_set    (stale_q ? s1_set[9:2] : lookup_set[9:2]),
     .lookup_set  (s1_set),
     .lookup_tree (stored_tree),
-    .write       (s3_valid && s3_touch && !hold),
+    .write       (plru_write),
     .write_set   (s3_set),
-    .write_tree  (s3_tree)
+    .write_tree  (s3_tree_new)
   );
 
   // STAGE 2 REGISTERS
   reg  [39:0]        s2_line;
   reg  [11:0]        s2_id;
-  reg  [WAYS*33-1:0] s2_way_data;
-  reg  [WAYS-1:0]    s2_way_single;
-  reg  [WAYS-1:0]    s2_way_double;
+  reg  [WAYS*33-1:0] s2_data;
+  reg  [WAYS*7-1:0]  s2_syndrome;
   reg  [14:0]        s2_tree;
   reg                s2_prev_match;
-  reg  [SLOTS-1:0]   s2_slot_match;
-  reg  [SLOTS-1:0]   last_push_q;
   wire               s2_clk;
-  wire [WAYS-1:0]    prev_single;
-  wire [WAYS-1:0]    prev_double;
-  wire [14:0]        tree_next;
 
   llc_clock_gate u_s2_gate (
     .clk         (clk),
-    .enable      (s1_valid && !hold),
+    .enable      (s1_valid && advance),
     .test_enable (scan_en),
     .gated_clk   (s2_clk)
   );
@@ -386,59 +400,85 @@ module llc_tag_pipe #(
     s2_line <= s1_line;
     s2_id <= s1_id;
     s2_set <= s1_set;
+    s2_data <= s1_data;
+    s2_syndrome <= s1_syndrome;
+    s2_tree <= s1_tree;
     s2_prev_match <= s1_prev_match;
-    s2_slot_match <= s1_slot_match;
-    if (s1_prev_match) begin
-      s2_way_data <= push_row;
-      s2_way_single <= prev_single;
-      s2_way_double <= prev_double;
-      s2_tree <= tree_next;
-    end else if (|s1_slot_match) begin
-      s2_way_data <= slot_pick_row;
-      s2_way_single <= slot_pick_single;
-      s2_way_double <= slot_pick_double;
-      s2_tree <= s1_tree;
-    end else begin
-      s2_way_data <= s1_way_data;
-      s2_way_single <= s1_way_single;
-      s2_way_double <= s1_way_double;
-      s2_tree <= s1_tree;
-    end
   end
 
   always @(posedge clk) begin
     if (!rst_n)
       s2_valid <= 1'b0;
     else if (!hold)
-      s2_valid <= s1_valid;
+      s2_valid <= s1_valid && !stale_q;
   end
 
-  // The slot that took a row at the end of the last cycle now holds the set
-  // of the lookup that was then in stage 2
-  always @(posedge clk) begin
-    if (!rst_n)
-      last_push_q <= {SLOTS{1'b0}};
-    else if (!hold)
-      last_push_q <= push ? fill_slot : {SLOTS{1'b0}};
-  end
+  // STAGE 2 CORRECTION
+  // When the lookup ahead of this one changed the set, its new row replaces
+  // the read data and carries only the flips injected with it. Syndrome
+  // columns come from the encoder, which makes them the decoder's columns.
+  reg  [WAYS*33-1:0] s3_row;
+  reg  [WAYS-1:0]    s3_use;
+  reg  [2:0]         s3_state_new;
+  reg  [29:0]        s3_tag;
+  reg                armed_single_q;
+  reg                armed_double_q;
+  wire               inject_now_single;
+  wire               inject_now_double;
+  wire [WAYS*33-1:0] s3_new_row;
+  wire               prev_update;
+  wire               prev_touch;
+  wire [WAYS*33-1:0] way_data;
+  wire [WAYS-1:0]    way_single;
+  wire [WAYS-1:0]    way_double;
+  wire [14:0]        s2_tree_newest;
 
-  // STAGE 2 QUEUE SLOT
-  wire [29:0]        s2_tag;
-  wire [SLOTS-1:0]   reuse_slot;
+  assign inject_now_single = armed_single_q && !armed_double_q;
+  assign inject_now_double = armed_double_q;
+  assign prev_update = s2_prev_match && s3_update;
+  assign prev_touch = s2_prev_match && s3_touch;
+  assign s2_tree_newest = prev_touch ? s3_tree_new : s2_tree;
 
-  assign s2_tag = s2_line[39:10];
-  assign reuse_slot = (last_push_q & {SLOTS{s2_prev_match}}) | (~last_push_q & s2_slot_match);
-  assign fill_reuse = |reuse_slot;
-  assign fill_slot = {SLOTS{s2_valid && !hold && may_update(s2_op)}} & (fill_reuse ? reuse_slot : free_slot);
+  genvar bit_index;
+  generate
+    for (bit_index = 0; bit_index < 33; bit_index = bit_index + 1) begin : g_column
+      wire [6:0] column;
+
+      llc_secded40_enc u_column (
+        .data  (33'd1 << bit_index),
+        .check (column)
+      );
+    end
+
+    for (way = 0; way < WAYS; way = way + 1) begin : g_correct
+      wire [6:0]  syndrome;
+      wire [32:0] flip;
+      wire        odd;
+
+      assign syndrome = s2_syndrome[way*7 +: 7];
+      assign odd = ^syndrome;
+
+      for (bit_index = 0; bit_index < 33; bit_index = bit_index + 1) begin : g_flip
+        assign flip[bit_index] = (syndrome == g_column[bit_index].column);
+      end
+
+      assign way_data[way*33 +: 33] = prev_update ? s3_new_row[way*33 +: 33] : (s2_data[way*33 +: 33] ^ flip);
+      assign way_single[way] = prev_update ? (s3_use[way] && inject_now_single) : odd;
+      assign way_double[way] = prev_update ? (s3_use[way] && inject_now_double) : ((|syndrome) && !odd);
+    end
+  endgenerate
 
   // STAGE 2 COMPARE
+  wire [29:0]        s2_tag;
   wire [WAYS-1:0]    way_valid;
   wire [WAYS-1:0]    way_hit;
 
+  assign s2_tag = s2_line[39:10];
+
   generate
     for (way = 0; way < WAYS; way = way + 1) begin : g_compare
-      assign way_valid[way] = |s2_way_data[way*33+30 +: 3];
-      assign way_hit[way] = way_valid[way] && (s2_way_data[way*33 +: 30] == s2_tag);
+      assign way_valid[way] = |way_data[way*33+30 +: 3];
+      assign way_hit[way] = way_valid[way] && (way_data[way*33 +: 30] == s2_tag);
     end
   endgenerate
 
@@ -450,28 +490,28 @@ module llc_tag_pipe #(
   reg  [29:0]        victim_tag;
   wire               any_free;
   wire [WAYS-1:0]    free_onehot;
-  wire [3:0]         victim;
+  wire [WAYS-1:0]    lru_onehot;
   wire [WAYS-1:0]    fill_onehot;
   integer            choice_way;
 
-  assign tag_error = |s2_way_double;
+  assign tag_error = |way_double;
   assign hit = |way_hit;
   assign any_free = ~&way_valid;
   assign free_onehot = ~way_valid & (way_valid + 16'd1);
+  assign lru_onehot = victim_onehot(s2_tree_newest);
+  assign fill_onehot = any_free ? free_onehot : lru_onehot;
 
-  assign victim = victim_way(s2_tree);
-  assign fill_onehot = any_free ? free_onehot : (16'd1 << victim);
-
+  // The victim fields matter only when no way is free
   always @(*) begin
     state_old = 3'd0;
     victim_state = 3'd0;
     victim_tag = 30'd0;
     for (choice_way = 0; choice_way < WAYS; choice_way = choice_way + 1) begin
       if (way_hit[choice_way])
-        state_old = state_old | s2_way_data[choice_way*33+30 +: 3];
-      if (fill_onehot[choice_way]) begin
-        victim_state = victim_state | s2_way_data[choice_way*33+30 +: 3];
-        victim_tag = victim_tag | s2_way_data[choice_way*33 +: 30];
+        state_old = state_old | way_data[choice_way*33+30 +: 3];
+      if (lru_onehot[choice_way]) begin
+        victim_state = victim_state | way_data[choice_way*33+30 +: 3];
+        victim_tag = victim_tag | way_data[choice_way*33 +: 30];
       end
     end
   end
@@ -510,58 +550,26 @@ module llc_tag_pipe #(
   assign use_way = encode_way(use_onehot);
   assign victim_line = {victim_tag, s2_set ^ victim_tag[9:0]};
 
-  // STAGE 2 SET UPDATE
-  // The whole set is written back from corrected ways, which also clears
-  // any single-bit error in it. A set with a queued row reuses that slot.
-  reg                armed_single_q;
-  reg                armed_double_q;
-
-  generate
-    for (way = 0; way < WAYS; way = way + 1) begin : g_update
-      assign push_row[way*33 +: 33] = use_onehot[way] ? {state_new, s2_tag} : s2_way_data[way*33 +: 33];
-    end
-  endgenerate
-
-  assign push = s2_valid && !hold && update;
-  assign push_set = s2_set;
-  assign push_inject_way = use_way;
-  assign push_inject_single = armed_single_q && !armed_double_q;
-  assign push_inject_double = armed_double_q;
-
-  // ROW AND TREE FOR THE NEXT LOOKUP
-  wire [WAYS-1:0]    use_inject_way;
-
-  assign use_inject_way = update ? (16'd1 << use_way) : 16'd0;
-  assign prev_single = update ? (use_inject_way & {WAYS{push_inject_single}}) : s2_way_single;
-  assign prev_double = update ? (use_inject_way & {WAYS{push_inject_double}}) : s2_way_double;
-  assign tree_next = touch ? touch_way(s2_tree, use_way) : s2_tree;
-
-  // TAG ERROR INJECTION
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      armed_single_q <= 1'b0;
-      armed_double_q <= 1'b0;
-    end else begin
-      armed_single_q <= inject_single || (armed_single_q && !push);
-      armed_double_q <= inject_double || (armed_double_q && !push);
-    end
-  end
-
   // STAGE 3 REGISTERS
-  reg  [2:0]   s3_op;
-  reg  [11:0]  s3_id;
-  reg  [39:0]  s3_line;
+  // The set, way and new state for the row update are kept apart from the
+  // output copies, which only the core loads.
+  reg  [2:0]   out_op_q;
+  reg  [11:0]  out_id_q;
+  reg  [39:0]  out_line_q;
+  reg  [9:0]   out_set_q;
+  reg  [3:0]   out_way_q;
+  reg          out_hit_q;
+  reg          out_evict_q;
+  reg  [39:0]  out_victim_line_q;
+  reg  [2:0]   out_victim_state_q;
+  reg  [2:0]   out_state_old_q;
+  reg  [2:0]   out_state_new_q;
+  reg          out_tag_error_q;
+  reg  [2:0]   out_status_q;
+  reg  [2:0]   out_cpl_state_q;
+  reg  [39:0]  out_cpl_line_q;
   reg  [3:0]   s3_way;
-  reg          s3_hit;
-  reg          s3_evict;
-  reg  [39:0]  s3_victim_line;
-  reg  [2:0]   s3_victim_state;
-  reg  [2:0]   s3_state_old;
-  reg  [2:0]   s3_state_new;
-  reg          s3_tag_error;
-  reg  [2:0]   s3_status;
-  reg  [2:0]   s3_cpl_state;
-  reg  [39:0]  s3_cpl_line;
+  reg  [14:0]  s3_tree;
   reg  [4:0]   corr_count_q;
   reg  [4:0]   unc_count_q;
   wire         s3_clk;
@@ -574,23 +582,30 @@ module llc_tag_pipe #(
   );
 
   always @(posedge s3_clk) begin
-    s3_op <= s2_op;
-    s3_id <= s2_id;
-    s3_line <= s2_line;
+    out_op_q <= s2_op;
+    out_id_q <= s2_id;
+    out_line_q <= s2_line;
+    out_set_q <= s2_set;
+    out_way_q <= use_way;
+    out_hit_q <= hit_used;
+    out_evict_q <= evict;
+    out_victim_line_q <= evict ? victim_line : 40'd0;
+    out_victim_state_q <= evict ? victim_state : 3'd0;
+    out_state_old_q <= hit_used ? state_old : 3'd0;
+    out_state_new_q <= state_new;
+    out_tag_error_q <= tag_error;
+    out_status_q <= status;
+    out_cpl_state_q <= cpl_state;
+    out_cpl_line_q <= evict ? victim_line : s2_line;
     s3_set <= s2_set;
+    s3_tag <= s2_tag;
+    s3_row <= way_data;
+    s3_use <= use_onehot;
     s3_way <= use_way;
-    s3_hit <= hit_used;
-    s3_evict <= evict;
-    s3_victim_line <= evict ? victim_line : 40'd0;
-    s3_victim_state <= evict ? victim_state : 3'd0;
-    s3_state_old <= hit_used ? state_old : 3'd0;
     s3_state_new <= state_new;
-    s3_tag_error <= tag_error;
-    s3_status <= status;
-    s3_cpl_state <= cpl_state;
-    s3_cpl_line <= evict ? victim_line : s2_line;
-    s3_tree <= tree_next;
+    s3_update <= update;
     s3_touch <= touch;
+    s3_tree <= s2_tree_newest;
   end
 
   always @(posedge clk) begin
@@ -606,28 +621,67 @@ module llc_tag_pipe #(
       corr_count_q <= 5'd0;
       unc_count_q <= 5'd0;
     end else begin
-      corr_count_q <= (s2_valid && !hold) ? count_ways(s2_way_single) : 5'd0;
-      unc_count_q <= (s2_valid && !hold) ? count_ways(s2_way_double) : 5'd0;
+      corr_count_q <= (s2_valid && !hold) ? count_ways(way_single) : 5'd0;
+      unc_count_q <= (s2_valid && !hold) ? count_ways(way_double) : 5'd0;
+    end
+  end
+
+  // STAGE 3 SET UPDATE
+  // The whole set is written back from corrected ways, which also clears
+  // any single-bit error in it. An armed injection flips codeword bit 0, and
+  // bit 1 too for a double error, of the way that the lookup writes.
+  generate
+    for (way = 0; way < WAYS; way = way + 1) begin : g_update
+      wire [6:0]  check;
+      wire        flip_low;
+      wire        flip_high;
+
+      assign s3_new_row[way*33 +: 33] = s3_use[way] ? {s3_state_new, s3_tag} : s3_row[way*33 +: 33];
+
+      llc_secded40_enc u_encoder (
+        .data  (s3_new_row[way*33 +: 33]),
+        .check (check)
+      );
+
+      assign flip_low = s3_use[way] && (inject_now_single || inject_now_double);
+      assign flip_high = s3_use[way] && inject_now_double;
+      assign push_codeword[way*40 +: 40] = {check, s3_new_row[way*33+2 +: 31], s3_new_row[way*33+1] ^ flip_high, s3_new_row[way*33] ^ flip_low};
+    end
+  endgenerate
+
+  assign push = s3_valid && s3_update && !hold;
+  assign push_set = s3_set;
+  assign s3_tree_new = touch_way(s3_tree, s3_way);
+  assign plru_write = s3_valid && s3_touch && !hold;
+
+  // TAG ERROR INJECTION
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      armed_single_q <= 1'b0;
+      armed_double_q <= 1'b0;
+    end else begin
+      armed_single_q <= inject_single || (armed_single_q && !push);
+      armed_double_q <= inject_double || (armed_double_q && !push);
     end
   end
 
   // OUTPUTS
   assign out_valid = s3_valid;
-  assign out_op = s3_op;
-  assign out_id = s3_id;
-  assign out_line = s3_line;
-  assign out_set = s3_set;
-  assign out_way = s3_way;
-  assign out_hit = s3_hit;
-  assign out_evict = s3_evict;
-  assign out_victim_line = s3_victim_line;
-  assign out_victim_state = s3_victim_state;
-  assign out_state_old = s3_state_old;
-  assign out_state_new = s3_state_new;
-  assign out_tag_error = s3_tag_error;
-  assign out_status = s3_status;
-  assign out_cpl_state = s3_cpl_state;
-  assign out_cpl_line = s3_cpl_line;
+  assign out_op = out_op_q;
+  assign out_id = out_id_q;
+  assign out_line = out_line_q;
+  assign out_set = out_set_q;
+  assign out_way = out_way_q;
+  assign out_hit = out_hit_q;
+  assign out_evict = out_evict_q;
+  assign out_victim_line = out_victim_line_q;
+  assign out_victim_state = out_victim_state_q;
+  assign out_state_old = out_state_old_q;
+  assign out_state_new = out_state_new_q;
+  assign out_tag_error = out_tag_error_q;
+  assign out_status = out_status_q;
+  assign out_cpl_state = out_cpl_state_q;
+  assign out_cpl_line = out_cpl_line_q;
   assign tag_corr_count = corr_count_q;
   assign tag_unc_count = unc_count_q;
   assign stage_group_mask = group_bit(s1_valid, s1_set[GROUP_BITS-1:0]) | group_bit(s2_valid, s2_set[GROUP_BITS-1:0]) | group_bit(s3_valid, s3_set[GROUP_BITS-1:0]);
