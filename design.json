@@ -64,6 +64,7 @@
     "files": [
       "tb/llc_tb_pkg.sv",
       "tb/llc_ref_model.sv",
+      "tb/llc_scoreboard.sv",
       "tb/llc_array_model.sv",
       "tb/llc_ring_master.sv",
       "tb/llc_bank_tb.sv"
@@ -84,7 +85,8 @@
       "+test=regring",
       "+test=refresh_deadline",
       "+test=rowbuf_hazard"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "tb/llc_ref_model.sv",

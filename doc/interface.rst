@@ -166,7 +166,8 @@ Array words are (72,64) SEC-DED: each 144-bit beat holds two words. Tags are
 (40,33) SEC-DED per way over 30 tag and 3 state bits.
 
 - A single-bit error in an array word is corrected, and counted once for each
-  word each time it is read.
+  word each time it is read from the array. A line served from the row
+  buffer is counted nothing.
 - A READ that meets an uncorrectable word completes ERROR with the line's
   state, and its two beats still leave on ``rs_rd``. A correctable word
   returns corrected; an uncorrectable word returns its data bits as read.
@@ -178,8 +179,12 @@ Array words are (72,64) SEC-DED: each 144-bit beat holds two words. Tags are
   decode as uncorrectable, and completes ERROR with state M. Every later read
   of the word reports ERROR again until a write overwrites all its bytes.
 - A single-bit tag error is corrected at every lookup of its set and counted
-  once for each lookup. A tag write rewrites the whole set from corrected
-  values, which clears single-bit errors there.
+  once for each lookup, reserved ops included. A request writes its set's
+  tags only when it changes a way: a FILL that misses, a FILL that hits and
+  changes the state, a WRITE that hits a line not in M and an INVAL that
+  hits. A tag write rewrites the whole set from corrected values, which
+  clears single-bit errors there. A core reset disarms a pending
+  TAG_INJECT.
 - A way with an uncorrectable tag makes every request to its set complete
   ERROR with state I and no data, and change nothing, until a core reset.
   Each such lookup is counted.
@@ -193,7 +198,8 @@ Order
 - Requests are looked up in the order they are accepted, and every request's
   result is that of the requests taken one at a time in that order.
 - Two requests touch the same line when their line addresses are equal, or
-  when one of them is a FILL whose victim is the other's line. For two such
+  when one of them is a FILL whose victim is the other's line. A reserved
+  op touches no line. For two such
   requests the later one's completion and its line on ``rs_rd`` are sent
   after the earlier one's completion and after the earlier one's last beat
   on ``rs_rd``.
@@ -285,16 +291,16 @@ rr_out_valid    out  1
 rr_out_data     out  8
 ==============  ===  =====  ===============================================
 
-A frame is four bytes, counted from the first valid byte after a ring reset
-in groups of four: byte 0 the hop count, byte 1 the command, byte 2 the
+A frame is four bytes on four consecutive ring_clk cycles, counted from the
+first valid byte after a ring reset in groups of four: byte 0 the hop count, byte 1 the command, byte 2 the
 register address, byte 3 the data. A node handles each frame as follows.
 
 - Command bit 7 set (a response): forwarded unchanged.
 - Hop count not zero: forwarded with the hop count less one.
 - Hop count zero, command 0x01 (write): the register is written, and the
   frame leaves as a response with command 0x81 and, as data, the value that
-  the register now holds (after clamping; 0 for an address that holds
-  nothing writable).
+  the register now reads (after clamping; 0 for TAG_INJECT and for an
+  address that holds nothing writable).
 - Hop count zero, command 0x02 (read): the frame leaves with command 0x82
   and the register's value as data (0 for an unused address).
 - Hop count zero, any other command: the frame leaves with command bit 7
@@ -327,6 +333,7 @@ address   name             access  reset    meaning
 
 - With CTRL bit 0 clear a group refreshes only when its owed count reaches
   the threshold. With bit 1 clear no read is served from the row buffer.
+  CTRL bits 7 to 2 read 0.
 - Writes outside the clamp store the nearest limit.
 - The error counters are 16 bits, count in core_clk and stop at 0xFFFF.
   Only a core reset clears them. The ring node holds a copy that follows the
