@@ -56,6 +56,8 @@ module llc_bank #(
 
   localparam GROUP_BITS = $clog2(GROUPS);
   localparam LINE_W = 14 - GROUP_BITS;
+  localparam HALF = GROUPS / 2;
+  localparam SLOTS = 8;
 
   localparam [1:0] ROUTE_READ = 2'd0;
   localparam [1:0] ROUTE_WRITE = 2'd2;
@@ -241,12 +243,11 @@ module llc_bank #(
   wire                   pick_read_request;
   wire                   pick_buffer_present;
   wire [4:0]             pick_buffer_slot;
-  wire                   pick_lane;
+  wire [1:0]             pick_lane;
   wire [GROUPS-1:0]      busy_next;
   wire [GROUPS-1:0]      busy_soon;
   wire                   return_take;
   wire [15:0]            buffer_go;
-  wire [3:0]             buffer_entry;
   wire [11:0]            buffer_id;
   wire [45:0]            buffer_completion;
   wire [2:0]             buffer_return_slot;
@@ -254,13 +255,13 @@ module llc_bank #(
   wire                   lane_push;
   wire [3:0]             lane_push_entry;
   wire [57:0]            lane_push_data;
-  wire [1:0]             write_pick;
+  wire [3:0]             write_pick;
   wire [2:0]             return_slot;
   wire [3:0]             return_free_base;
+  wire                   return_free_bonus;
   wire                   cpl_room;
   wire                   cpl_room_next;
-  wire [GROUPS*5-1:0]    buffer_next_slot;
-  reg  [4:0]             pick_next_slot;
+  wire [4:0]             pick_next_slot;
   wire                   alloc_event;
   wire                   alloc_new;
   wire [4:0]             alloc_slot;
@@ -269,15 +270,6 @@ module llc_bank #(
   wire [GROUPS-1:0]      resolve_group;
   wire [4:0]             resolve_slot;
   wire                   resolve_ok;
-  integer                group;
-
-  always @(*) begin
-    pick_next_slot = 5'd0;
-    for (group = 0; group < GROUPS; group = group + 1) begin
-      if (pick_group[group])
-        pick_next_slot = pick_next_slot | buffer_next_slot[group*5 +: 5];
-    end
-  end
 
   // A READ request reuses the row-buffer slot that holds its line, else it
   // takes the group's next FIFO slot. A WRITE clears the slot of its line.
@@ -289,12 +281,11 @@ module llc_bank #(
   // REQUEST QUEUE
   wire [GROUPS-1:0]     lookup_group;
   wire [LINE_W-1:0]     lookup_line;
-  wire [GROUPS-1:0]     lookup_present_group;
-  wire [GROUPS*5-1:0]   lookup_slot_group;
-  wire [GROUPS-1:0]     lookup_valid_group;
-  reg  [4:0]            lookup_slot;
+  wire                  lookup_present;
+  wire [4:0]            lookup_slot;
+  wire                  lookup_valid;
   wire [5:0]            data_lookup_slot;
-  wire                  data_lookup_full;
+  wire [6:0]            data_line_count;
   wire                  data_lookup_partial;
   wire                  data_done;
   wire [5:0]            data_done_slot;
@@ -303,13 +294,13 @@ module llc_bank #(
   wire [GROUPS-1:0]     preread_group;
   wire [4:0]            preread_slot;
   wire [15:0]           preread_entry;
-  wire [1:0]            lane_free;
-  wire [7:0]            lane_entry;
-  wire [1:0]            lane_loaded;
-  wire [1:0]            lane_staged;
-  wire [1:0]            lane_poisoned;
-  wire [1:0]            lane_stream_busy;
-  wire [1:0]            lane_take;
+  wire [3:0]            lane_free;
+  wire [15:0]           lane_entry;
+  wire [3:0]            lane_loaded;
+  wire [3:0]            lane_staged;
+  wire [3:0]            lane_poisoned;
+  wire [3:0]            lane_stream_busy;
+  wire [3:0]            lane_take;
   wire [3:0]            take_entry;
   wire [5:0]            take_slot;
   wire                  take_partial;
@@ -317,29 +308,52 @@ module llc_bank #(
   wire [15:0]           cand_ring;
   wire [15:0]           cand_buffer;
   wire [15:0]           cand_write;
-  wire [15:0]           cand_write_lane;
+  wire [31:0]           cand_write_lane;
   wire [15:0]           cand_write_cpl;
   wire [15:0]           cand_none;
   wire [16*GROUPS-1:0]  cand_group;
   wire [255:0]          older;
   wire                  drop_release;
   wire [5:0]            drop_slot;
-  wire                  cpl_event;
-  wire [3:0]            cpl_event_entry;
-  wire                  leave_event;
-  wire [3:0]            leave_event_entry;
+  wire [39:0]           order_line;
+  wire [39:0]           order_victim;
+  wire                  order_has_victim;
+  wire [SLOTS-1:0]      slot_match;
+  wire [SLOTS-1:0]      slot_release;
+  wire [3:0]            lane_match;
+  wire [3:0]            lane_cpl_push;
 
-  always @(*) begin
-    lookup_slot = 5'd0;
-    for (group = 0; group < GROUPS; group = group + 1) begin
-      if (lookup_group[group])
-        lookup_slot = lookup_slot | lookup_slot_group[group*5 +: 5];
-    end
-  end
+  llc_row_tags #(
+    .GROUPS (GROUPS),
+    .LINE_W (LINE_W)
+  ) u_row_tags (
+    .clk            (core_clk),
+    .rst_n          (core_reset_n),
+    .scan_en        (scan_en),
+    .lookup_group   (lookup_group),
+    .lookup_line    (lookup_line),
+    .lookup_present (lookup_present),
+    .lookup_slot    (lookup_slot),
+    .lookup_valid   (lookup_valid),
+    .alloc          (alloc_event),
+    .alloc_group    (pick_group),
+    .alloc_new      (alloc_new),
+    .alloc_slot     (alloc_slot),
+    .alloc_line     (pick_line),
+    .next_slot      (pick_next_slot),
+    .clear          (clear_event),
+    .clear_group    (pick_group),
+    .clear_slot     (pick_buffer_slot),
+    .resolve        (resolve_event),
+    .resolve_group  (resolve_group),
+    .resolve_slot   (resolve_slot),
+    .resolve_ok     (resolve_ok)
+  );
 
   llc_request_queue #(
     .GROUPS (GROUPS),
-    .LINE_W (LINE_W)
+    .LINE_W (LINE_W),
+    .SLOTS  (SLOTS)
   ) u_request_queue (
     .clk                 (core_clk),
     .rst_n               (core_reset_n),
@@ -362,12 +376,12 @@ module llc_bank #(
     .out_cpl_state       (out_cpl_state),
     .lookup_group        (lookup_group),
     .lookup_line         (lookup_line),
-    .lookup_present      (|(lookup_present_group & lookup_group)),
+    .lookup_present      (lookup_present),
     .lookup_slot         (lookup_slot),
-    .lookup_valid        (|(lookup_valid_group & lookup_group)),
+    .lookup_valid        (lookup_valid),
     .stage4_group        (stage4_group),
     .data_lookup_slot    (data_lookup_slot),
-    .data_lookup_full    (data_lookup_full),
+    .data_line_count     (data_line_count),
     .data_lookup_partial (data_lookup_partial),
     .data_done           (data_done),
     .data_done_slot      (data_done_slot),
@@ -408,7 +422,6 @@ module llc_bank #(
     .cand_group          (cand_group),
     .older               (older),
     .buffer_go           (buffer_go),
-    .buffer_entry        (buffer_entry),
     .buffer_id           (buffer_id),
     .buffer_completion   (buffer_completion),
     .picked              (picked),
@@ -425,12 +438,17 @@ module llc_bank #(
     .pick_lane           (pick_lane),
     .drop_release        (drop_release),
     .drop_slot           (drop_slot),
-    .cpl_event           (cpl_event),
-    .cpl_event_entry     (cpl_event_entry),
+    .return_slot         (return_slot),
+    .buffer_return_slot  (buffer_return_slot),
+    .order_line          (order_line),
+    .order_victim        (order_victim),
+    .order_has_victim    (order_has_victim),
+    .slot_match          (slot_match),
+    .slot_release        (slot_release),
+    .lane_match          (lane_match),
+    .lane_release        (lane_cpl_push),
     .lane_cpl_event      (lane_push),
-    .lane_cpl_event_entry (lane_push_entry),
-    .leave_event         (leave_event),
-    .leave_event_entry   (leave_event_entry)
+    .lane_cpl_event_entry (lane_push_entry)
   );
 
   // REFRESH
@@ -478,6 +496,7 @@ module llc_bank #(
     .older            (older),
     .preread_entry    (preread_entry),
     .return_free_base (return_free_base),
+    .return_free_bonus (return_free_bonus),
     .cpl_room_next    (cpl_room_next),
     .stream_busy_next (lane_stream_busy),
     .block_next       (block_next),
@@ -505,14 +524,14 @@ module llc_bank #(
   );
 
   // WRITE BUFFER
-  wire [1:0]   lane_want_low;
-  wire [1:0]   lane_want_high;
-  wire [11:0]  lane_slot;
-  wire [1:0]   grant_low;
-  wire [1:0]   grant_high;
+  wire [3:0]   lane_want_low;
+  wire [3:0]   lane_want_high;
+  wire [23:0]  lane_slot;
+  wire [3:0]   grant_low;
+  wire [3:0]   grant_high;
   wire [255:0] read_low;
   wire [255:0] read_high;
-  wire [1:0]   lane_release;
+  wire [3:0]   lane_release;
   wire [63:0]  take_mask;
 
   llc_write_buffer u_write_buffer (
@@ -528,8 +547,9 @@ module llc_bank #(
     .line_slot      (data_done_slot),
     .line_partial   (data_done_partial),
     .lookup_slot    (data_lookup_slot),
-    .lookup_full    (data_lookup_full),
+    .line_count     (data_line_count),
     .lookup_partial (data_lookup_partial),
+    .lane_take      (lane_take),
     .enable_slot    (take_slot),
     .enable_mask    (take_mask),
     .lane_want_low  (lane_want_low),
@@ -553,8 +573,8 @@ module llc_bank #(
   wire [11:0]           quarter_slot;
   wire [511:0]          quarter_data;
   wire [7:0]            quarter_double;
-  wire [3:0]            merge_valid_0;
-  wire [3:0]            merge_valid_1;
+  wire [3:0]            merge_valid_north;
+  wire [3:0]            merge_valid_south;
   wire [GROUPS-1:0]     fill;
   wire [GROUPS-1:0]     fill_word;
   wire [GROUPS*5-1:0]   fill_slot;
@@ -580,7 +600,6 @@ module llc_bank #(
     .pick_group        (pick_group),
     .pick_ring         (pick_ring),
     .pick_slot         (return_slot),
-    .pick_lane         (pick_lane),
     .pick_beat_lane    (pick_beat_lane),
     .pick_fill         (pick_read_request),
     .pick_fill_slot    (alloc_slot),
@@ -588,8 +607,8 @@ module llc_bank #(
     .quarter_slot      (quarter_slot),
     .quarter_data      (quarter_data),
     .quarter_double    (quarter_double),
-    .merge_valid_0     (merge_valid_0),
-    .merge_valid_1     (merge_valid_1),
+    .merge_valid_north (merge_valid_north),
+    .merge_valid_south (merge_valid_south),
     .fill              (fill),
     .fill_word         (fill_word),
     .fill_slot         (fill_slot),
@@ -612,20 +631,26 @@ module llc_bank #(
   );
 
   // WRITE LANES
-  wire [57:0]       pick_record;
-  wire [1:0]        lane_cpl_push;
-  wire [3:0]        lane_cpl_entry [0:1];
-  wire [57:0]       lane_cpl_data  [0:1];
-  wire [GROUPS-1:0] lane_beat_valid [0:1];
-  wire [GROUPS-1:0] lane_beat_group [0:1];
-  wire [143:0]      lane_beat_data  [0:1];
-  wire [1:0]        lane_valid;
+  // Two lanes serve each tier. Each lane streams a WRITE's four beats in
+  // four cycles, so two lanes would cap writes at exactly the line rate
+  // and lose rate at every group conflict. The first lane of each tier
+  // also merges partial writes.
+  wire [57:0]     pick_record;
+  wire [3:0]      lane_cpl_entry [0:3];
+  wire [57:0]     lane_cpl_data  [0:3];
+  wire [HALF-1:0] lane_beat_valid [0:3];
+  wire [HALF-1:0] lane_beat_group [0:3];
+  wire [143:0]    lane_beat_data  [0:3];
+  wire [3:0]      lane_valid;
 
   genvar lane;
   generate
-    for (lane = 0; lane < 2; lane = lane + 1) begin : g_lane
+    for (lane = 0; lane < 4; lane = lane + 1) begin : g_lane
+      localparam SOUTH = lane / 2;
+
       llc_write_lane #(
-        .GROUPS (GROUPS)
+        .WIDTH (HALF),
+        .MERGE ((lane % 2) == 0)
       ) u_write_lane (
         .clk              (core_clk),
         .rst_n            (core_reset_n),
@@ -643,7 +668,7 @@ module llc_bank #(
         .read_low         (read_low),
         .read_high        (read_high),
         .slot_release     (lane_release[lane]),
-        .merge_valid      ((lane == 0) ? merge_valid_0 : merge_valid_1),
+        .merge_valid      ((SOUTH != 0) ? merge_valid_south : merge_valid_north),
         .merge_data       (quarter_data),
         .merge_double     (quarter_double),
         .free             (lane_free[lane]),
@@ -653,19 +678,23 @@ module llc_bank #(
         .poisoned         (lane_poisoned[lane]),
         .stream_busy_next (lane_stream_busy[lane]),
         .pick             (write_pick[lane]),
-        .pick_group       (pick_group),
+        .pick_group       (pick_group[SOUTH*HALF +: HALF]),
         .pick_cpl         (~pick_ring),
         .pick_entry       (pick_entry),
         .pick_completion  (pick_record),
         .cpl_push         (lane_cpl_push[lane]),
         .cpl_entry        (lane_cpl_entry[lane]),
         .cpl_data         (lane_cpl_data[lane]),
+        .order_line       (order_line),
+        .order_victim     (order_victim),
+        .order_has_victim (order_has_victim),
+        .order_match      (lane_match[lane]),
         .beat_valid       (lane_valid[lane]),
         .beat_group       (lane_beat_group[lane]),
         .beat_data        (lane_beat_data[lane])
       );
 
-      assign lane_beat_valid[lane] = lane_beat_group[lane] & {GROUPS{lane_valid[lane]}};
+      assign lane_beat_valid[lane] = lane_beat_group[lane] & {HALF{lane_valid[lane]}};
     end
   endgenerate
 
@@ -673,9 +702,12 @@ module llc_bank #(
   genvar slice;
   generate
     for (slice = 0; slice < GROUPS; slice = slice + 1) begin : g_group
-      wire       lookup_present_one;
-      wire [4:0] lookup_slot_one;
-      wire       lookup_valid_one;
+      localparam FIRST = (slice / HALF) * 2;
+      localparam PLACE = slice % HALF;
+
+      wire       first_beat;
+
+      assign first_beat = lane_beat_valid[FIRST][PLACE];
 
       llc_group_edge #(
         .LINE_W (LINE_W)
@@ -688,8 +720,8 @@ module llc_bank #(
         .grp_cmd_valid (cmd_valid_q[slice]),
         .grp_cmd_op    (grp_cmd_op[slice*2 +: 2]),
         .grp_cmd_line  (grp_cmd_line[slice*LINE_W +: LINE_W]),
-        .wr_valid      (lane_beat_valid[0][slice] | lane_beat_valid[1][slice]),
-        .wr_beat       (lane_beat_valid[0][slice] ? lane_beat_data[0] : lane_beat_data[1]),
+        .wr_valid      (first_beat | lane_beat_valid[FIRST+1][PLACE]),
+        .wr_beat       (first_beat ? lane_beat_data[FIRST] : lane_beat_data[FIRST+1]),
         .grp_wr_valid  (wr_valid_q[slice]),
         .grp_wr_beat   (grp_wr_beat[slice*144 +: 144]),
         .grp_rd_valid  (grp_rd_valid[slice]),
@@ -700,26 +732,9 @@ module llc_bank #(
         .rd_double     (edge_double[slice*2 +: 2])
       );
 
-      llc_row_buffer #(
-        .LINE_W (LINE_W)
-      ) u_row_buffer (
+      llc_row_buffer u_row_buffer (
         .clk            (core_clk),
         .rst_n          (core_reset_n),
-        .scan_en        (scan_en),
-        .lookup_line    (lookup_line),
-        .lookup_present (lookup_present_one),
-        .lookup_slot    (lookup_slot_one),
-        .lookup_valid   (lookup_valid_one),
-        .alloc          (alloc_event & pick_group[slice]),
-        .alloc_new      (alloc_new),
-        .alloc_slot     (alloc_slot),
-        .alloc_line     (pick_line),
-        .next_slot      (buffer_next_slot[slice*5 +: 5]),
-        .clear          (clear_event & pick_group[slice]),
-        .clear_slot     (pick_buffer_slot),
-        .resolve        (resolve_event & resolve_group[slice]),
-        .resolve_slot   (resolve_slot),
-        .resolve_ok     (resolve_ok),
         .preread        (preread & preread_group[slice]),
         .preread_slot   (preread_slot),
         .fill           (fill[slice]),
@@ -730,40 +745,43 @@ module llc_bank #(
         .read_valid     (buffer_valid[slice]),
         .rdata          (buffer_data[slice*256 +: 256])
       );
-
-      assign lookup_present_group[slice] = lookup_present_one;
-      assign lookup_slot_group[slice*5 +: 5] = lookup_slot_one;
-      assign lookup_valid_group[slice] = lookup_valid_one;
     end
   endgenerate
 
   // RETURN BUFFER
-  // An array line holds its slot from the pick in cycle P to the end of
-  // P+12: command at the pins in P+1, beats at the pins in P+4 to P+7 and
-  // corrected at the edge in P+6 to P+9, quarters written by the end of
-  // P+10, ring beats loaded into the rs_rd register at the ends of P+10 and
-  // P+11, slot released at the end of P+12. Thirteen cycles at one line
-  // every two cycles take seven slots.
+  // An array line picked in cycle P has its command at the pins in P+1 and
+  // its beats there in P+4 to P+7. Its quarters are written in P+7 to
+  // P+10, its completion is pushed in P+10 and its ring beats are on rs_rd
+  // in P+10 and P+11, the fourth quarter straight from the read path. The
+  // slot is released as the ring takes the last beat, so a pick in P+12
+  // can have it again, and it keeps the line's same-line order until then.
+  // Twelve cycles at one line every two cycles take six slots. Two more
+  // absorb the bursts of the pick, because the ring return runs nearly
+  // full at the workload rate.
   wire        line_push;
   wire [57:0] line_data;
 
   llc_return_buffer #(
-    .SLOTS (7)
+    .SLOTS (SLOTS)
   ) u_return_buffer (
     .clk              (core_clk),
     .rst_n            (core_reset_n),
     .scan_en          (scan_en),
     .alloc            (return_take),
-    .alloc_entry      (pick_entry),
     .alloc_id         (pick_id),
     .alloc_completion (pick_completion),
     .alloc_slot       (return_slot),
     .buffer_alloc     (|buffer_go),
-    .buffer_entry     (buffer_entry),
     .buffer_id        (buffer_id),
     .buffer_completion (buffer_completion),
     .buffer_slot      (buffer_return_slot),
     .free_base        (return_free_base),
+    .free_bonus       (return_free_bonus),
+    .order_line       (order_line),
+    .order_victim     (order_victim),
+    .order_has_victim (order_has_victim),
+    .order_match      (slot_match),
+    .release_now      (slot_release),
     .quarter_valid    (quarter_valid),
     .quarter_slot     (quarter_slot),
     .quarter_data     (quarter_data),
@@ -775,17 +793,12 @@ module llc_bank #(
     .cpl_room         (cpl_room),
     .cpl_push         (line_push),
     .cpl_data         (line_data),
-    .cpl_entry        (cpl_event_entry),
     .rs_rd_valid      (rd_valid_q),
     .rs_rd_ready      (rs_rd_ready),
     .rs_rd_data       (rs_rd_data),
     .rs_rd_id         (rs_rd_id),
-    .rs_rd_last       (rs_rd_last),
-    .leave            (leave_event),
-    .leave_entry      (leave_event_entry)
+    .rs_rd_last       (rs_rd_last)
   );
-
-  assign cpl_event = line_push;
 
   // COMPLETIONS
   // A partial write that poisons a word completes ERROR with state M. A
@@ -798,12 +811,15 @@ module llc_bank #(
 
   assign pick_push = pick_valid & (pick_route == ROUTE_NONE);
   assign reserve = pick_valid & (pick_route == ROUTE_WRITE) & ~pick_ring;
-  assign pick_poisoned = (pick_route == ROUTE_WRITE) & (pick_lane ? lane_poisoned[1] : lane_poisoned[0]);
+  assign pick_poisoned = (pick_route == ROUTE_WRITE) & lane_poisoned[pick_lane];
   assign pick_status = pick_poisoned ? STATUS_ERROR : pick_completion[45:43];
   assign pick_record = {pick_id, pick_status, pick_completion[42:0]};
+  // Lanes are picked in different cycles, so at most one pushes at a time
   assign lane_push = |lane_cpl_push;
-  assign lane_push_entry = lane_cpl_push[1] ? lane_cpl_entry[1] : lane_cpl_entry[0];
-  assign lane_push_data = lane_cpl_push[1] ? lane_cpl_data[1] : lane_cpl_data[0];
+  assign lane_push_entry = ({4{lane_cpl_push[0]}} & lane_cpl_entry[0]) | ({4{lane_cpl_push[1]}} & lane_cpl_entry[1])
+                         | ({4{lane_cpl_push[2]}} & lane_cpl_entry[2]) | ({4{lane_cpl_push[3]}} & lane_cpl_entry[3]);
+  assign lane_push_data = ({58{lane_cpl_push[0]}} & lane_cpl_data[0]) | ({58{lane_cpl_push[1]}} & lane_cpl_data[1])
+                        | ({58{lane_cpl_push[2]}} & lane_cpl_data[2]) | ({58{lane_cpl_push[3]}} & lane_cpl_data[3]);
 
   llc_completion_buffer #(
     .DEPTH (8)

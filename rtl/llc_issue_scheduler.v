@@ -11,7 +11,7 @@ module llc_issue_scheduler #(
   input  [15:0]              cand_ring,
   input  [15:0]              cand_buffer,
   input  [15:0]              cand_write,
-  input  [15:0]              cand_write_lane,
+  input  [31:0]              cand_write_lane,
   input  [15:0]              cand_write_cpl,
   input  [15:0]              cand_none,
   input  [16*GROUPS-1:0]     cand_group,
@@ -20,8 +20,9 @@ module llc_issue_scheduler #(
 
   // resources
   input  [3:0]               return_free_base,
+  input                      return_free_bonus,
   input                      cpl_room_next,
-  input  [1:0]               stream_busy_next,
+  input  [3:0]               stream_busy_next,
   input  [GROUPS-1:0]        block_next,
 
   // refresh
@@ -38,11 +39,11 @@ module llc_issue_scheduler #(
   input  [GROUPS-1:0]        pick_group,
   input  [LINE_W-1:0]        pick_line,
   input                      pick_ring,
-  input                      pick_lane,
+  input  [1:0]               pick_lane,
   output                     pick_beat_lane,
   output                     return_take,
   output [15:0]              buffer_go,          // row-buffer READ issued beside the pick
-  output [1:0]               write_pick,
+  output [3:0]               write_pick,
   output [GROUPS-1:0]        busy_next,
   output [GROUPS-1:0]        busy_soon,         // busy next cycle, or a ready access waits for it
 
@@ -63,17 +64,24 @@ module llc_issue_scheduler #(
   localparam [1:0] GRP_REFRESH = 2'd2;
 
   // PICK
-  // Oldest ready entry first. Ready bits and routes are registered, so the
-  // pick is one level of AND-OR over the age matrix.
+  // A ready WRITE goes before any other entry, and within each kind the
+  // oldest goes first. A WRITE waits in its lane, and picking it frees the
+  // lane for the next line, which the write-buffer macros need to stay
+  // busy. Ready bits and routes are registered, so the pick is a masked
+  // AND-OR over the age matrix.
   reg  [15:0] ready_q;
   reg  [31:0] route_q;
   reg  [1:0]  route_or;
+  wire [15:0] write_ready;
   integer     index;
 
   genvar entry;
   generate
     for (entry = 0; entry < 16; entry = entry + 1) begin : g_pick
-      assign picked[entry] = ready_q[entry] & ~|(ready_q & older[entry*16 +: 16]);
+      assign write_ready[entry] = ready_q[entry] & (route_q[entry*2 +: 2] == ROUTE_WRITE);
+      assign picked[entry] = ready_q[entry]
+                           & ~|((route_q[entry*2 +: 2] == ROUTE_WRITE) ? (write_ready & older[entry*16 +: 16])
+                                                                     : (write_ready | (ready_q & older[entry*16 +: 16])));
     end
   endgenerate
 
@@ -196,8 +204,8 @@ module llc_issue_scheduler #(
 
   assign return_take = pick_valid & (route_or == ROUTE_READ) & pick_ring;
   assign free_after = {1'b0, return_free_base} - {4'd0, return_take} - {4'd0, |buffer_q};
-  assign return_avail = free_after >= 5'd1;
-  assign buffer_avail = free_after >= 5'd2;
+  assign return_avail = (free_after >= 5'd1) | return_free_bonus;
+  assign buffer_avail = (free_after >= 5'd2) | ((free_after >= 5'd1) & return_free_bonus);
   assign buffer_go = buffer_q & ~picked;
 
   // READY BITS
@@ -213,7 +221,7 @@ module llc_issue_scheduler #(
 
       assign group_onehot = cand_group[entry*GROUPS +: GROUPS];
       assign array_read = cand_read[entry] & (|(group_onehot & read_free)) & (~cand_ring[entry] | return_avail);
-      assign array_write = cand_write[entry] & (|(group_onehot & write_free)) & ~stream_busy_next[cand_write_lane[entry]]
+      assign array_write = cand_write[entry] & (|(group_onehot & write_free)) & ~stream_busy_next[cand_write_lane[entry*2 +: 2]]
                          & (~cand_write_cpl[entry] | cpl_room_next);
       assign complete = cand_none[entry] & cpl_room_next;
       assign ready_next[entry] = ~picked[entry] & ~buffer_go[entry] & (array_read | array_write | complete);
@@ -245,6 +253,6 @@ module llc_issue_scheduler #(
   endgenerate
 
   assign pick_beat_lane = beat_lane;
-  assign write_pick = {pick_valid & (route_or == ROUTE_WRITE) & pick_lane, pick_valid & (route_or == ROUTE_WRITE) & ~pick_lane};
+  assign write_pick = {4{pick_valid & (route_or == ROUTE_WRITE)}} & ({3'd0, 1'b1} << pick_lane);
 
 endmodule

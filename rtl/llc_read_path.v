@@ -16,7 +16,6 @@ module llc_read_path #(
   input  [GROUPS-1:0]     pick_group,
   input                   pick_ring,         // line leaves on rs_rd, else it merges in a write lane
   input  [2:0]            pick_slot,         // return buffer slot
-  input                   pick_lane,         // write lane of a partial write
   input                   pick_beat_lane,    // beat lane within the group's tier
   input                   pick_fill,         // the line fills the group's row buffer
   input  [4:0]            pick_fill_slot,
@@ -27,9 +26,9 @@ module llc_read_path #(
   output [511:0]          quarter_data,
   output [7:0]            quarter_double,
 
-  // quarters of a line for the write lanes
-  output [3:0]            merge_valid_0,
-  output [3:0]            merge_valid_1,
+  // quarters of a line for the merging write lane of each tier
+  output [3:0]            merge_valid_north,
+  output [3:0]            merge_valid_south,
 
   // row-buffer fills
   output [GROUPS-1:0]     fill,
@@ -78,7 +77,6 @@ module llc_read_path #(
   reg  [1:0]            line_lane  [1:10];
   reg  [10:1]           line_ring;
   reg  [2:0]            line_slot  [1:10];
-  reg  [10:1]           line_wlane;
   reg  [10:1]           line_fill;
   reg  [4:0]            line_fill_slot [1:10];
   reg  [10:1]           line_double;
@@ -175,7 +173,6 @@ module llc_read_path #(
     line_lane[1] <= {pick_index[GROUP_BITS-1], pick_beat_lane};
     line_ring[1] <= pick_ring;
     line_slot[1] <= pick_slot;
-    line_wlane[1] <= pick_lane;
     line_fill[1] <= pick_fill;
     line_fill_slot[1] <= pick_fill_slot;
     line_double[1] <= 1'b0;
@@ -185,7 +182,6 @@ module llc_read_path #(
       line_lane[stage] <= line_lane[stage-1];
       line_ring[stage] <= line_ring[stage-1];
       line_slot[stage] <= line_slot[stage-1];
-      line_wlane[stage] <= line_wlane[stage-1];
       line_fill[stage] <= line_fill[stage-1];
       line_fill_slot[stage] <= line_fill_slot[stage-1];
       line_double[stage] <= line_double[stage-1] | ((stage > 7) ? (|lane_double[line_lane[stage-1]]) : 1'b0);
@@ -206,8 +202,8 @@ module llc_read_path #(
       assign quarter_slot[quarter*3 +: 3] = line_slot[7+quarter];
       assign quarter_data[quarter*128 +: 128] = lane_data[source];
       assign quarter_double[quarter*2 +: 2] = lane_double[source];
-      assign merge_valid_0[quarter] = line_valid[7+quarter] & ~line_ring[7+quarter] & ~line_wlane[7+quarter];
-      assign merge_valid_1[quarter] = line_valid[7+quarter] & ~line_ring[7+quarter] & line_wlane[7+quarter];
+      assign merge_valid_north[quarter] = line_valid[7+quarter] & ~line_ring[7+quarter] & ~source[1];
+      assign merge_valid_south[quarter] = line_valid[7+quarter] & ~line_ring[7+quarter] & source[1];
     end
   endgenerate
 

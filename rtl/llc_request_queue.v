@@ -1,7 +1,8 @@
 // Request queue of 16 entries with stage 4, same-line order, and row-buffer and write-lane bookkeeping.
 module llc_request_queue #(
   parameter GROUPS = 16,
-  parameter LINE_W = 10
+  parameter LINE_W = 10,
+  parameter SLOTS = 7
 ) (
   input                   clk,
   input                   rst_n,
@@ -36,7 +37,7 @@ module llc_request_queue #(
 
   // WRITE BUFFER
   output [5:0]            data_lookup_slot,
-  input                   data_lookup_full,
+  input  [6:0]            data_line_count,   // lines received, in sequence
   input                   data_lookup_partial,
   input                   data_done,
   input  [5:0]            data_done_slot,
@@ -64,12 +65,12 @@ module llc_request_queue #(
   output [4:0]            preread_slot,
   output [15:0]           preread_entry,
 
-  // WRITE LANES
-  input  [1:0]            lane_free,
-  input  [7:0]            lane_entry,        // {lane 1, lane 0}
-  input  [1:0]            lane_loaded,
-  input  [1:0]            lane_staged,
-  output [1:0]            lane_take,
+  // WRITE LANES, TWO PER TIER
+  input  [3:0]            lane_free,
+  input  [15:0]           lane_entry,
+  input  [3:0]            lane_loaded,
+  input  [3:0]            lane_staged,
+  output [3:0]            lane_take,
   output [3:0]            take_entry,
   output [5:0]            take_slot,
   output                  take_partial,
@@ -79,7 +80,7 @@ module llc_request_queue #(
   output [15:0]           cand_ring,
   output [15:0]           cand_buffer,
   output [15:0]           cand_write,
-  output [15:0]           cand_write_lane,
+  output [31:0]           cand_write_lane,
   output [15:0]           cand_write_cpl,
   output [15:0]           cand_none,
   output [16*GROUPS-1:0]  cand_group,
@@ -87,7 +88,6 @@ module llc_request_queue #(
 
   // ROW-BUFFER READ ISSUED BESIDE THE PICK
   input  [15:0]           buffer_go,
-  output [3:0]            buffer_entry,
   output [11:0]           buffer_id,
   output [45:0]           buffer_completion,
 
@@ -103,17 +103,25 @@ module llc_request_queue #(
   output                  pick_read_request,
   output                  pick_buffer_present,
   output [4:0]            pick_buffer_slot,
-  output                  pick_lane,
+  output [1:0]            pick_lane,
   output                  drop_release,
   output [5:0]            drop_slot,
 
-  // RETURN BUFFER EVENTS
-  input                   cpl_event,
-  input  [3:0]            cpl_event_entry,
+  // LINES IN FLIGHT
+  // A READ or WRITE leaves the queue at its pick. Its return-buffer slot or
+  // write lane keeps the line's order until the slot is released or the
+  // lane pushes the completion.
+  input  [2:0]            return_slot,       // slot that a READ picked now takes
+  input  [2:0]            buffer_return_slot,
+  output [39:0]           order_line,        // request in stage 4
+  output [39:0]           order_victim,
+  output                  order_has_victim,
+  input  [SLOTS-1:0]      slot_match,
+  input  [SLOTS-1:0]      slot_release,
+  input  [3:0]            lane_match,
+  input  [3:0]            lane_release,
   input                   lane_cpl_event,
-  input  [3:0]            lane_cpl_event_entry,
-  input                   leave_event,
-  input  [3:0]            leave_event_entry
+  input  [3:0]            lane_cpl_event_entry
 );
 
   function integer log2;
@@ -126,6 +134,7 @@ module llc_request_queue #(
   endfunction
 
   localparam GROUP_BITS = log2(GROUPS);
+  localparam HALF = GROUPS / 2;
 
   localparam [2:0] OP_READ = 3'd0;
   localparam [2:0] OP_WRITE = 3'd1;
@@ -213,7 +222,7 @@ module llc_request_queue #(
   );
 
   // STAGE 4 REGISTER
-  reg  [5:0]        data_sequence;
+  reg  [6:0]        data_sequence;
   reg  [GROUPS-1:0] s4_group;
   reg  [LINE_W-1:0] s4_loc;
   reg               s4_located;
@@ -223,7 +232,8 @@ module llc_request_queue #(
   reg  [11:0]       s4_id;
   reg  [2:0]        s4_status;
   reg  [2:0]        s4_state;
-  reg  [5:0]        s4_slot;
+  reg  [6:0]        s4_sequence;
+  wire [5:0]        s4_slot;
   reg               s4_consume;
   reg               s4_write;
   reg               s4_ring;
@@ -236,13 +246,13 @@ module llc_request_queue #(
   always @(posedge clk) begin
     if (!rst_n) begin
       s4_valid <= 1'b0;
-      data_sequence <= 6'd0;
+      data_sequence <= 7'd0;
       s4_present <= 1'b0;
       s4_buffer_slot <= 5'd0;
       s4_buffer_valid <= 1'b0;
     end else begin
       s4_valid <= s4_valid_next;
-      data_sequence <= data_sequence + {5'd0, accept & s3_consume};
+      data_sequence <= data_sequence + {6'd0, accept & s3_consume};
       if (accept) begin
         s4_present <= s3_present;
         s4_buffer_slot <= s3_slot;
@@ -270,7 +280,7 @@ module llc_request_queue #(
     s4_id <= out_id;
     s4_status <= out_status;
     s4_state <= out_cpl_state;
-    s4_slot <= data_sequence;
+    s4_sequence <= data_sequence;
     s4_consume <= s3_consume;
     s4_write <= s3_write;
     s4_ring <= s3_ring;
@@ -279,6 +289,7 @@ module llc_request_queue #(
   end
 
   assign stage4_group = s4_group & {GROUPS{s4_valid}};
+  assign s4_slot = s4_sequence[5:0];
   assign data_lookup_slot = s4_slot;
 
   // STAGE 4 ROW-BUFFER STATE
@@ -325,8 +336,15 @@ module llc_request_queue #(
   wire s4_read_pending;
   wire s4_none;
 
-  assign s4_here = s4_consume & (data_lookup_full | (data_done & (data_done_slot == s4_slot)));
-  assign s4_partial = s4_here & (data_lookup_full ? data_lookup_partial : data_done_partial);
+  // A slot can still hold the line of 64 requests earlier, so whether this
+  // request's line is in comes from the count of lines received.
+  wire [6:0] data_lead;
+  wire       s4_stored;
+
+  assign data_lead = data_line_count - s4_sequence - 7'd1;
+  assign s4_stored = data_lead < 7'd64;
+  assign s4_here = s4_consume & (s4_stored | (data_done & (data_done_slot == s4_slot)));
+  assign s4_partial = s4_here & (s4_stored ? data_lookup_partial : data_done_partial);
   assign s4_read_pending = s4_ring | (s4_write & s4_write_need & s4_partial);
   assign s4_none = ~s4_ring & ~s4_write_need;
 
@@ -337,7 +355,8 @@ module llc_request_queue #(
   wire [15:0]          entry_ring;
   wire [15:0]          entry_buffer;
   wire [15:0]          entry_write;
-  wire [15:0]          entry_lane;
+  wire [31:0]          entry_lane;
+  wire [15:0]          entry_tier;
   wire [15:0]          entry_none;
   wire [15:0]          entry_read_request;
   wire [15:0]          entry_present;
@@ -354,10 +373,23 @@ module llc_request_queue #(
   wire [16*6-1:0]      entry_data_slot;
   wire [255:0]         age_matrix;
   wire [15:0]          take_onehot;
-  wire                 take_any;
-  wire                 take_lane;
+  wire [1:0]           take_lane;
   wire [15:0]          staged;
   wire [15:0]          loaded;
+  wire                 pick_retires;
+  wire [SLOTS+3:0]     pick_holder;
+  wire [SLOTS+3:0]     buffer_holder;
+  wire [SLOTS+3:0]     holder_match;
+  wire [SLOTS+3:0]     holder_release;
+
+  // An entry that retires at its pick hands its dependants to its slot or
+  // lane. A FILL with a victim stays until its completion is pushed.
+  assign pick_retires = |(picked & retire);
+  assign pick_holder = {({3'd0, pick_retires & (pick_route == ROUTE_WRITE) & ~pick_ring} << pick_lane),
+                        ({{(SLOTS-1){1'b0}}, pick_retires & (pick_route == ROUTE_READ)} << return_slot)};
+  assign buffer_holder = {4'd0, {{(SLOTS-1){1'b0}}, |buffer_go} << buffer_return_slot};
+  assign holder_match = {lane_match, slot_match};
+  assign holder_release = {lane_release, slot_release};
 
   genvar entry;
   generate
@@ -377,7 +409,6 @@ module llc_request_queue #(
       reg               write_q;
       reg               ring_q;
       reg               read_request_q;
-      reg               none_q;
       wire              field_clk;
 
       llc_clock_gate u_field_gate (
@@ -402,48 +433,58 @@ module llc_request_queue #(
         write_q <= s4_write;
         ring_q <= s4_ring;
         read_request_q <= s4_read_request;
-        none_q <= s4_none;
       end
 
-      // same-line match of the request in stage 4
+      // Same-line match of the request in stage 4. A later request whose
+      // victim is this entry's line, or shares its victim, also shares its
+      // location, so the location compare covers both.
       wire line_line;
       wire line_victim;
-      wire victim_line;
-      wire victim_victim;
       wire location;
 
       assign line_line = s4_line == line_q;
       assign line_victim = has_victim_q & (s4_line == victim_q);
-      assign victim_line = s4_has_victim & (s4_victim == line_q);
-      assign victim_victim = s4_has_victim & has_victim_q & (s4_victim == victim_q);
       assign location = s4_located & located_q & (|(s4_group & group_q)) & (s4_loc == loc_q);
-      assign entry_match[entry] = valid_q[entry] & (line_line | line_victim | victim_line | victim_victim | location);
+      assign entry_match[entry] = valid_q[entry] & (line_line | line_victim | location);
 
       // dynamic state
-      reg        valid_r;
-      reg        here_q;
-      reg        partial_q;
-      reg        read_pending_q;
-      reg        write_pending_q;
-      reg        cpl_done_q;
-      reg        data_pending_q;
-      reg        lane_held_q;
-      reg        lane_q;
-      reg        present_q;
-      reg  [4:0] buffer_slot_q;
-      reg        buffer_valid_q;
-      reg        buffer_cand;
-      reg        stage_cand;
-      reg [15:0] dep_q;
-      reg [15:0] older_q;
-      wire       mine;
-      wire       data_arrives;
-      wire       present_next;
-      wire [4:0] buffer_slot_next;
-      wire       buffer_valid_next;
+      reg             valid_r;
+      reg             here_q;
+      reg             partial_q;
+      reg             read_pending_q;
+      reg             write_pending_q;
+      reg             none_pending_q;
+      reg             lane_cpl_q;
+      reg             slot_busy_q;
+      reg  [2:0]      slot_index_q;
+      reg             lane_held_q;
+      reg  [1:0]      lane_q;
+      reg             present_q;
+      reg  [4:0]      buffer_slot_q;
+      reg             buffer_valid_q;
+      reg             buffer_cand;
+      reg             stage_cand;
+      reg  [15:0]     dep_q;
+      reg  [SLOTS+3:0] hold_q;
+      reg  [15:0]     older_q;
+      wire            mine;
+      wire            data_arrives;
+      wire            present_next;
+      wire [4:0]      buffer_slot_next;
+      wire            buffer_valid_next;
+      wire            read_pending_next;
+      wire            write_pending_next;
+      wire            none_pending_next;
+      wire            lane_cpl_next;
+      wire            slot_busy_next;
+      wire            ring_pick;
+      wire [15:0]     dep_source;
+      wire [SLOTS+3:0] hold_source;
+      wire [SLOTS+3:0] hold_next;
 
       assign mine = picked[entry];
       assign data_arrives = valid_q[entry] & consume_q & ~here_q & data_done & (data_done_slot == slot_q);
+      assign ring_pick = mine & (pick_route == ROUTE_READ) & ring_q;
 
       llc_buffer_track #(
         .GROUPS (GROUPS),
@@ -471,6 +512,27 @@ module llc_request_queue #(
         .valid_next    (buffer_valid_next)
       );
 
+      // An entry retires at its last pick, except that a WRITE waits for its
+      // lane to push the completion, and a FILL whose dirty victim leaves
+      // on rs_rd waits until that line's slot is released.
+      assign read_pending_next = (read_pending_q & ~(mine & (pick_route == ROUTE_READ)) & ~buffer_go[entry])
+                               | (data_arrives & write_q & write_pending_q & data_done_partial);
+      assign write_pending_next = write_pending_q & ~(mine & (pick_route == ROUTE_WRITE));
+      assign none_pending_next = none_pending_q & ~(mine & (pick_route == ROUTE_NONE));
+      assign lane_cpl_next = (lane_cpl_q | (mine & (pick_route == ROUTE_WRITE) & ~ring_q & has_victim_q))
+                           & ~(lane_cpl_event & (lane_cpl_event_entry == entry));
+      assign slot_busy_next = (slot_busy_q & ~slot_release[slot_index_q]) | (ring_pick & write_pending_q);
+      assign retire[entry] = valid_q[entry] & ~read_pending_next & ~write_pending_next & ~none_pending_next
+                           & ~lane_cpl_next & ~slot_busy_next;
+
+      // Dependants of an entry that retires into a slot or lane wait on it
+      assign dep_source = alloc_onehot[entry] ? entry_match : dep_q;
+      assign hold_source = alloc_onehot[entry] ? holder_match : hold_q;
+      assign hold_next = (hold_source
+                       | ({(SLOTS+4){|(dep_source & picked)}} & pick_holder)
+                       | ({(SLOTS+4){|(dep_source & buffer_go)}} & buffer_holder))
+                       & ~holder_release;
+
       always @(posedge clk) begin
         if (!rst_n) begin
           valid_r <= 1'b0;
@@ -478,77 +540,82 @@ module llc_request_queue #(
           partial_q <= 1'b0;
           read_pending_q <= 1'b0;
           write_pending_q <= 1'b0;
-          cpl_done_q <= 1'b0;
-          data_pending_q <= 1'b0;
+          none_pending_q <= 1'b0;
+          lane_cpl_q <= 1'b0;
+          slot_busy_q <= 1'b0;
+          slot_index_q <= 3'd0;
           lane_held_q <= 1'b0;
-          lane_q <= 1'b0;
+          lane_q <= 2'd0;
           present_q <= 1'b0;
           buffer_slot_q <= 5'd0;
           buffer_valid_q <= 1'b0;
           buffer_cand <= 1'b0;
           stage_cand <= 1'b0;
           dep_q <= 16'd0;
+          hold_q <= {(SLOTS+4){1'b0}};
           older_q <= 16'd0;
-        end else if (alloc_onehot[entry]) begin
-          valid_r <= 1'b1;
-          here_q <= s4_here;
-          partial_q <= s4_partial;
-          read_pending_q <= s4_read_pending;
-          write_pending_q <= s4_write_need;
-          cpl_done_q <= 1'b0;
-          data_pending_q <= 1'b0;
-          lane_held_q <= 1'b0;
-          present_q <= s4_present_next;
-          buffer_slot_q <= s4_slot_next;
-          buffer_valid_q <= s4_buffer_next;
-          buffer_cand <= cand_buffer[entry] & (|(s4_group & busy_next)) & ~preread_entry[entry];
-          stage_cand <= 1'b0;
-          dep_q <= entry_match;
-          older_q <= valid_q;
         end else begin
-          valid_r <= valid_r & ~retire[entry];
-          if (data_arrives) begin
-            here_q <= 1'b1;
-            partial_q <= data_done_partial;
+          dep_q <= dep_source & ~retire;
+          hold_q <= hold_next;
+          if (alloc_onehot[entry]) begin
+            valid_r <= 1'b1;
+            here_q <= s4_here;
+            partial_q <= s4_partial;
+            read_pending_q <= s4_read_pending;
+            write_pending_q <= s4_write_need;
+            none_pending_q <= s4_none;
+            lane_cpl_q <= 1'b0;
+            slot_busy_q <= 1'b0;
+            lane_held_q <= 1'b0;
+            present_q <= s4_present_next;
+            buffer_slot_q <= s4_slot_next;
+            buffer_valid_q <= s4_buffer_next;
+            buffer_cand <= cand_buffer[entry] & (|(s4_group & busy_next)) & ~preread_entry[entry];
+            stage_cand <= 1'b0;
+            older_q <= valid_q;
+          end else begin
+            valid_r <= valid_r & ~retire[entry];
+            if (data_arrives) begin
+              here_q <= 1'b1;
+              partial_q <= data_done_partial;
+            end
+            read_pending_q <= read_pending_next;
+            write_pending_q <= write_pending_next;
+            none_pending_q <= none_pending_next;
+            lane_cpl_q <= lane_cpl_next;
+            slot_busy_q <= slot_busy_next;
+            if (ring_pick)
+              slot_index_q <= return_slot;
+            lane_held_q <= (lane_held_q | take_onehot[entry]) & ~(mine & (pick_route == ROUTE_WRITE));
+            if (take_onehot[entry])
+              lane_q <= take_lane;
+            present_q <= present_next;
+            buffer_slot_q <= buffer_slot_next;
+            buffer_valid_q <= buffer_valid_next;
+            buffer_cand <= cand_buffer[entry] & (|(group_q & busy_next)) & ~mine & ~buffer_go[entry] & ~preread_entry[entry];
+            stage_cand <= valid_q[entry] & write_pending_q & here_q & ~lane_held_q & deps_ok[entry] & ~take_onehot[entry];
+            older_q <= older_q & ~alloc_onehot;
           end
-          read_pending_q <= (read_pending_q & ~(mine & (pick_route == ROUTE_READ)) & ~buffer_go[entry])
-                          | (data_arrives & write_q & write_pending_q & data_done_partial);
-          write_pending_q <= write_pending_q & ~(mine & (pick_route == ROUTE_WRITE));
-          cpl_done_q <= cpl_done_q
-                      | (mine & (pick_route == ROUTE_NONE))
-                      | (cpl_event & (cpl_event_entry == entry))
-                      | (lane_cpl_event & (lane_cpl_event_entry == entry));
-          data_pending_q <= (data_pending_q & ~(leave_event & (leave_event_entry == entry)))
-                          | buffer_go[entry]
-                          | (mine & (pick_route == ROUTE_READ) & ring_q);
-          lane_held_q <= (lane_held_q | take_onehot[entry]) & ~(mine & (pick_route == ROUTE_WRITE));
-          if (take_onehot[entry])
-            lane_q <= take_lane;
-          present_q <= present_next;
-          buffer_slot_q <= buffer_slot_next;
-          buffer_valid_q <= buffer_valid_next;
-          buffer_cand <= cand_buffer[entry] & (|(group_q & busy_next)) & ~mine & ~buffer_go[entry] & ~preread_entry[entry];
-          stage_cand <= valid_q[entry] & write_pending_q & here_q & ~lane_held_q & deps_ok[entry] & ~take_onehot[entry];
-          dep_q <= dep_q & ~alloc_onehot;
-          older_q <= older_q & ~alloc_onehot;
         end
       end
 
       assign valid_q[entry] = valid_r;
 
       // WRITE LANE STATE
-      assign staged[entry] = (lane_staged[0] & (lane_entry[3:0] == entry)) | (lane_staged[1] & (lane_entry[7:4] == entry));
-      assign loaded[entry] = (lane_loaded[0] & (lane_entry[3:0] == entry)) | (lane_loaded[1] & (lane_entry[7:4] == entry));
+      assign staged[entry] = (lane_staged[0] & (lane_entry[3:0] == entry)) | (lane_staged[1] & (lane_entry[7:4] == entry))
+                           | (lane_staged[2] & (lane_entry[11:8] == entry)) | (lane_staged[3] & (lane_entry[15:12] == entry));
+      assign loaded[entry] = (lane_loaded[0] & (lane_entry[3:0] == entry)) | (lane_loaded[1] & (lane_entry[7:4] == entry))
+                           | (lane_loaded[2] & (lane_entry[11:8] == entry)) | (lane_loaded[3] & (lane_entry[15:12] == entry));
 
       // ENTRY OUTPUTS
-      assign deps_ok[entry] = ~|(dep_q & valid_q);
-      assign retire[entry] = valid_q[entry] & ~read_pending_q & ~write_pending_q & cpl_done_q & ~data_pending_q;
+      assign deps_ok[entry] = ~|dep_q & ~|hold_q;
       assign entry_read[entry] = valid_q[entry] & read_pending_q & deps_ok[entry] & (ring_q | loaded[entry]);
       assign entry_ring[entry] = ring_q;
       assign entry_buffer[entry] = valid_q[entry] & read_pending_q & read_request_q & buffer_valid_q & cfg_rowbuf_en & deps_ok[entry];
       assign entry_write[entry] = valid_q[entry] & write_pending_q & ~read_pending_q & staged[entry] & deps_ok[entry];
-      assign entry_lane[entry] = lane_q;
-      assign entry_none[entry] = valid_q[entry] & none_q & ~cpl_done_q & deps_ok[entry] & (~consume_q | here_q);
+      assign entry_lane[entry*2 +: 2] = lane_q;
+      assign entry_tier[entry] = |group_q[GROUPS-1:HALF];
+      assign entry_none[entry] = valid_q[entry] & none_pending_q & deps_ok[entry] & (~consume_q | here_q);
       assign entry_read_request[entry] = read_request_q;
       assign entry_present[entry] = present_q;
       assign entry_consume[entry] = consume_q;
@@ -565,20 +632,25 @@ module llc_request_queue #(
 
       // CANDIDATES, WITH THE ENTRY THAT STAGE 4 WRITES NOW
       wire new_entry;
+      wire new_free;
 
       assign new_entry = alloc_onehot[entry];
-      assign cand_read[entry] = new_entry ? (s4_ring & ~|entry_match) : entry_read[entry];
+      assign new_free = ~|entry_match & ~|holder_match;
+      assign cand_read[entry] = new_entry ? (s4_ring & new_free) : entry_read[entry];
       assign cand_ring[entry] = new_entry ? s4_ring : ring_q;
-      assign cand_buffer[entry] = new_entry ? (s4_read_request & s4_buffer_next & cfg_rowbuf_en & ~|entry_match) : entry_buffer[entry];
+      assign cand_buffer[entry] = new_entry ? (s4_read_request & s4_buffer_next & cfg_rowbuf_en & new_free) : entry_buffer[entry];
       assign cand_write[entry] = ~new_entry & entry_write[entry];
-      assign cand_write_lane[entry] = lane_q;
+      assign cand_write_lane[entry*2 +: 2] = lane_q;
       assign cand_write_cpl[entry] = new_entry ? ~s4_ring : ~ring_q;
-      assign cand_none[entry] = new_entry ? (s4_none & ~|entry_match & (~s4_consume | s4_here)) : entry_none[entry];
+      assign cand_none[entry] = new_entry ? (s4_none & new_free & (~s4_consume | s4_here)) : entry_none[entry];
       assign cand_group[entry*GROUPS +: GROUPS] = new_entry ? s4_group : group_q;
     end
   endgenerate
 
   assign older = age_matrix;
+  assign order_line = s4_line;
+  assign order_victim = s4_victim;
+  assign order_has_victim = s4_has_victim;
 
   // ROW-BUFFER PRE-READ
   // One pre-read every two cycles. The oldest queued candidate goes first.
@@ -626,14 +698,24 @@ module llc_request_queue #(
   assign preread_entry = queued_any ? queued_choice : (alloc_onehot & {16{fast}});
 
   // WRITE LANE TAKE
+  // One take a cycle, the oldest candidate whose tier has a lane free. A
+  // partial write needs the first lane of its tier, the one with a merge.
+  wire [15:0] stage_ok;
   wire [15:0] stage_choice;
+  wire [1:0]  tier_free;
   reg  [5:0]  stage_slot;
   reg  [3:0]  stage_index;
   reg         stage_partial;
+  reg         stage_tier;
+  wire        take_any;
+
+  assign tier_free = {lane_free[2] | lane_free[3], lane_free[0] | lane_free[1]};
 
   generate
     for (entry = 0; entry < 16; entry = entry + 1) begin : g_stage
-      assign stage_choice[entry] = stage_cand_q[entry] & ~|(stage_cand_q & age_matrix[entry*16 +: 16]);
+      assign stage_ok[entry] = stage_cand_q[entry]
+                             & (entry_partial_write[entry] ? lane_free[{entry_tier[entry], 1'b0}] : tier_free[entry_tier[entry]]);
+      assign stage_choice[entry] = stage_ok[entry] & ~|(stage_ok & age_matrix[entry*16 +: 16]);
     end
   endgenerate
 
@@ -641,19 +723,21 @@ module llc_request_queue #(
     stage_slot = 6'd0;
     stage_index = 4'd0;
     stage_partial = 1'b0;
+    stage_tier = 1'b0;
     for (index = 0; index < 16; index = index + 1) begin
       if (stage_choice[index]) begin
         stage_slot = stage_slot | entry_data_slot[index*6 +: 6];
         stage_index = stage_index | index[3:0];
         stage_partial = stage_partial | entry_partial_write[index];
+        stage_tier = stage_tier | entry_tier[index];
       end
     end
   end
 
-  assign take_any = (|stage_cand_q) & (|lane_free);
-  assign take_lane = ~lane_free[0];
-  assign take_onehot = stage_choice & {16{take_any}};
-  assign lane_take = {take_any & ~lane_free[0], take_any & lane_free[0]};
+  assign take_any = |stage_ok;
+  assign take_lane = {stage_tier, ~stage_partial & ~lane_free[{stage_tier, 1'b0}]};
+  assign take_onehot = stage_choice;
+  assign lane_take = {4{take_any}} & ({3'd0, 1'b1} << take_lane);
   assign take_entry = stage_index;
   assign take_slot = stage_slot;
   assign take_partial = stage_partial;
@@ -669,7 +753,7 @@ module llc_request_queue #(
   reg              pick_ring_or;
   reg              pick_request_or;
   reg              pick_present_or;
-  reg              pick_lane_or;
+  reg [1:0]        pick_lane_or;
   reg              pick_consume_or;
 
   always @(*) begin
@@ -683,7 +767,7 @@ module llc_request_queue #(
     pick_ring_or = 1'b0;
     pick_request_or = 1'b0;
     pick_present_or = 1'b0;
-    pick_lane_or = 1'b0;
+    pick_lane_or = 2'd0;
     pick_consume_or = 1'b0;
     for (index = 0; index < 16; index = index + 1) begin
       if (picked[index]) begin
@@ -697,7 +781,7 @@ module llc_request_queue #(
         pick_ring_or = pick_ring_or | entry_ring[index];
         pick_request_or = pick_request_or | entry_read_request[index];
         pick_present_or = pick_present_or | entry_present[index];
-        pick_lane_or = pick_lane_or | entry_lane[index];
+        pick_lane_or = pick_lane_or | entry_lane[index*2 +: 2];
         pick_consume_or = pick_consume_or | entry_consume[index];
       end
     end
@@ -724,7 +808,6 @@ module llc_request_queue #(
     end
   end
 
-  assign buffer_entry = buffer_index;
   assign buffer_id = buffer_id_or;
   assign buffer_completion = buffer_completion_or;
 

@@ -8,19 +8,25 @@ module llc_return_buffer #(
 
   // an array READ bound for rs_rd picked
   input          alloc,
-  input  [3:0]   alloc_entry,
   input  [11:0]  alloc_id,
   input  [45:0]  alloc_completion,     // {status, state, addr}
   output [2:0]   alloc_slot,
 
   // a row-buffer READ issued beside the pick
   input          buffer_alloc,
-  input  [3:0]   buffer_entry,
   input  [11:0]  buffer_id,
   input  [45:0]  buffer_completion,
   output [2:0]   buffer_slot,
 
   output [3:0]   free_base,            // slots free next cycle before this cycle's issues
+  output         free_bonus,           // one more is freed by the last beat leaving now
+
+  // same-line order of the request in stage 4 against the lines held here
+  input  [39:0]  order_line,
+  input  [39:0]  order_victim,
+  input          order_has_victim,
+  output [SLOTS-1:0] order_match,
+  output [SLOTS-1:0] release_now,
 
   // array quarters
   input  [3:0]   quarter_valid,
@@ -38,15 +44,12 @@ module llc_return_buffer #(
   input          cpl_room,
   output         cpl_push,
   output [57:0]  cpl_data,
-  output [3:0]   cpl_entry,
 
   output         rs_rd_valid,
   input          rs_rd_ready,
   output [255:0] rs_rd_data,
   output [11:0]  rs_rd_id,
-  output         rs_rd_last,
-  output         leave,
-  output [3:0]   leave_entry
+  output         rs_rd_last
 );
 
   localparam [2:0] STATUS_ERROR = 3'd4;
@@ -55,22 +58,20 @@ module llc_return_buffer #(
   reg  [SLOTS-1:0] held;
   wire [SLOTS-1:0] from_buffer;
   reg  [SLOTS-1:0] started;
-  reg  [SLOTS-1:0] sent;
+  reg  [SLOTS-1:0] sent;                // last beat taken by the ring
   reg  [SLOTS-1:0] cpl_done;
   reg  [3:0]       written [0:SLOTS-1];
   reg  [7:0]       double  [0:SLOTS-1];
   wire [127:0]     data    [0:SLOTS*4-1];
-  wire [3:0]       entry   [0:SLOTS-1];
   wire [57:0]      info    [0:SLOTS-1];   // {id, status, state, addr}
   reg  [2:0]       alloc_q;
   reg  [2:0]       buffer_q;
   wire [SLOTS-1:0] alloc_hit;
   wire [SLOTS-1:0] buffer_hit;
   wire [SLOTS-1:0] take_hit;
-  wire [SLOTS-1:0] release_now;
   wire [SLOTS-1:0] held_next;
   wire [SLOTS-1:0] start_now;
-  wire [SLOTS-1:0] finish_now;
+  wire [SLOTS-1:0] left_now;
   wire [SLOTS-1:0] push_now;
   reg  [SLOTS-1:0] write_now [0:3];
   integer          slot;
@@ -91,7 +92,7 @@ module llc_return_buffer #(
       assign alloc_hit[index] = alloc & (alloc_q == index);
       assign buffer_hit[index] = buffer_alloc & (buffer_q == index);
       assign take_hit[index] = alloc_hit[index] | buffer_hit[index];
-      assign release_now[index] = held[index] & sent[index] & cpl_done[index];
+      assign release_now[index] = held[index] & cpl_done[index] & (sent[index] | left_now[index]);
     end
   endgenerate
 
@@ -110,7 +111,7 @@ module llc_return_buffer #(
     end else begin
       held <= held_next;
       started <= (started | start_now) & ~take_hit;
-      sent <= (sent | finish_now) & ~take_hit;
+      sent <= (sent | left_now) & ~take_hit;
       cpl_done <= (cpl_done | push_now) & ~take_hit;
       for (slot = 0; slot < SLOTS; slot = slot + 1) begin
         if (take_hit[slot]) begin
@@ -163,15 +164,19 @@ module llc_return_buffer #(
   always @(*) begin
     free_count = 4'd0;
     for (slot = 0; slot < SLOTS; slot = slot + 1)
-      free_count = free_count + {3'd0, ~held[slot] | release_now[slot]};
+      free_count = free_count + {3'd0, ~held[slot] | (cpl_done[slot] & sent[slot])};
   end
+
+  // A slot keeps the line's order until its last beat is taken. The
+  // release by the beat taken now is counted apart, because rs_rd_ready
+  // arrives late in the cycle.
+  assign free_bonus = |(left_now & held & cpl_done & ~sent);
 
   // SLOT FIELDS
   generate
     for (index = 0; index < SLOTS; index = index + 1) begin : g_fields
       wire        field_clk;
       reg         from_q;
-      reg  [3:0]  entry_q;
       reg  [57:0] info_q;
       genvar      part;
 
@@ -184,13 +189,16 @@ module llc_return_buffer #(
 
       always @(posedge field_clk) begin
         from_q <= buffer_hit[index];
-        entry_q <= buffer_hit[index] ? buffer_entry : alloc_entry;
         info_q <= buffer_hit[index] ? {buffer_id, buffer_completion} : {alloc_id, alloc_completion};
       end
 
       assign from_buffer[index] = from_q;
-      assign entry[index] = entry_q;
       assign info[index] = info_q;
+
+      // The slot's line is the completion address: the line read, or the
+      // victim of a FILL.
+      assign order_match[index] = held[index]
+                                & ((order_line == info_q[39:0]) | (order_has_victim & (order_victim == info_q[39:0])));
 
       for (part = 0; part < 4; part = part + 1) begin : g_quarter
         wire         data_clk;
@@ -216,15 +224,17 @@ module llc_return_buffer #(
   endgenerate
 
   // COMPLETIONS
-  // A line is complete once its last quarter is written
-  reg [2:0] push_slot;
-  reg       push_any;
+  // A line is complete as its last quarter is written. That quarter's
+  // error flags join the stored ones on the way to the completion.
+  reg  [2:0] push_slot;
+  reg        push_any;
+  wire       last_double;
 
   always @(*) begin
     push_slot = 3'd0;
     push_any = 1'b0;
     for (slot = SLOTS - 1; slot >= 0; slot = slot - 1) begin
-      if (held[slot] & ~cpl_done[slot] & written[slot][3]) begin
+      if (held[slot] & ~cpl_done[slot] & (written[slot][3] | write_now[3][slot])) begin
         push_slot = slot[2:0];
         push_any = 1'b1;
       end
@@ -233,18 +243,18 @@ module llc_return_buffer #(
 
   assign push_now = {{(SLOTS-1){1'b0}}, push_any & cpl_room} << push_slot;
   assign cpl_push = push_any & cpl_room;
-  assign cpl_entry = entry[push_slot];
-  assign cpl_data = {info[push_slot][57:46], (|double[push_slot]) ? STATUS_ERROR : info[push_slot][45:43], info[push_slot][42:0]};
+  assign last_double = quarter_valid[3] & (quarter_slot[11:9] == push_slot) & (|quarter_double[7:6]);
+  assign cpl_data = {info[push_slot][57:46], ((|double[push_slot]) | last_double) ? STATUS_ERROR : info[push_slot][45:43], info[push_slot][42:0]};
 
   // SENDER
   // A row-buffer word that arrives while the sender is free goes straight
-  // to the output register. An array line starts once three quarters are
-  // in, because the fourth is written in that same cycle.
+  // to the output register. An array line starts as its third quarter is
+  // written, and its fourth quarter goes straight into the second beat
+  // when that beat loads as the quarter arrives.
   reg          out_valid;
   reg  [255:0] out_data;
   reg  [11:0]  out_id;
   reg          out_last;
-  reg  [3:0]   out_entry;
   reg          middle;
   reg  [2:0]   current;
   wire         load;
@@ -254,6 +264,7 @@ module llc_return_buffer #(
   wire         start;
   wire [2:0]   start_slot;
   wire         second_bypass;
+  wire         quarter_bypass;
   wire [255:0] first_data;
   wire [255:0] second_data;
 
@@ -261,7 +272,7 @@ module llc_return_buffer #(
     ready_slot = 3'd0;
     ready_any = 1'b0;
     for (slot = SLOTS - 1; slot >= 0; slot = slot - 1) begin
-      if (held[slot] & ~started[slot] & (from_buffer[slot] ? written[slot][1] : written[slot][2])) begin
+      if (held[slot] & ~started[slot] & written[slot][1] & (from_buffer[slot] | written[slot][2] | write_now[2][slot])) begin
         ready_slot = slot[2:0];
         ready_any = 1'b1;
       end
@@ -273,10 +284,12 @@ module llc_return_buffer #(
   assign start = load & ~middle & (bypass_start | ready_any);
   assign start_slot = bypass_start ? word_slot : ready_slot;
   assign start_now = {{(SLOTS-1){1'b0}}, start} << start_slot;
-  assign finish_now = {{(SLOTS-1){1'b0}}, load & middle} << current;
+  assign left_now = {{(SLOTS-1){1'b0}}, out_valid & rs_rd_ready & out_last} << current;
   assign second_bypass = word_valid & word & (word_slot == current);
+  assign quarter_bypass = quarter_valid[3] & (quarter_slot[11:9] == current);
   assign first_data = bypass_start ? word_data : {data[start_slot*4+1], data[start_slot*4]};
-  assign second_data = second_bypass ? word_data : {data[current*4+3], data[current*4+2]};
+  assign second_data = second_bypass ? word_data
+                     : {quarter_bypass ? quarter_data[511:384] : data[current*4+3], data[current*4+2]};
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -304,7 +317,6 @@ module llc_return_buffer #(
     out_data <= middle ? second_data : first_data;
     out_id <= middle ? info[current][57:46] : info[start_slot][57:46];
     out_last <= middle;
-    out_entry <= middle ? entry[current] : entry[start_slot];
   end
 
   assign alloc_slot = alloc_q;
@@ -314,7 +326,5 @@ module llc_return_buffer #(
   assign rs_rd_data = out_data;
   assign rs_rd_id = out_id;
   assign rs_rd_last = out_last;
-  assign leave = out_valid & rs_rd_ready & out_last;
-  assign leave_entry = out_entry;
 
 endmodule

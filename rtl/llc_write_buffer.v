@@ -17,24 +17,25 @@ module llc_write_buffer (
 
   // state of the slot of the request in stage 4
   input  [5:0]   lookup_slot,
-  output         lookup_full,
+  output [6:0]   line_count,
   output         lookup_partial,
 
-  // byte enables of a slot that a write lane takes
+  // byte enables of the slot that a write lane took last cycle
+  input  [3:0]   lane_take,
   input  [5:0]   enable_slot,
   output [63:0]  enable_mask,
 
   // write lane reads, lane 0 first
-  input  [1:0]   lane_want_low,
-  input  [1:0]   lane_want_high,
-  input  [11:0]  lane_slot,
-  output [1:0]   grant_low,
-  output [1:0]   grant_high,
+  input  [3:0]   lane_want_low,
+  input  [3:0]   lane_want_high,
+  input  [23:0]  lane_slot,
+  output [3:0]   grant_low,
+  output [3:0]   grant_high,
   output [255:0] read_low,
   output [255:0] read_high,
 
   // slots given back
-  input  [1:0]   lane_release,
+  input  [3:0]   lane_release,
   input          drop_release,
   input  [5:0]   drop_slot
 );
@@ -50,7 +51,7 @@ module llc_write_buffer (
   reg  [31:0]  in_enable;
   reg  [31:0]  first_enable;
   reg  [63:0]  slot_busy;
-  reg  [63:0]  slot_full;
+  reg  [6:0]   count_q;
   reg  [63:0]  slot_partial;
   reg  [2:0]   slot_table [0:63];
   reg  [7:0]   table_valid;
@@ -73,6 +74,8 @@ module llc_write_buffer (
 
   assign release_mask = ({64{lane_release[0]}} & (64'd1 << lane_slot[5:0]))
                       | ({64{lane_release[1]}} & (64'd1 << lane_slot[11:6]))
+                      | ({64{lane_release[2]}} & (64'd1 << lane_slot[17:12]))
+                      | ({64{lane_release[3]}} & (64'd1 << lane_slot[23:18]))
                       | ({64{drop_release}} & (64'd1 << drop_slot));
   assign busy_next = (slot_busy | ({64{accept & ~beat}} & (64'd1 << pointer))) & ~release_mask;
 
@@ -109,7 +112,7 @@ module llc_write_buffer (
       pointer <= 6'd0;
       in_valid <= 1'b0;
       slot_busy <= 64'd0;
-      slot_full <= 64'd0;
+      count_q <= 7'd0;
       slot_partial <= 64'd0;
       table_valid <= 8'd0;
     end else begin
@@ -118,7 +121,7 @@ module llc_write_buffer (
       pointer <= pointer_next;
       in_valid <= accept;
       slot_busy <= busy_next;
-      slot_full <= (slot_full | ({64{line_end}} & (64'd1 << in_slot))) & ~release_mask;
+      count_q <= count_q + {6'd0, line_end};
       slot_partial <= (slot_partial | ({64{line_end & ~line_whole}} & (64'd1 << in_slot))) & ~release_mask;
       table_valid <= table_next;
     end
@@ -183,7 +186,14 @@ module llc_write_buffer (
     end
   endgenerate
 
-  assign enable_mask = slot_partial[enable_slot] ? table_mask[slot_table[enable_slot]] : {64{1'b1}};
+  reg [5:0] enable_slot_q;
+
+  always @(posedge clk) begin
+    if (|lane_take)
+      enable_slot_q <= enable_slot;
+  end
+
+  assign enable_mask = slot_partial[enable_slot_q] ? table_mask[slot_table[enable_slot_q]] : {64{1'b1}};
 
   // MACRO PORTS
   // The intake writes in the cycle after each beat is taken and always
@@ -195,12 +205,47 @@ module llc_write_buffer (
 
   assign intake_low = in_valid & ~in_beat;
   assign intake_high = in_valid & in_beat;
-  assign grant_low[0] = lane_want_low[0] & ~intake_low;
-  assign grant_low[1] = lane_want_low[1] & ~intake_low & ~lane_want_low[0];
-  assign grant_high[0] = lane_want_high[0] & ~intake_high;
-  assign grant_high[1] = lane_want_high[1] & ~intake_high & ~lane_want_high[0];
-  assign low_addr = intake_low ? in_slot : (grant_low[0] ? lane_slot[5:0] : lane_slot[11:6]);
-  assign high_addr = intake_high ? in_slot : (grant_high[0] ? lane_slot[5:0] : lane_slot[11:6]);
+  reg [5:0] low_lane_slot;
+  reg [5:0] high_lane_slot;
+
+  // Lanes are served in the order they took their lines. Row k of the age
+  // matrix marks the lanes that took theirs before lane k.
+  reg  [3:0] lane_older [0:3];
+  wire [3:0] lane_waiting;
+
+  assign lane_waiting = lane_want_low | lane_want_high;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      for (index = 0; index < 4; index = index + 1)
+        lane_older[index] <= 4'd0;
+    end else begin
+      for (index = 0; index < 4; index = index + 1)
+        lane_older[index] <= lane_take[index] ? lane_waiting : (lane_older[index] & ~lane_take);
+    end
+  end
+
+  genvar lane;
+  generate
+    for (lane = 0; lane < 4; lane = lane + 1) begin : g_grant
+      assign grant_low[lane] = lane_want_low[lane] & ~|(lane_want_low & lane_older[lane]) & ~intake_low;
+      assign grant_high[lane] = lane_want_high[lane] & ~|(lane_want_high & lane_older[lane]) & ~intake_high;
+    end
+  endgenerate
+
+  always @(*) begin
+    low_lane_slot = 6'd0;
+    high_lane_slot = 6'd0;
+    for (index = 0; index < 4; index = index + 1) begin
+      if (grant_low[index])
+        low_lane_slot = low_lane_slot | lane_slot[index*6 +: 6];
+      if (grant_high[index])
+        high_lane_slot = high_lane_slot | lane_slot[index*6 +: 6];
+    end
+  end
+
+  assign low_addr = intake_low ? in_slot : low_lane_slot;
+  assign high_addr = intake_high ? in_slot : high_lane_slot;
 
   llc_line_ram u_low_ram (
     .clk   (clk),
@@ -224,7 +269,7 @@ module llc_write_buffer (
   assign line_done = line_end;
   assign line_slot = in_slot;
   assign line_partial = ~line_whole;
-  assign lookup_full = slot_full[lookup_slot];
+  assign line_count = count_q;
   assign lookup_partial = slot_partial[lookup_slot];
 
 endmodule
