@@ -15,3 +15,7 @@ layout_stage = FLOW_BUILD_DIR=$(2) FLOW_NETLIST=$(3) FLOW_THREADS=$(TOOL_THREADS
 tool-versions:
 	@$(SYNTHESIS) --version
 	@$(LAYOUT) --version
+
+# EQUIVALENCE
+# $(1) work folder, $(2) synthesized netlist, $(3) layout database, $(4) constraints, $(5) RTL files
+equivalence = EQUIV_THREADS=$(TOOL_THREADS) tools/equiv.sh $(1) $(2) $(3) $(4) $(5)
