@@ -7,7 +7,9 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 
 RTL := $(sort $(wildcard rtl/*.v))
 MODELS := $(sort $(wildcard models/*.v))
-BENCH_SOURCES := $(sort $(wildcard tb/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard tb/*.sv)))
+BENCH_SOURCES := tb/llc_tb_pkg.sv tb/llc_ref_model.sv tb/llc_scoreboard.sv tb/llc_array_model.sv tb/llc_ring_master.sv tb/llc_bank_tb.sv
+BENCH_RUNS := workload latency core_reset ring_reset fill_evict partial_write subbank_stream backpressure ecc regring \
+	refresh_deadline rowbuf_hazard
 BENCH_TOP ?= llc_bank_tb
 FUNC_SDC := constraints/func.sdc
 FLOW_COMMON := flow/config.tcl flow/scan.tcl
@@ -83,20 +85,30 @@ $(BENCH_DIR)/V$(BENCH_TOP): $(BENCH_SOURCES) $(RTL) $(MODELS)
 		$(BENCH_SOURCES) $(RTL) $(MODELS) > $(BENCH_DIR)/build.log 2>&1 || { tail -n 30 $(BENCH_DIR)/build.log; exit 1; }
 
 bench: $(BENCH_DIR)/V$(BENCH_TOP)
-	$(BENCH_DIR)/V$(BENCH_TOP) | tee $(BENCH_DIR)/run.log | tail -n 5
-	@tail -n 1 $(BENCH_DIR)/run.log | grep -qx "BENCH PASS"
+	@failed=0; for run in $(BENCH_RUNS); do \
+		$(BENCH_DIR)/V$(BENCH_TOP) +test=$$run +period_ns=0.847 > $(BENCH_DIR)/$$run.log 2>&1; \
+		if tail -n 1 $(BENCH_DIR)/$$run.log | grep -qx "BENCH PASS"; then echo "PASS $$run"; \
+		else echo "FAIL $$run"; tail -n 5 $(BENCH_DIR)/$$run.log; failed=$$((failed + 1)); fi; \
+	done; test $$failed -eq 0
 
 # SIGN-OFF
 early: $(PNR_DIR)/place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/place.def --out $(BUILD)/signoff_early
 
 signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff_ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
 
-ci: signoff-ci place check early
+ci: signoff-ci place check early equiv
 
 signoff: place
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff
 
 clean:
-	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(BENCH_DIR) $(BUILD)/signoff_early $(BUILD)/signoff_ci $(BUILD)/signoff
+	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(BENCH_DIR) $(BUILD)/equiv $(BUILD)/signoff_early $(BUILD)/signoff_ci $(BUILD)/signoff
+
+# EQUIVALENCE
+# The synthesized netlist and the netlist of the placed database are both proved against the RTL.
+.PHONY: equiv
+
+equiv: $(PNR_DIR)/place.def
+	$(call equivalence,$(BUILD)/equiv,$(SYNTH_DIR)/$(TOP).v,$(PNR_DIR)/place.odb,$(FUNC_SDC),$(RTL))
