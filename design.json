@@ -21,6 +21,7 @@
     "rtl/llc_return_buffer.v",
     "rtl/llc_ring_node.v",
     "rtl/llc_row_buffer.v",
+    "rtl/llc_row_tags.v",
     "rtl/llc_secded40_dec.v",
     "rtl/llc_secded40_enc.v",
     "rtl/llc_secded72_dec.v",

@@ -230,8 +230,10 @@ Throughput and latency
 Group ports (north and south)
 -----------------------------
 
-Group g uses bits ``[g*W +: W]`` of each packed port. Groups 0 to 7 are on
-the north edge and 8 to 15 on the south edge.
+The bank is built with GROUPS = 8 (the accepted range is 4, 8 or 16). Group g
+uses bits ``[g*W +: W]`` of each packed port. Groups 0 to GROUPS/2-1 are on
+the north edge and the rest on the south edge, in group order from west to
+east.
 
 ===============  ===  ======================  ================================
 port             dir  width per group         meaning

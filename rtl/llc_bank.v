@@ -1,6 +1,6 @@
 // Bank controller of one megabyte of eDRAM last-level cache.
 module llc_bank #(
-  parameter GROUPS = 16
+  parameter GROUPS = 8
 ) (
   // RING STOP
   input                                  rs_req_valid,
