@@ -16,7 +16,7 @@ FLOW_COMMON := flow/config.tcl flow/scan.tcl
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan pdn place picture check model bench early signoff-ci ci signoff clean FORCE
+.PHONY: all synth floorplan pdn place picture slack check model bench early signoff-ci ci signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -71,6 +71,9 @@ runs/$(TOP)_place.png: $(PNR_DIR)/place.def flow/picture.tcl
 		|| { tail -n 20 $(PNR_DIR)/picture.log; exit 1; }
 
 # CHECKS
+slack: $(PNR_DIR)/place.def
+	python3 tests/check_slack.py $(PNR_DIR)/place_timing.rpt signoff/pending
+
 check: $(PNR_DIR)/place.def
 	CHECK_DEF=$(PNR_DIR)/place.def openroad -exit -no_init -no_splash tests/check_floorplan.tcl
 
@@ -98,7 +101,7 @@ early: $(PNR_DIR)/place.def
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
 
-ci: signoff-ci place check early equiv
+ci: signoff-ci place slack check early equiv
 
 signoff: place
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff

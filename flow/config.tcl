@@ -32,12 +32,14 @@ foreach macro $macro_masters {
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7*}
 
 # FLOORPLAN
+set group_count 8                      ;# the RTL's GROUPS
 set start_utilization 0.62
 set aspect_ratio 2.6                   ;# width over height
 set die_margin 1.08                    ;# core inset from the die edge, four rows
 set site_name asap7sc7p5t
 set keepout_size 35.0                  ;# fuse bank corner, south-east
-set group_gap_max 30.0                 ;# port registers and edge decoders under a group's pins
+set group_gap_max 90.0                 ;# port registers and edge decoders under a group's pins
+set min_channel 12.0                   ;# between the tag row and each tier
 set tag_channel 8.0                    ;# between back-to-back tag pairs
 set spine_share 0.6                    ;# of the tag row's free width, between the two tag blocks
 set ring_stop_share 0.25               ;# west of the tag blocks; the register ring takes the rest

@@ -43,6 +43,18 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {($cell_area + $macro_area) / $start_utilization}]
 set core_height [snap [expr {sqrt($core_area / $aspect_ratio)}] $row_height]
+
+# The two tiers, the tag row and two channels set a floor on the height, whatever the cell area. Where the floor
+# binds, the aspect ratio is kept and the starting utilization falls below its target.
+set stack_height 0.0
+foreach master_name {fakeram7_64x256 fakeram_256x128 fakeram7_64x256} {
+    set master [[ord::get_db] findMaster $master_name]
+    set stack_height [expr {$stack_height + double([$master getHeight]) / $dbu}]
+}
+set min_height [snap [expr {$stack_height + 2 * $min_channel + $row_height}] $row_height]
+if {$core_height < $min_height} {
+    set core_height $min_height
+}
 set core_width [snap [expr {$core_height * $aspect_ratio}] $site_width]
 set die_width [expr {$core_width + 2 * $die_margin}]
 set die_height [expr {$core_height + 2 * $die_margin}]
@@ -55,7 +67,8 @@ set record [open $build_dir/outline.txt w]
 puts $record [format "cell_area_um2 %.1f" $cell_area]
 puts $record [format "macro_area_um2 %.1f" $macro_area]
 puts $record [format "macros %d" [llength $macros]]
-puts $record [format "start_utilization %.2f" $start_utilization]
+puts $record [format "start_utilization_target %.2f" $start_utilization]
+puts $record [format "start_utilization %.3f" [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
 puts $record [format "core_um %.3f x %.3f" $core_width $core_height]
 puts $record [format "die_um %.3f x %.3f" $die_width $die_height]
 close $record
@@ -153,8 +166,8 @@ set side_room [expr {$core_width - 2 * $block_width}]
 set spine_width [expr {$spine_share * $side_room}]
 set west_x [expr {$core_x0 + [snap [expr {$ring_stop_share * $side_room}] $site_width]}]
 set east_x [expr {$west_x + $block_width + [snap $spine_width $site_width]}]
-if {$tag_y < $south_y + $line_height + 10.0 || $tag_y + $tag_height > $north_y - 10.0} {
-    error "channels between the tag row and the tiers are under 10 um"
+if {$tag_y < $south_y + $line_height + $min_channel || $tag_y + $tag_height > $north_y - $min_channel} {
+    error "channels between the tag row and the tiers are under $min_channel um"
 }
 
 foreach block_x [list $west_x $east_x] first {0 10} {

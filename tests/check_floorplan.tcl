@@ -55,7 +55,8 @@ figure core_um [format "%.3f x %.3f" [um [$core dx]] [um [$core dy]]]
 figure aspect_ratio [format %.3f $aspect]
 figure placed_utilization_pct [format %.1f $utilization]
 expect {abs($aspect - $aspect_ratio) <= 0.05} "core aspect ratio within 0.05 of $aspect_ratio"
-expect {[llength $macros] == 40} "40 macros placed ([llength $macros])"
+set macro_count [expr {24 + $group_count}]
+expect {[llength $macros] == $macro_count} "$macro_count macros placed ([llength $macros])"
 
 set record [open $outline_file]
 set start_area 0.0
@@ -67,7 +68,16 @@ while {[gets $record line] >= 0} {
 close $record
 set start_utilization_pct [expr {100.0 * $start_area / $core_area}]
 figure start_utilization_pct [format %.1f $start_utilization_pct]
-expect {abs($start_utilization_pct - 100.0 * $start_utilization) <= 1.0} "starting utilization within 1 point of [expr {100.0 * $start_utilization}]%"
+set stack_height 0.0
+foreach master_name {fakeram7_64x256 fakeram_256x128 fakeram7_64x256} {
+    set stack_height [expr {$stack_height + [um [[[ord::get_db] findMaster $master_name] getHeight]]}]
+}
+set site_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+set floor_height [expr {$stack_height + 2 * $min_channel + 2 * $site_height}]
+figure height_floor_um [format %.3f $floor_height]
+expect {abs($start_utilization_pct - 100.0 * $start_utilization) <= 1.0 ||
+        ($start_utilization_pct < 100.0 * $start_utilization && [um [$core dy]] <= $floor_height)} \
+    "starting utilization within 1 point of [expr {100.0 * $start_utilization}]%, or below it with the height at the macro stack's floor"
 expect {$utilization <= 80.0} "placed utilization at most 80%"
 
 # KEEP-OUT
@@ -266,7 +276,7 @@ for {set group 1} {$group < $groups} {incr group} {
     }
 }
 figure group_pin_order_misses $out_of_order
-expect {$groups == 16 && $out_of_order == 0} "pins of the $groups groups together and in group order, west to east"
+expect {$groups == $group_count && $out_of_order == 0} "pins of the $groups groups together and in group order, west to east"
 
 # MACRO ORIENTATION
 # Row buffers face their group's gap to the west, the write buffers face group 0 and group 8, tag pairs stand back to
