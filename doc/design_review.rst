@@ -7,10 +7,18 @@ are the faults that review showed, each with its failing case. Rows 13 to 17
 were found when the specification was written from the plan. Every fix is
 in *llc_bank plan* or *llc_bank interface*, and no requirement was relaxed.
 
+Rows 18 to 26 review the changes made after the plan, on the RTL of
+``c5ae120``: eight groups, four write lanes, queue entries released at their
+pick, eight return slots with central row-buffer tags, and the restaged tag
+pipeline. Each change has one row for the case that was worked through it
+and found to hold, and a row for each fault that a case could show. Faults
+marked open are not fixed in the RTL reviewed here.
+
 The last column names the bench run (selected by ``+test=NAME``), the
 Murphi model (``make model``) or the layout run recorded in runs/ that
-covers the row. None of these has been run yet, so no row is closed by a
-result.
+covers the row. The twelve bench runs pass at seed 1 on ``c5ae120``. Rows 1
+to 17 are not closed by any other result, and where a row says that no run
+covers it, none does yet.
 
 .. list-table::
    :header-rows: 1
@@ -162,3 +170,124 @@ result.
      - The row buffer is read on speculation in parallel with the pick, and
        a return register in the spine splits the path.
      - latency, placed timing
+   * - 18
+     - Eight groups (32 macros) on a 525.1 x 202.0 um core. Worked: cells
+       15,868 um² and macros 44,212 um² fill 56.7% of the core. The stack of
+       a tier, the tag row and a tier with two 12 um channels is
+       46.8 + 84 + 46.8 + 24 um plus a row, so the height floor of 202 um
+       binds. North gaps are about 89.7 um and south gaps about 80.7 um
+       after the 35 um keep-out, each for 304 pins (command 14, write beat
+       145, read beat 145). Holds.
+     - none
+     - No change needed.
+     - runs/03
+   * - 19
+     - The spine no longer holds what is placed in it. At 8 groups the
+       free width of the tag row is 525.1 - 2 x 215.2 = 94.7 um, and the
+       spine gets 0.6 of it, 56.8 um by 84 um, or 4,210 um² beside the pLRU
+       macros (plan: about 80 um). The floorplan and the row-tag block put
+       the queue, the return logic and the row-buffer tags there. Their
+       cells that keep their names (flops and clock gates) alone take
+       3,400 um² in the 8-group netlist, 81% of that area
+       before their logic, the scheduler and the completion buffer. At the
+       placement density of 0.60 they need about 5,700 um², so they cannot
+       all stand in the spine, as the issue loop and the pre-read paths
+       assume.
+     - medium
+     - Open. The spine width or the split of the tag row has to be set
+       from these units' area. A smaller return buffer or row-tag store is
+       not an option without a new derivation.
+     - runs/03 placed timing (-153.89 ps), not yet traced to these units
+   * - 20
+     - Four write lanes. Worked: WRITEs to one north group picked in cycles
+       P and P+4 on lanes 0 and 1. The group timer keeps their beats apart
+       (P+1 to P+4, then P+5 to P+8 into the edge register), a lane is not
+       picked again until P+4, the next line taken in P+1 lands at the end
+       of P+3 as quarter 3 is encoded, and the completions are pushed in
+       P+3 and P+7, never in one cycle. A partial write waits for lane 0 of
+       its tier, the only one that merges. Holds.
+     - none
+     - No change needed.
+     - workload, partial_write
+   * - 21
+     - The write-buffer macros run at full occupancy. Every write line
+       takes one intake write and one lane read on each of the two
+       single-port 64x256 macros, so writes at one line every two cycles
+       need every cycle of both. A cycle in which no lane waits is lost for
+       good. With four lanes this is the binding limit of the workload:
+       0.929 lookups and 0.456 read lines per cycle at seed 1, against
+       goals of 0.95 and 0.475.
+     - medium
+     - Open. One access per line has to come off each macro, for example
+       by handing a line from the intake to a lane that waits for it.
+       Listed in signoff/pending.
+     - workload
+   * - 22
+     - Queue entries released at their pick. Worked: (a) FILL B picks
+       modified victim V and READ V follows one cycle later. READ V matches
+       the FILL's entry on the victim address and the return slot whose
+       line is V. The FILL's entry stays until that slot is released, after
+       V's second beat and the EVICT_DIRTY completion, so the MISS of READ V
+       is pushed after both. (b) READ L is picked in the cycle that WRITE L
+       is in stage 4. The hold passes from the entry to L's return slot in
+       that cycle, and the WRITE is picked only after L's second ring beat.
+       (c) WRITE L picked in P holds L in its lane until its completion in
+       P+3, so a READ of L is picked in P+5 at the earliest. Holds.
+     - none
+     - No change needed.
+     - fill_evict, rowbuf_hazard, backpressure, pipeline model (which
+       predates the change)
+   * - 23
+     - Eight return slots, central row-buffer tags, pre-read and two beat
+       lanes a tier. Worked: with one slot free and a slot freed by the
+       beat leaving now, the pick takes the lowest free slot and the
+       row-buffer port the highest, and the port issues only with two free,
+       so they never share one. A slot stays held while rs_rd_ready is low
+       until its second beat is taken, so no line is lost. A READ that
+       reuses the slot of its own valid line leaves it valid, unlike the
+       plan's pending rule, but every read that could hit it waits on the
+       first READ's return slot, and a fill with an uncorrectable word still
+       clears it. Holds.
+     - none
+     - No change needed.
+     - backpressure, rowbuf_hazard, ecc
+   * - 24
+     - A row-buffer hit meets the second beat of an array line. READ A
+       (group 0, array) is taken at edge E, READ C (group 1, array) at E+8
+       and READ B (group 1, held in the row buffer) at E+9. C makes group 1
+       busy at B's pick, so B is served from the row buffer. A's beats leave
+       at edges E+16 and E+17, and B's word 0 reaches the output stage in
+       B's cycle 6, while A's second beat is loading. B's first beat leaves
+       at edge E+18, in cycle 8 against the limit of 7. The plan's rule
+       that an array line starts only when no hit word is due next cycle is
+       not in the RTL.
+     - medium
+     - Open. Hold off the start of an array line in the cycle of a
+       row-buffer issue, which gives one cycle of notice.
+     - None yet. The latency run never aligns the two lines.
+   * - 25
+     - Restaged tag pipeline. Worked: an idle READ has its command in cycle 6
+       and a row-buffer hit its first beat in cycle 7 (latency run). The
+       queue counts its pending rows and the lookups in stages 1 to 3. At
+       four it drains its oldest row every cycle, and a lookup is taken
+       only beside that drain. A reread after a stale stage 1 takes no
+       lookup, and a lookup that the count skips because it shares the set
+       ahead writes into that set's slot, so no push finds the queue full.
+       Holds.
+     - none
+     - No change needed.
+     - latency, subbank_stream
+   * - 26
+     - Tag updates spread over the four sub-banks no longer give one lookup
+       a cycle. The queue writes only its oldest row, and only while the
+       lookup reads another sub-bank or the queue is full. A stream of 256
+       INVALs of present lines, each in its own set, ran at 0.833 and 0.864
+       lookups per cycle with random sub-banks (two seeds) and 0.802 with
+       the sub-banks in turn. The input was held by a full queue for 51, 40
+       and 63 cycles, which accounts for all of the loss, and READs that
+       miss over the same spread of sets ran at 1.000. *llc_bank
+       interface*, Throughput and latency, states one a cycle.
+     - medium
+     - Open. Either the queue drains any row whose sub-bank is idle, or the
+       interface states the rate of this pattern.
+     - None yet. subbank_stream covers one sub-bank only.

@@ -18,27 +18,32 @@ The ports, registers and the outcome of every request are specified in
 Placement
 ---------
 
-The outline is about 544 x 209 um (the plan's estimate, fixed at RTL freeze).
-Each copy is placed with its neighbours on four sides:
+The die is 527.3 x 204.1 um, a core of 525.1 x 202.0 um with 1.08 um on
+each side, as derived in *llc_bank plan*, section Floorplan, for the
+bank's 8 groups. The outline is fixed at RTL freeze. Each copy is placed
+with its neighbours on four sides:
 
 =====  ==============================  ======================================
 edge   neighbour                       pins
 =====  ==============================  ======================================
 west   ring stop                       ``rs_`` ports, core_clk, core_rst_n
-north  eDRAM arrays of groups 0 to 7   ``grp_`` ports of groups 0 to 7
-south  eDRAM arrays of groups 8 to 15  ``grp_`` ports of groups 8 to 15
+north  eDRAM arrays of groups 0 to 3   ``grp_`` ports of groups 0 to 3
+south  eDRAM arrays of groups 4 to 7   ``grp_`` ports of groups 4 to 7
 east   register ring, test             ``rr_`` ports, ring_clk, ring_rst_n,
                                        ``scan_`` ports
 =====  ==============================  ======================================
 
-- The arrays abut the north and south edges. Each group's pins stand
+- The arrays abut the north and south edges. Each group's 304 pins stand
   together, in group order from west to east, over a gap between the
-  block's macros. The array of group g must place its command, write-beat
-  and read-beat pins opposite that gap.
+  block's macros (89.7 um wide on the north edge and 80.7 um on the
+  south). The array of group g must place its command, write-beat and
+  read-beat pins opposite that gap. Group g uses bits ``[g*W +: W]`` of
+  each packed ``grp_`` port, and ``grp_cmd_line`` is 11 bits a group.
 - The southeast corner holds a keep-out of 35 x 35 um over the array's
-  repair fuse bank. The block has no cells, pins or routing below M5 there,
-  and the LEF shows it as an obstruction on M1 to M4 only. The area below
-  M5 is left to the array's fuse bank.
+  repair fuse bank, east of the south tier's last row buffer. The block has
+  no cells, pins or routing below M5 there, and the LEF shows it as an
+  obstruction on M1 to M4 only. The area below M5 is left to the array's
+  fuse bank.
 - Signals use M1 to M7 inside the block, and M8 and M9 carry its power
   mesh. Chip signals route around the block, not over it.
 - The database is signed off in R0. A copy mirrored about the y axis (MY)
@@ -47,8 +52,15 @@ east   register ring, test             ``rr_`` ports, ring_clk, ring_rst_n,
   about the x axis (MX) would swap the north and south groups and is not
   planned.
 
-Pin counts at 16 groups are 686 on the west edge, 2,424 on each of the
-north and south edges and 86 on the east edge.
+Pin counts are 686 on the west edge, 1,216 on each of the north and south
+edges and 86 on the east edge. The west and east pins stand in the middle
+band of about 104 um between the tiers, with core_clk and ring_clk at the
+middle of their edges.
+
+The bank is built with GROUPS = 8, and the accepted sizes are 4, 8 and 16.
+Another size changes the pin count, the width of ``grp_cmd_line``
+(log2(16,384 / GROUPS) bits) and the outline, so the abutting arrays are
+built for one size.
 
 
 Port timing
@@ -178,10 +190,13 @@ The bank expects the following of its ring stop.
   direction, and a payload stays unchanged until it is taken. The ring stop
   may hold rs_rd_ready or rs_cpl_ready low for as long as it needs, and the
   bank stalls without losing data.
-- Rates. The bank sustains one lookup per cycle and one line every two
-  cycles in each direction for the traffic that *llc_bank plan* describes
-  under Sustained rates. Updates that all fall in one tag sub-bank slow the
-  lookup, as described there.
+- Rates. The bank is built to take one lookup per cycle and one line every
+  two cycles in each direction for half reads and half full writes. Its two
+  single-port write-buffer macros bound writes at that line rate, and the
+  workload run measures 0.93 to 0.95 lookups and 0.45 to 0.48 read lines
+  per cycle, just short of the goals (*llc_bank plan*, Sustained rates).
+  Tag updates that all fall in one sub-bank slow the lookup to between one
+  in two and two in three cycles, as described there.
 
 
 Power
@@ -196,7 +211,7 @@ The static IR limit of the block is 2.5% per rail at SS (0.63 V), or
 15.75 mV, measured from the M9 feed points down. That is the block's share
 of the chip's drop. The drop in the chip's grid, from the bumps to the
 feed points, adds to it and must fit in the part of the chip's limit that
-remains. The block draws about 140 mA for its SRAMs alone (88 mW at
+remains. The block draws about 114 mA for its 32 SRAMs alone (72 mW at
 0.63 V), and the IR run gives the cell share from the workload's activity.
 
 

@@ -72,7 +72,8 @@ core_clk cycle, in which any request may enter. It holds:
 - The tag write queue. It drains one update a cycle, the oldest whose
   sub-bank the lookup in stage 1 is not reading. When it is full, the oldest
   update drains into its sub-bank and a lookup that needs that sub-bank
-  waits for the cycle.
+  waits for the cycle. How this rule stands to the one in the RTL is
+  described below, under The model and the built pipeline.
 - The bypass. Stage 3 takes its set from the queued updates (newest first),
   then from the update drained in the previous cycle, then from the data it
   read.
@@ -148,20 +149,20 @@ Counterexamples
 Each switch below turns one rule off. Every switched-off run fails on the
 property named, and ``make model`` checks that it does.
 
-===================  ======================================  ===============
-switch               property that fails                     bench run
-===================  ======================================  ===============
-VICTIM_ORDER         every line in the bank holds its last   fill_evict
-                     written value
-KEEP_MODIFIED        memory is stale only while exactly one  fill_evict
-                     modified copy exists
-RETIRE_AT_COMPLETION memory is stale only while exactly one  backpressure
-                     modified copy exists
-INFLIGHT_BYPASS      lookup missed the newest tag state      subbank_stream
-FULL_STALL           tag update lost on a full queue         subbank_stream
-ROWBUF_PENDING       a valid row-buffer entry holds the      rowbuf_hazard
-                     line in the array
-===================  ======================================  ===============
+====================  ======================================  ===============
+switch                property that fails                     bench run
+====================  ======================================  ===============
+VICTIM_ORDER          every line in the bank holds its last   fill_evict
+                      written value
+KEEP_MODIFIED         memory is stale only while exactly one  fill_evict
+                      modified copy exists
+RETIRE_AT_COMPLETION  memory is stale only while exactly one  backpressure
+                      modified copy exists
+INFLIGHT_BYPASS       lookup missed the newest tag state      subbank_stream
+FULL_STALL            tag update lost on a full queue         subbank_stream
+ROWBUF_PENDING        a valid row-buffer entry holds the      rowbuf_hazard
+                      line in the array
+====================  ======================================  ===============
 
 VICTIM_ORDER (the victim-line order rule), 107k states:
 
@@ -233,9 +234,9 @@ These were decided while writing the models. The models hold with them.
 - A MISS allows a refetch from memory only if the ring has sent no WRITE or
   FILL_M to the line since the READ. A clean FILL of a copy that a core read
   from the bank is valid only while no write to the line has been sent.
-- The tag write queue drains at most one update per cycle, the oldest whose
-  sub-bank is free. A set's updates share a sub-bank, so they drain in
-  order.
+- The tag write queue drains at most one update per cycle. A set's updates
+  share a sub-bank, so they drain in order. The RTL narrows this to the
+  oldest row only (below).
 - A full queue drains its oldest update, and the lookup waits only when it
   needs that sub-bank.
 - Stage 3 takes its set from the queued updates first, then from the update
@@ -248,5 +249,53 @@ These were decided while writing the models. The models hold with them.
 By counting, not by the model: with one write per sub-bank per cycle, a
 stream in which every lookup updates the sub-bank it reads drains one update
 per stall cycle, so it runs at one lookup in two cycles rather than about two
-in three. The specification must either state that rate or let a stall cycle
-drain more than one update.
+in three. The interface states that rate, and two in three for a FILL and
+the first WRITE of one line, whose updates share a row of the queue.
+
+The model and the built pipeline
+--------------------------------
+
+The models follow the staging that the plan gave before the RTL. The built
+tag pipeline is staged for placed timing (*llc_bank plan*, Tag lookup), and
+it differs from the model as follows.
+
+- Drain rule. The RTL writes only the oldest queued row, and only in a
+  cycle when the request in the input register does not read that row's
+  sub-bank, or when the queue is full. The model writes the oldest update
+  whose sub-bank is free, which may be a younger one. In the model every
+  update is to set 0, because line 2 (set 1) is only read, so all queued
+  updates share sub-bank 0 and the oldest update with a free sub-bank is
+  always the oldest. At the model's size the two rules therefore make the
+  same moves, and the model's rule covers the built one. The case where
+  they differ, an oldest row in a busy sub-bank holding back a younger row
+  in an idle one, needs updates to two sub-banks and is not explored. It
+  delays writes but leaves every queued row visible to the bypass.
+- Queue rows. The RTL keeps one row per set, so a second update of a
+  queued set rewrites that row, and a written row stays as a clean copy
+  until a new update takes it. The model keeps one entry per update and
+  takes the update written in the previous cycle from a separate bypass.
+  The clean copy in the RTL serves as that bypass and stays longer.
+- Bypass stage. The model takes the newest tag state in stage 3. The RTL
+  takes it in stage 1 (the row pushed by stage 3 in that cycle, else a
+  queued row, else the macro data) and replaces it in stage 2 when the
+  lookup directly ahead changed the same set. The RTL also reads a held
+  stage 1 again when its sub-bank was used in the meantime, which the model
+  has no need for because its macro read does not wait.
+- Full queue. The RTL counts the rows that lookups in stages 1 to 3 may
+  still add, and stalls the request in the input register rather than a
+  lookup already in stage 1.
+- Row-buffer fill timing. The model writes word 0 four cycles and word 1
+  six cycles after the READ issues. The RTL writes them seven and nine
+  cycles after the pick, and resolves the entry one cycle later, which is
+  still before the READ's return slot can be released.
+- Queue order. The RTL's entries leave the queue at their pick, and the
+  return slot or write lane then holds the line's order until the
+  completion and the last beat have left. This holds later requests at
+  least as long as the model's queue does. Return slots and write lanes are
+  not in the model.
+
+Both models were run again, unchanged, with ``make model`` on 4 threads.
+They gave the same state counts as in the table above (in 150 s and 41 s),
+and every switched-off run failed on its property. That run checks the
+models, not the built RTL. The subbank_stream, rowbuf_hazard and fill_evict
+bench runs cover the built pipeline.

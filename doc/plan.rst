@@ -27,11 +27,13 @@ resets                      ``core_rst_n``, ``ring_rst_n``
 modes                       ``func``, ``shift``
 port prefixes               ``rs_`` ring stop, ``grp_`` group ports,
                             ``rr_`` register ring, ``scan_`` test
-sizing parameter            ``GROUPS``: 16 planned, 4 to 16 accepted
+sizing parameter            ``GROUPS``: built with 8, accepted 4, 8 or 16
+                            (16 planned)
 ==========================  ===============================================
 
 GROUPS takes powers of two only, because the bank's 16,384 lines must divide
-evenly over groups of 512 rows.
+evenly over groups of 512 rows. The choice of 8 is derived under Size and
+group count.
 
 
 Clocks, resets and modes
@@ -82,9 +84,10 @@ rr_in_valid (input)                ring reset    ignored before the third
                                                  ring_clk edge after release
 =================================  ============  ==============================
 
-The interface page counts these from the pin, but the synchronizer takes two
-edges to pass an assertion on. The ready and valid outputs must therefore
-also be held low by the reset pin itself during those edges.
+The interface page counts a reset from the edge at which its synchronizer
+passes it on. The ready and valid outputs above are gated by the
+synchronized reset itself, so they fall at that edge, one edge before the
+registers behind them are cleared.
 
 A core reset alone:
 
@@ -113,44 +116,76 @@ its SDC.
 Units
 -----
 
-The estimate below is for 16 groups. It sums to about 26,000 flops and
-56,000 other cells, or about 82,000 synthesized cells.
+===================  ==========================================================
+unit                 contents
+===================  ==========================================================
+ring stop            request input register and skid buffer, write-data
+                     intake, return buffer of 8 lines with the rs_rd sender,
+                     completion buffer of 8 entries
+tag pipeline         sub-bank read, 16 (40,33) syndromes, correction and
+                     compare, MESIF outcome, 16 encoders, tag write queue of
+                     4 rows with bypass, sweep
+pLRU                 15-bit tree per set, update and victim choice
+request queue        16 entries with group one-hot, line location, same-line
+                     order over lines, victims, return slots and write lanes,
+                     row-buffer pre-read and write-lane take
+issue scheduler      group busy timers, read beat-lane timers, ready bits and
+                     pick, refresh issue
+refresh              per group a row counter and an owed count
+row-buffer tags      per group 32 line tags (line in group and valid), FIFO
+                     replacement, in one block in the spine
+write buffer         64 line slots in two macros, byte-enable table of 8
+                     entries for partial writes
+read path            two (72,64) decoders per group at the edge, two beat
+                     lanes per tier, row-buffer fills, a row-buffer return
+                     tree per tier
+write lanes          four lanes, two per tier, each with a 512-bit stage and
+                     two (72,64) encoders. The first lane of each tier merges
+                     partial writes.
+group ports          command, write-beat and read-beat registers
+register ring node   frame logic, registers, crossings
+===================  ==========================================================
 
-===================  ===============================================  ======  ======
-unit                 contents                                         flops   other
-===================  ===============================================  ======  ======
-ring stop            port registers, skid buffers, return buffer      4,500   4,000
-                     of 6 lines
-tag pipeline         tag read registers, 16 (40,33) decoders and      4,200   9,000
-                     encoders, compare, MESIF update, tag write
-                     queue of 4 entries with bypass
-pLRU                 15-bit tree per set, update, victim choice       100     700
-request queue        16 entries with group one-hot, line location,    900     3,500
-                     same-line order
-issue scheduler      busy timers, ready and pick, return slots        200     1,500
-refresh              per group a row counter and an owed count        500     1,200
-row buffers          per group 32 line tags (10 bits and valid),      5,700   8,000
-                     FIFO replacement
-write buffer         64 line slots in two macros, partial-write       1,200   3,000
-                     byte-enable table of 8 entries
-read path            two (72,64) decoders per group at the edge,      3,100   20,000
-                     north and south beat trees, north and south
-                     row-buffer returns, line assembly
-write path           two write lanes, (72,64) encoders, merge for     1,300   3,500
-                     partial writes
-group ports          command, write-beat and read-beat registers      4,900   1,500
-register ring node   frame logic, registers, crossings                300     700
-===================  ===============================================  ======  ======
+Size and group count
+~~~~~~~~~~~~~~~~~~~~
 
-Placement adds the clock tree, repair buffers and hold cells. About 7,800
-SRAM input pins need 50 ps of hold, and scan adds shift-path hold fixes, so
-hold cells alone could add 10,000 cells unless the SRAM clocks are advanced
-(see Clock tree). We count placed instances as sign-off's placed_cells,
-without fill, decap and tap cells, and expect about 95,000 at 16 groups. Each group adds about 3,000 cells and one macro, so 8
-groups would give about 71,000 placed instances and 32 macros. The
-requirements' 40 macros correspond to 16 groups. The first synthesis and
-placement count the cells, and GROUPS is decided then against the planned
-78,000 placed instances.
+Before the RTL we estimated about 82,000 synthesized cells and 95,000 placed
+instances at 16 groups. Synthesis and placement of the RTL give more, and
+each group costs about 4,700 synthesized cells and one row-buffer macro on
+top of about 63,000 cells for the rest of the bank (run 03). We count placed
+instances as sign-off's placed_cells, without fill, decap and tap cells.
+
+======  ======  ===========  ======  ========  ===========================
+GROUPS  macros  synthesized  flops   placed    record
+======  ======  ===========  ======  ========  ===========================
+16      40      about        30,240  170,448   run 02 (runF), global route
+                120,000                        overflows
+8       32      99,848       25,963  136,401   run 03
+4       28      82,084       22,944  not       run 03
+                                     placed
+======  ======  ===========  ======  ========  ===========================
+
+The bank is built with GROUPS = 8, for these reasons:
+
+- Sign-off fits about 110,000 synthesized cells in one level on this
+  machine. At 16 groups synthesis gives 112,000 to 125,000 cells, and the
+  placement of about 170,000 instances overflows global routing on about
+  40% of the die (run 02).
+- At 4 groups the array's command bandwidth equals the line rate, so every
+  refresh and every group conflict costs a lookup, and the workload goals
+  cannot be met (see Sustained rates).
+- At 8 groups the bank fits sign-off, and the array has twice the bandwidth
+  that the line rate needs.
+
+The built bank has 136,401 placed instances and 32 macros against the
+planned 78,000 and 40. The placed count includes 52,377 buffers and
+inverters (run 03), and stays under the specification's
+ceiling of 156,000 cells.
+
+Placement also adds the clock tree and hold cells. At 8 groups about 5,700
+SRAM input pins need 50 ps of hold (7,800 at 16 groups), and scan adds
+shift-path hold fixes, so hold cells could add thousands of cells unless
+the SRAM clocks are advanced (see Clock tree).
 
 
 Pipeline
@@ -158,37 +193,66 @@ Pipeline
 
 A read with nothing queued ahead goes through these stages. Each row says
 what is done in that cycle, and its result is in a register at the start of
-the next. Cycle 0 is the cycle after the edge that takes the request.
+the next. Cycle 0 is the cycle after the edge that takes the request, and
+stage k is the request in cycle k.
 
 =====  =====================================================================
 cycle  work
 =====  =====================================================================
-0      request in the input register at the west edge. Set fold, tag
-       sub-bank and group are formed, the group enters the refresh mask,
-       and the set index goes to the tag and pLRU macros.
-1      one tag sub-bank (5 macros) and the pLRU row are read. The tag data,
-       or the newest queued copy of the set, is registered in the channels
-       beside the macros.
-2      the 16 ways are checked and corrected, and their tags compared. The
-       per-way hit and state bits are registered in the channels.
-3      hit and state bits reach the spine, corrected for an update of the
-       same set one or two stages ahead. The MESIF update and the pLRU
-       victim are decided.
-4      line location, row-buffer tag compare and same-line order. The queue
-       entry and its ready bit are written. On a row-buffer match the
-       macro address goes to the group's row buffer.
+0      request in the input register at the west edge. The set fold and the
+       tag sub-bank are formed, the folded set addresses the sub-bank's
+       five tag macros and the pLRU macros, and the group enters the
+       refresh mask.
+1      the tag macros deliver the set, or the bypass puts a newer row in
+       its place. The raw codewords and the 16 syndromes are registered in
+       the channels beside the macros.
+2      the 16 ways are corrected and compared, the hit or fill way and the
+       pLRU victim are chosen, and the outcome (status, new state, array
+       access) is registered.
+3      the new row is encoded and pushed into the tag write queue, and the
+       pLRU tree is written. In the spine the row-buffer tags of the
+       request's group are compared, and the result is registered with the
+       request.
+4      same-line order against the queue, the return slots and the write
+       lanes. The queue entry is written with its ready bit for the next
+       pick. A READ whose line is valid in the row buffer and whose group
+       is busy addresses the row-buffer macro (the pre-read).
 5      issue pick and busy-timer update in the spine. The picked command
-       travels to the group's port register. In parallel the row buffer is
-       read, and half 0 of the line goes to the spine return register.
-6      command on the group's pins (limit 6). A row-buffer half crosses from
-       the spine to the rs_rd output register at the west edge.
+       goes to the group's port register. A row-buffer hit issues beside
+       the pick, and the pre-read's word 0 crosses the tier's return tree
+       to the spine register.
+6      command on the group's pins (limit 6). Row-buffer word 0 goes from
+       the spine register to the rs_rd output register at the west edge.
 7      first rs_rd beat of a row-buffer hit on the pins (limit 7).
 =====  =====================================================================
 
 No stage can be added without missing a limit. A long path is fixed inside
-its stage. Failing that, the set index can be latched into the tag macros
-in the same cycle as the input register, straight from the pins, which
-gains one cycle for all later stages.
+its stage. The latency run at eight groups gives 6 cycles to the command and
+7 to the first row-buffer beat, with refresh active (RTL of ``c5ae120``,
+seed 1).
+
+Tag lookup
+~~~~~~~~~~
+
+The tag macros are read from the folded set whenever a request is in the
+input register, whether or not the lookup moves on that cycle, so no macro
+enable waits for the pipeline hold. Only the advance of stages 0 to 2 needs
+the hold. When stage 3 cannot pass its request to the queue, stage 1 waits,
+and if its sub-bank is read or written in the meantime, its data on the
+macro outputs is lost and it reads the row again before it moves.
+
+Stage 1 takes its set from the newest copy: the row that stage 3 pushes in
+that cycle, else the set's row in the tag write queue, else the macro data.
+A bypassed row is taken as a codeword, so it decodes with any flips that the
+macro will hold. Stage 1 registers the raw codewords and syndromes, and
+stage 2 corrects them. When the lookup directly ahead changes the same set,
+stage 2 takes that lookup's new row in place of its own data. Stage 3
+rewrites the whole set from corrected ways and encodes it a cycle after the
+compare, which keeps the encoders out of the compare's cycle.
+
+The pLRU macros have a read port and a write port. A lookup addresses the
+tree in cycle 0 with the tags, and stage 3 writes the touched tree. Stages
+1 and 2 take the tree from stage 3 when it touches the same set.
 
 Refresh mask
 ~~~~~~~~~~~~
@@ -200,8 +264,8 @@ as a per-group mask, and an unforced refresh starts only in a group that is
 idle and not masked. The group comes from set bits, which are known in
 cycle 0.
 
-A refresh picked in cycle p leaves its group free for the next pick in cycle
-p + 4. The last refresh that the mask cannot stop is picked in cycle -1, and
+A refresh issued in cycle p leaves its group free for the next pick in cycle
+p + 4. The last refresh that the mask cannot stop issues in cycle -1, and
 it frees the group by cycle 3, two cycles before the read's pick. A forced
 refresh (at the deadline threshold) ignores the mask. The latency goals hold
 only while no group is at its threshold.
@@ -209,30 +273,57 @@ only while no group is at its threshold.
 Row-buffer read
 ~~~~~~~~~~~~~~~
 
-The row-buffer macro is read in cycle 5 on speculation, in parallel with the
-pick, from the address that stage 4 found. The pick then decides the hit
-from the entry's state at that moment. If the entry is pending or has been
-cleared, the data is dropped and the read waits for the array. Half 0 is
-registered in the spine in cycle 6 and in the rs_rd output register in cycle
-7. Half 1 follows one cycle behind.
+A row-buffer read takes the group's single port for two cycles, word 0 and
+then word 1. It is issued on speculation, before the hit is known:
 
-Each tier has a separate row-buffer return tree (256 bits) beside the array
-beat tree, and a hit takes priority at the rs_rd output. The
-output stage starts an array line only when no hit beat is due in the next
-cycle. The pick in cycle 5 gives that notice, so a hit is not delayed and
-the two beats of an array line stay together.
+- A READ in stage 4 pre-reads in that cycle when no queued read waits for
+  a pre-read, its line is valid in the row buffer and its group looks busy
+  for the next pick (busy next cycle, or a ready access waits for it).
+- Queued reads whose line is valid and whose group is busy pre-read oldest
+  first, one every two cycles.
+
+The hit issues beside the pick in the next cycle, unless the pick takes the
+entry to the array in that cycle. It needs the entry's same-line order to be
+clear, CTRL bit 1 set and the entry still valid in the row buffer, and it
+takes the highest free return slot while the pick takes the lowest, so it
+issues only when a second slot is free. Otherwise the words read are
+dropped and the read waits for the array.
+
+Word 0 is registered in the spine at the end of the cycle the hit issues
+and in the rs_rd output register a cycle later, and word 1 follows one
+cycle behind. A READ pre-read in stage 4 therefore has its first beat on
+the pins in cycle 7.
+
+Each tier has a row-buffer return tree (256 bits) of its own beside the
+array beat lanes, so an array line never delays a hit on its way to the
+spine. At the rs_rd sender a row-buffer word 0 goes straight to the output
+register when the sender is free, ahead of any array line. An array line
+that started one cycle earlier keeps the sender for its second beat, and
+the hit's word then leaves from its return slot, one or more cycles late.
+The latency run does not place an array line there. A copy of it that reads
+another group's line just ahead of the hit, run outside the committed
+testbench, gives cycle 8 for 8 of 64 hits, against the limit of 7.
 
 Issue loop
 ~~~~~~~~~~
 
 The loop from a queued group index through every busy timer to the updated
 timer is the critical one. Each queue entry keeps its group as a one-hot
-vector and a registered ready bit, and the busy flags are registered. The
-pick is a priority select over 16 entries, and the picked one-hot reloads the
-timers. Each timer counts the fixed cycles from the pick to the port
-register. The queue, scheduler, timers and refresh stand together in the
-spine, so the loop stays inside a cluster about 60 um across. Only the
-picked command leaves the spine, and it is registered only at the edge.
+vector, and the scheduler keeps a registered ready bit and route for every
+entry. The pick is an AND-OR of the ready bits over the age matrix, and the
+picked one-hot reloads its group's timer, which lets the group's next
+command go 4 cycles later. The ready bits for the next pick are formed from
+the timers after this pick, the read beat lanes, the write lanes, the free
+return slots and the room in the completion buffer.
+
+A ready WRITE goes before any other entry, and within each kind the oldest
+goes first. A WRITE waits in its write lane, and picking it frees the lane
+for the next line, which keeps the write-buffer macros busy (see Sustained
+rates).
+
+The queue, scheduler, timers and refresh stand together in the spine, so the
+loop stays inside a cluster about 60 um across. Only the picked command
+leaves the spine, and it is registered only at the edge.
 
 
 Memories
@@ -247,16 +338,17 @@ fakeram_256x128        20       tags           4 sub-banks of 5 macros. A row
                                                bits in all.
 fakeregfile_128x64     2        pLRU           1,024 sets of 16 bits, 4 sets to
                                                a row, written by mask
-fakeram7_64x256        GROUPS   row buffers    32 lines of two 256-bit halves,
+fakeram7_64x256        GROUPS   row buffers    32 lines of two 256-bit words,
                                                corrected data
-fakeram7_64x256        2        write buffer   64 lines, half 0 in one macro
-                                               and half 1 in the other
+fakeram7_64x256        2        write buffer   64 lines, word 0 in one macro
+                                               and word 1 in the other
 =====================  =======  =============  ==================================
 
-At 16 groups the macro area is 20 x 1,404.5 + 18 x 1,556.1 + 2 x 280.9 =
-56,661 um² in 40 macros. Each macro sits behind a wrapper. The kit's
-simulation models of fakeram7_64x256 and fakeregfile_128x64 are empty or have
-the wrong ports, so the project writes replacements.
+At 8 groups the macro area is 20 x 1,404.5 + 10 x 1,556.1 + 2 x 280.9 =
+44,212 um² in 32 macros (56,661 um² in 40 at 16 groups). Each macro sits
+behind a wrapper. The kit's simulation models of fakeram7_64x256 and
+fakeregfile_128x64 are empty or have the wrong ports, so the project writes
+replacements.
 
 The kit's timing views of all three macros are typical-only. They hold one
 operating condition at 25 C, with a flat 218 ps access and 50 ps of setup
@@ -276,7 +368,7 @@ The fold is there because the ring interleaves lines over 96 banks. Bank b
 receives the lines whose line address L satisfies L mod 96 = b. Since
 96 = 3 x 32, all such L have the same value of L mod 32, so addr[10:6] is
 fixed for the bank. Without the fold set[4:0] would then be fixed, the bank
-would use 1,024 / 32 = 32 sets, and the group (set[3:0] at 16 groups) would
+would use 1,024 / 32 = 32 sets, and the group (set[2:0] at 8 groups) would
 be the same for all of them, so one group would take all traffic. With the
 fold, set[4:0] is addr[10:6] XOR addr[20:16], and addr[20:16] runs through
 all values as L grows, so the bank's lines spread over all 1,024 sets and
@@ -287,23 +379,30 @@ The sub-bank XOR spreads power-of-two strides. A stride of 256 bytes puts
 all lookups in the same value of set[1:0], but the fold of all five fields
 spreads strides of 1 to 1,024 lines evenly over the four sub-banks.
 
-Tag write queue and bypass
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+Tag write queue
+~~~~~~~~~~~~~~~
 
-The tag macros are single-port, and a lookup reads one sub-bank each cycle.
 Tag and state updates (fills, invalidations and the first write to a clean
-line) wait in a tag write queue of 4 entries. Each entry holds a whole set,
-rewritten from corrected values, and drains into its sub-bank in a cycle
-when the lookup is not reading that sub-bank. The queue stands in the
-channels, sliced over the macro columns it writes, so the 640-bit set does not
-cross the tag row. A lookup of a set that has an update queued, or one
-still in the pipeline ahead of it, takes the newest copy by bypass.
-When the queue is full, the oldest update takes its sub-bank and the lookup
-waits that cycle with rs_req_ready low.
+line) wait in a tag write queue of 4 rows. Each row holds a whole set as
+its 640-bit codeword. A set holds at most one row, and a second update of a
+set that is still queued rewrites that row. A row that has been written to
+its macro stays in the queue as a clean copy until a new update takes it,
+so the bypass still finds it in the cycles after the write. The queue
+stands in the channels, sliced over the macro columns it writes, so the
+640-bit set does not cross the tag row.
 
-The pLRU macros have a read port and a write port. A lookup reads the tree
-in cycle 1 and the update is written by mask after stage 3, so a lookup of
-the same set within those cycles takes the tree from a bypass as well.
+Only the oldest queued row is written, into its sub-bank, in a cycle when
+the request in the input register does not read that sub-bank. The next row
+to write is chosen a cycle ahead, so the write bus is a select of registers
+by a register. A younger row in another sub-bank waits behind the oldest
+even when its own sub-bank is idle.
+
+The queue counts as full when its queued rows and the rows that lookups in
+stages 1 to 3 may still add reach 4. A lookup of the set of the lookup just
+ahead writes into the same row, so the pair counts once. When the queue is
+full, the oldest row takes its sub-bank, and a request in the input register
+that needs that sub-bank waits the cycle. rs_req_ready falls once the
+skid register behind the input register is full.
 
 
 Array commands
@@ -315,58 +414,118 @@ Inside the block it means the following.
 - Every command occupies its group for 4 cycles, so the busy timer is loaded
   at each pick and no turnaround is needed between reads and writes.
 - A row is the upper 9 bits of the line in group, so each group has 512
-  rows. At 16 groups a row holds ways 2w and 2w+1 of one set.
-- A partial write is a READ whose beats go to the merge in the write path,
-  followed by a WRITE. Its READ takes no return slot.
-- A WRITE sends its four beats in cycles t+1 to t+4. At one line every two
-  cycles, each line spends 4 cycles on its beats, so 4 / 2 = 2 write lanes
-  must run at once.
-- The write buffer holds 64 lines, the depth of one pair of 64x256 macros
-  and four times the 16 queue entries. Data that arrives ahead of its
-  request waits there.
+  rows. At 8 groups the line in group is set[9:3] followed by the way, and
+  a row holds ways 4w to 4w+3 of one set.
+- A partial write is a READ whose beats go to the merge in a write lane,
+  followed by a WRITE. Its READ takes no return slot, and it is picked only
+  once its lane holds the write data.
+
+Write lanes
+~~~~~~~~~~~
+
+A write lane takes one line at a time. It reads the line's two words from
+the write buffer, merges the array's corrected words for a partial write,
+and waits for its WRITE to be picked. It then streams the four beats over
+four cycles through two (72,64) encoders, and the beats reach the group's
+port register in cycles t+1 to t+4. The lane can take its next line in the
+cycle after the pick, because the new words land in its stage only as the
+last quarter leaves.
+
+Each lane streams one line per 4 cycles at most, so two lanes would cap
+writes at exactly 0.5 line per cycle, the line rate, and every group
+conflict would then cost rate. There are four lanes, two per tier, and
+lanes 0 (north) and 2 (south) also merge partial writes. The queue hands
+one line a cycle to a lane, the oldest write whose data is in and whose tier
+has a lane free (a partial write needs its tier's first lane).
+
+The lane pushes the write's completion in the cycle it sends the last beat,
+so that the completion never leaves before the line is on its way to the
+array.
+
+Write buffer
+~~~~~~~~~~~~
+
+The write buffer holds 64 lines, the depth of one pair of 64x256 macros and
+four times the 16 queue entries. Data that arrives ahead of its request
+waits there. Beat 0 of a line goes to one macro and beat 1 to the other,
+written in the cycle after each beat is taken. The intake always wins the
+macro, so the ring never waits on a lane, and lanes are served in the order
+in which they took their lines. A partial write keeps its 64 byte enables
+in a table of 8 entries until its slot is given back.
 
 
 Row buffers
 -----------
 
-The row buffer of a group holds the 32 lines last read from that group. It
-is filled from the group's corrected beats at the edge, two beats to a
-256-bit row. Its entries are tagged with the line in group, which is a
-location (set and way), not an address. The rules close the windows
-between a fill and a write:
+The row buffer of a group holds the 32 lines last read from that group. Its
+entries are tagged with the line in group, which is a location (set and
+way), not an address. The rules close the windows between a fill and a
+write:
 
-- An entry is allocated and marked pending when a READ issues. It becomes
-  valid only when its last half is written.
+- An entry is allocated and marked pending when a READ request's array read
+  is picked. It becomes valid only when its last word is written.
 - A WRITE that issues to the line clears the entry, valid or pending, so a
   late fill can never mark it valid. This covers the WRITE that installs a
   FILL over a victim.
 - A line with an uncorrectable word is never marked valid, so later
-  reads go to the array and reports ERROR again.
-- The hit is decided at the pick from the entry's state at that moment, and
-  not carried over from stage 4. A pending entry counts as a miss.
-- A row-buffer read has priority on the single-port macro. A fill that it
-  displaces, whether the read is then used or not, is dropped and its entry
-  cleared.
+  reads go to the array and report ERROR again.
+- The hit is decided from the entry's state when the hit issues, never
+  carried from stage 4. A pending entry counts as a miss.
+- A row-buffer read has priority on the single-port macro. A fill word that
+  it displaces, whether the read is then used or not, is dropped and its
+  entry is not marked valid.
+
+The tags of all groups stand together in one block in the spine. A lookup
+in stage 3 selects the 32 tags of the request's group first and compares
+only those. A READ that finds its line's tag reuses that entry, and any
+other READ takes the group's next FIFO entry. Each queue entry keeps a copy
+of its line's row-buffer state, updated by every allocation, clear and fill
+result, so the pick needs no lookup.
+
+The fill comes from the group's own corrected beat register and the tier's
+beat lane. Word 0 is written from beats 0 and 1 seven cycles after the pick,
+word 1 from beats 2 and 3 two cycles later, and the entry becomes valid, or
+stays invalid, in the cycle after. That is before the READ's return slot can
+be released (see Return buffer), so same-line order keeps a WRITE to the
+location from issuing while the fill is pending.
 
 A read whose group is busy is served from the row buffer on a hit.
-Otherwise it stays in the queue until its group is free and a return slot is
-free.
+Otherwise it stays in the queue until its group, a beat lane of its tier and
+a return slot are free.
 
 
 Same-line order
 ---------------
 
 No request passes an older request to the same line, and a read waits for an
-older queued write to its line. Two requests touch the same line when their
-line addresses are equal, or when one of them is a FILL whose victim is the
-other's line.
+older write to its line. Two requests touch the same line when their line
+addresses are equal, or when one of them is a FILL whose victim is the
+other's line. Requests with the same line location (set and way) are
+ordered too, which covers a later request whose victim is the earlier one's
+line.
 
 Every request takes a queue entry, including those that complete at lookup
-such as a MISS, and a FILL's entry also holds its victim's line address.
-In stage 4 the new request is compared with the line address and the victim
-address of every older entry. A match orders it behind that entry, and its
-completion is held until the older request's completion and last rs_rd beat
-have left.
+such as a MISS, and a FILL's entry also holds its victim's line address. In
+stage 4 the new request is compared with the line, victim and location of
+every older entry, and with the completion address held by every return
+slot and by every write lane that still owes a completion. Each match is a dependency, and
+the request is not picked while it has one.
+
+An entry leaves the queue at its last pick. From then on its return slot or
+write lane keeps the order, and every entry that depended on it now depends
+on that slot or lane:
+
+- A READ, and an INVAL that returns data, move to their return slot. The
+  slot holds the order until the completion has been pushed and the ring has
+  taken the last beat.
+- A WRITE, and a FILL without a victim, move to their write lane, which holds
+  the order until it pushes the completion with the last beat.
+- A FILL with a victim keeps its entry, because the slot or lane records
+  only the completion address, which is the victim's. With a clean victim
+  the entry stays until its lane pushes the completion. With a modified
+  victim the victim's read goes to a return slot, and the entry stays until
+  its WRITE is picked and that slot is released.
+- A row-buffer hit moves to its return slot in the same way.
 
 The victim address matters in this case. FILL B picks the modified line V as
 its victim, and READ V arrives one cycle later. READ V sees the FILL's tag
@@ -384,34 +543,38 @@ Return buffer
 Array beats cannot be held back, so every line bound for rs_rd (a read, a
 dirty victim or INVAL data) issues only against a free return slot, and
 rs_rd_ready acts through the slots. A slot holds a whole line and is held
-from the pick until the line's second ring beat has left. Its hold time
-comes from the read loop:
+from the pick until the ring takes the line's last beat. Its hold time
+comes from the read loop as built:
 
-=========  ==============================================================
-cycle      step (array read picked in cycle 5)
-=========  ==============================================================
-5          pick, slot taken
-6          command on the group's pins (t = 6)
-9 to 12    beats 0 to 3 on the grp_rd pins (t+3 to t+6)
-13, 14     last beat in the edge input register, then corrected by the
-           two (72,64) decoders
-15         last beat through the tier's beat tree, completing half 1 in
-           the spine, which then crosses to the west edge
-15, 16     ring beats 0 and 1 on rs_rd (half 0 has waited since cycle 14
-           so that the two beats leave back to back)
-=========  ==============================================================
+===========  ==============================================================
+cycle        step (array read picked in cycle P)
+===========  ==============================================================
+P            pick, slot taken
+P+1          command on the group's pins
+P+4 to P+7   beats 0 to 3 on the grp_rd pins
+P+5, P+6     beat 0 in the edge's pin register, then corrected in the
+             edge's beat register
+P+7 to P+10  beats 0 to 3 in the tier's beat lane, each written into the
+             slot as a quarter of the line
+P+9          the sender starts the line as its third quarter is written
+P+10         ring beat 0 on rs_rd, completion pushed
+P+11         ring beat 1 on rs_rd, the fourth quarter straight from the
+             beat lane. The ring takes it and the slot is released.
+P+12         the slot can be picked again
+===========  ==============================================================
 
-The slot is held for cycles 5 to 16, so hold_cycles = 12, and it can be
-picked again in cycle 17. At one line every 2 cycles:
+The slot is held for cycles P to P+11, so hold_cycles = 12. At one line
+every 2 cycles:
 
    slots = ceil(hold_cycles / 2) = ceil(12 / 2) = 6
 
-The loop is 10 to 12 cycles long depending on where its registers fall, and
-6 slots cover up to 12. Each register stage added on this path adds one
-cycle, and every two cycles add a slot, so the exact staging of the RTL
-fixes the slot count, and the backpressure run at full rate checks it. A
-row-buffer hit holds its slot only for cycles 5 to 8 and does not set the
-size.
+The buffer has 8 slots. At the workload rate the ring return runs nearly
+full, and the pick issues reads in bursts when several groups come free
+together, so the two extra slots absorb the bursts without holding back the
+pick. Each register stage added to this path adds one cycle to the hold, and
+every two cycles add a slot. A row-buffer hit issued in cycle Q holds its
+slot for cycles Q to Q+3 and does not set the size. The backpressure run
+holds rs_rd_ready low and toggles it at full rate.
 
 Refresh clamp
 ~~~~~~~~~~~~~
@@ -451,13 +614,13 @@ upper clamp of 86 is the largest interval that fits at T = 32:
 (47,200 - 136) / 544 = 86.5. The bound does not depend on opportunistic
 refresh, so it also holds with CTRL bit 0 clear.
 
-After a core reset the counters start at zero, and no command issues until
-the sweep and the register copy are done, about 300 cycles. Row r's first
-refresh is owed at tick r + 1 and forced by tick r + T, so it comes by
-(511 + T) x I + 8 = 46,706 cycles at the slowest setting. The backlog left
-by the start-up delay is at most 300 / 16 = 19 rows, worked off in about
-80 cycles, which matters only for the first rows. If the ring node stays in
-reset, the copy and with it the first refresh wait for the node.
+After a core reset the interval counter and the owed counts stay at zero
+until the sweep and the register copy are done, about 300 cycles, and rows
+fall due from then on. Row r's first refresh is owed at tick r + 1 and
+forced by tick r + T, so it comes by 300 + (511 + T) x I + 8 = 47,006
+cycles after the reset ends at the slowest setting, 194 cycles inside the
+limit. If the ring node stays in reset, the copy and with it the first
+refresh wait for the node.
 
 The lower clamps exist for liveness, not for the deadline:
 
@@ -474,53 +637,102 @@ Sustained rates
 ~~~~~~~~~~~~~~~
 
 At the ring's full rate (one line every 2 cycles each way, half reads and
-half full writes) the array must take one command per cycle, one per line.
-Each command occupies its group 4 cycles, so a group can take 1/4 command
-per cycle. At the default interval of 80 each group also owes one REFRESH per
-80 cycles, which takes 4/80 = 5% of its time.
+half full writes) the bank looks up one request per cycle and the array
+takes one command per cycle, one per line. Each command occupies its group
+4 cycles, so a group can take 1/4 command per cycle. At the default interval
+of 80 each group also owes one REFRESH per 80 cycles, which takes
+4/80 = 5% of its time. The busy share of a group is
+4 x (1/GROUPS + 1/80).
 
-The array's capacity for accesses is GROUPS x 1/4 x (1 - 0.05), and the
-sustained command rate is the smaller of that and 1. The busy share of a
-group is 4 x (1/GROUPS + 1/80).
+At 8 groups the resources on the line's path are loaded as follows.
 
-======  ==============  ==============  ==============  ============  ============
-GROUPS  array capacity  access          busy share      lines per     lookups per
-        (cmd/cycle)     capacity after  per group       cycle each    cycle
-                                        refresh                       way
-======  ==============  ==============  ==============  ============  ============
-16      4.0             3.8             30%             0.5           1.0
-8       2.0             1.9             55%             0.5           1.0
-4       1.0             0.95            105% (full)     0.475         0.95
-======  ==============  ==============  ==============  ============  ============
+=========================  =======================  ============  =====
+resource                   capacity                 demand        load
+=========================  =======================  ============  =====
+group commands             8 x 1/4 = 2.0 per        1.0 per       53%
+                           cycle, 1.9 after         cycle
+                           refresh
+read beat lanes, 2 a tier  one READ per 4 cycles    0.25 per      50%
+                           each, 0.5 a tier         tier
+write lanes, 2 a tier      one WRITE per 4 cycles   0.25 per      50%
+                           each, 0.5 a tier         tier
+return slots               8 per 12 cycles,         0.5 line      75%
+                           0.67 line per cycle      per cycle
+write-buffer macros        one access a cycle       two accesses  100%
+                           each                     per line
+                                                    each, 0.5
+                                                    line
+=========================  =======================  ============  =====
 
-At 16 and 8 groups the ring is the limit, and refresh fits in the idle time
-that the access pipeline leaves. At 4 groups the array's bandwidth is
-4 x 1/4 = 1 command per cycle, equal to the line rate, so every refresh shows
-as a stall and the rates fall to 0.95 of the ring's. These figures assume no
-cycle is lost to a request waiting on a busy group. At 8 groups a random
-request finds its group busy about half the time, and the 16-entry queue has
-to hold enough requests for free groups. At 4 groups there is no slack at
-all. The workload run measures the rates at the chosen GROUPS.
+The write-buffer macros are the bound. Each line is written into both
+single-port macros by the intake (one beat each) and read from both by its
+lane, so each macro makes two accesses per line and writes cannot exceed
+0.5 line per cycle. At the goal of 0.475 the macros are 95% busy, and any
+cycle in which neither the intake nor a lane uses a macro is lost for good.
+This bound does not depend on GROUPS.
+
+The workload run at 8 groups (RTL of ``c5ae120``) gives these figures
+against the goals of 0.95 lookups and 0.475 lines per cycle:
+
+======  =======  ==========  ===========
+seed    lookups  read lines  write lines
+======  =======  ==========  ===========
+1       0.929    0.456       0.488
+2       0.951    0.473       0.484
+3       0.939    0.482       0.472
+4       0.935    0.454       0.499
+======  =======  ==========  ===========
+
+A count of macro accesses added to a copy of the workload run, outside the
+committed testbench, finds the two macros busy in 93 to 98% of the window
+cycles. The lookup and read-line goals are listed as open, with this cause.
+The rest of the loss has not been broken down.
+
+The same derivation at the other accepted sizes:
+
+======  ==============  ==============  ============  ============
+GROUPS  group capacity  busy share      lines per     lookups per
+        after refresh   per group       cycle each    cycle, bound
+        (cmd/cycle)                     way, bound
+======  ==============  ==============  ============  ============
+16      3.8             30%             0.5           1.0
+8       1.9             55%             0.5           1.0
+4       0.95            105% (full)     0.475         0.95
+======  ==============  ==============  ============  ============
+
+At 16 and 8 groups the ring and the write-buffer macros are the limit, and
+refresh fits in the idle time that the access pipeline leaves. At 4 groups
+the array's bandwidth is 4 x 1/4 = 1 command per cycle, equal to the line
+rate, so every refresh shows as a stall. The rates then fall to 0.95 of the
+ring's, exactly the goal, with no room for a cycle lost to a request that
+finds its group busy, which at 4 groups happens to most requests. At 8
+groups a random request finds its group busy about half the time, and the
+queue and the preference for ready writes keep the pick supplied from other
+groups.
 
 Lookup rate with updates in one sub-bank
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A lookup reads one row of its sub-bank and an update writes one row, and the
-macros are single-port. When all lookups fall in one sub-bank and a
-fraction u of them make an update, that sub-bank needs 1 + u cycles per
-lookup:
+macros are single-port. When all lookups fall in one sub-bank, it needs one
+cycle for every lookup and one for every update that the queue writes:
 
-   lookup rate = 1 / (1 + u)
+   lookup rate = lookups / (lookups + rows written)
+
+- When every lookup updates a different set, each needs a read and a write,
+  and the rate is 1 lookup in 2 cycles.
+- A FILL followed by the first WRITE of the same line makes two lookups but
+  writes one row, because the WRITE's update rewrites the FILL's queued
+  row. Such pairs run at 2 lookups in 3 cycles.
 
 FILL and WRITE each carry a line on rs_wr, which moves one line every 2
-cycles, so they can make at most one update per two cycles. In a stream of
-one lookup per cycle at most every second lookup makes an update, u = 1/2,
-and the rate is 1 / 1.5 = 2 lookups in 3 cycles. An INVAL carries no data,
-so a stream made only of INVALs of present lines in one sub-bank has u = 1
-and runs at 1 lookup in 2 cycles. The queue's 4 entries absorb a burst of up
-to four updates before the first stall. With updates spread over the four
-sub-banks they drain in the cycles when the lookup reads another sub-bank,
-and one lookup per cycle holds.
+cycles, so such streams reach these rates only while line data has been
+sent ahead into the write buffer. The subbank_stream run measures the pair
+stream in that way. With updates spread over the four sub-banks they are
+written in the cycles when the lookup reads another sub-bank. Because only
+the oldest row is written, a row whose sub-bank the lookups keep reading
+also holds back the rows behind it, so a stream in which every lookup makes
+an update runs below one lookup per cycle even when the updates are spread.
 
 Latency budgets
 ~~~~~~~~~~~~~~~
@@ -528,115 +740,142 @@ Latency budgets
 A cycle leaves 847 - 25 = 822 ps after the setup uncertainty. The SRAM clock
 pins run 30 ps ahead of the flops (see Clock tree), so a macro's data is out
 188 ps after the flops' edge, and its inputs must arrive 80 ps before it. The
-macro figures are estimates. Distances are from the floorplan below.
+macro figures are estimates. Distances are from the floorplan below, from
+the register that launches a path to the one that takes it.
 
 =====  ==================================  ============  ======================
 cycle  path                                longest wire  fixed delays
 =====  ==================================  ============  ======================
-0      input register to the tag and pLRU  510 um        fold and sub-bank XOR,
+0      input register to the tag and pLRU  500 um        fold and sub-bank XOR,
        address pins                                      80 ps at the macro
-1      tag macro to the channel registers  20 um         188 ps access
-2      correction and compare of 16 ways   50 um         (40,33) decode
-3      per-way bits to the spine, bypass   230 um        victim choice
-4      row-buffer tag and same-line        320 um        32-entry and 16-entry
-       compare, queue write, row-buffer                  compares, 80 ps at the
-       address to the group                              macro
-5      pick and timer update, command to   320 um        priority select of 16
+1      tag macro through the sub-bank      70 um         188 ps access,
+       select and bypass to the stage 2                  (40,33) syndromes
+       registers
+2      correction, compare of 16 ways,     50 um         correction, 30-bit
+       way and victim choice, outcome                    compare, pLRU walk
+3      stage 3 to the spine, row-buffer    230 um        32-entry select and
+       tag select and compare; encode                    compare, 16 (40,33)
+       and push of the new row                           encoders
+4      same-line compare, queue write,     320 um        16-entry and 12-holder
+       ready bits, pre-read address to                   compares, 80 ps at
+       the row buffer                                    the macro
+5      pick and timer update, command to   290 um        select over 16
        the port register                                 entries
-5      row-buffer read to the spine        320 um        188 ps access
-       return register
+5      row-buffer macro through the        320 um        188 ps access
+       tier's return tree to the spine
+       register
 6      command on the group pins           at the edge   380 ps output budget
-6      spine return register to the rs_rd  270 um        return mux
-       output register
+6      spine register through the sender   270 um        sender select
+       to the rs_rd output register
 7      rs_rd beat on the pins              at the edge   340 ps output budget
 =====  ==================================  ============  ======================
 
 The row buffers of the east groups sit about 500 um from the rs_rd output
 register at the west edge. That distance, together with the macro access
-and the hit and return muxes, does not fit in one cycle with any margin
-(estimate), so the spine register splits it into cycles 5 and 6. Cycle 5 is
-the tightest stage of both paths, and the first placed timing gives its
-real figure.
+and the return select, does not fit in one cycle with any margin
+(estimate), so the spine register splits it into cycles 5 and 6.
+
+Placed timing at eight groups still fails by 154 ps (run 03). Run 02
+lists the failing register groups with their paths at 16 groups, and the
+issue loop and the row-buffer events that follow the pick are the worst of
+them.
 
 
 Floorplan
 ---------
 
-From the estimate, the cells take about 14,000 um² and the macros 56,661
-um². At the starting utilization of 62% the core needs
+At 8 groups the synthesized cells take 15,868 um² and the macros 44,212
+um². At the starting utilization of 62% the core would need
 
-   (14,000 + 56,661) / 0.62 = 113,970 um²
+   (15,868 + 44,212) / 0.62 = 96,900 um²
 
-which at 2.6:1 is 544 x 209 um (113,700 um²). The first synthesis recomputes
-the cell area, and the outline is fixed at RTL freeze.
+which at 2.6:1 is 193 um high. The stack of two tiers, the tag row and two
+channels sets a floor on the height instead:
+
+   2 x 46.8 + 84.0 + 2 x 12 + 0.27 = 201.9 um, or 202.0 um in whole rows
+
+where 46.8 um is the height of a row-buffer macro, 84.0 um that of a tag
+macro, 12 um the narrowest channel between the tag row and a tier, and
+0.27 um one row. The floor binds at 8 groups, so the core keeps the aspect
+ratio and is 525.1 x 202.0 um, with a starting utilization of
+60,080 / 106,048 = 56.7%, below the 62% target. Placement raises it to
+61.7% (run 03). The die adds 1.08 um on each side. The outline is fixed at
+RTL freeze.
 
 ::
 
-   y=209 +------------------------------------------------------------------+
-         | WB0 | g0 RB0 | g1 RB1 | g2 RB2 |  ...  | g5 RB5 | g6 RB6 | g7 RB7|  north tier, 47 um
-         +------------------------------------------------------------------+  channel, 15 um
-         | RS |   tag sub-banks 0, 1  |  spine  |  tag sub-banks 2, 3  | RR |  tag row, 84 um
-         +------------------------------------------------------------------+  channel, 15 um
-         | WB1 | g8 RB8 | g9 RB9 |  ...   | g14 RB14 | g15 RB15 | keep-out  |  south tier, 47 um
-   y=0   +------------------------------------------------------+-----------+
-        x=0                                                   x=509      x=544
+   y=202 +--------------------------------------------------------------------+
+         | WB0 |  gap 0  | RB0 |  gap 1  | RB1 |  gap 2  | RB2 |  gap 3  | RB3 |  north tier, 46.8 um
+         +--------------------------------------------------------------------+  channel, 12 um
+         | RS |  tag block, 10 macros  |  spine  |  tag block, 10 macros  | RR |  tag row, 84 um
+         +--------------------------------------------------------------------+  channel, 12 um
+         | WB1 |  gap 4  | RB4 |  gap 5  | RB5 |  gap 6  | RB6 |  gap 7  | RB7 | keep-out
+   y=0   +---------------------------------------------------------------+----+  south tier, 46.8 um
+        x=0                                                          x=489   525
 
-- The north tier holds, for each group, the port registers and the edge
-  decoders in a gap of about 30 um under the group's pins, with the group's
-  row buffer beside them. Pins stand only over the gaps, never over a macro.
-- The south tier is the mirror image, but must end at x = 509 because of the
-  keep-out, so its gaps shrink to about 26 um. Groups 12 to 15 also have the
-  keep-out's routing blockage beside them, and their wiring is the most
-  crowded.
+- The north tier holds write-buffer macro 0 at its west end and then, for
+  each of groups 0 to 3, a gap for the group's port registers and edge
+  decoders under its pins and the group's row buffer. The gaps share the
+  tier's free width, up to 90 um each, and are 89.7 um wide.
+- The south tier holds write-buffer macro 1 and groups 4 to 7 in the same
+  way, mirrored. It must end 2 um short of the keep-out, at x = 489, so its
+  gaps are 80.7 um wide.
 - The tag row holds two blocks of 10 tag macros in back-to-back pairs, with
-  the pins of facing macros sharing channels of about 8 um. Each block is
-  5 x 33.4 + 6 x 8 = 215 um wide, which leaves a spine of about 80 um between
-  them after the ring-stop and ring-node columns.
-- The spine holds the queue, scheduler, refresh, the pLRU macros, line
-  assembly and the root of the return trees, so the 16 read beats meet
-  between the tag macros.
+  the pins of facing macros sharing channels of 8 um. Each block is
+  10 x 16.72 + 6 x 8 = 215.2 um wide. The macros stand in column order: a
+  pair holds sub-banks 0 and 1, or 2 and 3, of one 128-bit column, so the
+  four sub-banks of a column stand side by side and the sub-bank select and
+  the write-data fan-out of each bit stay within about 70 um. Columns 0, 1
+  and half of 2 are in the west block.
+- The 94.7 um of the row that the blocks leave is split into 23.7 um for the
+  ring stop west of the blocks, a spine of 56.8 um between them, and
+  14.2 um for the register ring node east of them.
+- The spine holds the queue, scheduler, refresh, the pLRU macros, the
+  row-buffer tags, line assembly and the root of the return trees, so the
+  beat lanes of both tiers meet between the tag macros.
 - Only M6 crosses the tag row horizontally, with 84 / 0.064 = 1,312 tracks.
   That cannot carry 640 read and 640 write bits from each block to the
-  spine. The tag read registers, decoders, encoders and compare therefore
-  stand in the channels above and below the tag row, over the macro columns
-  whose bits they handle, and reach the macros on M5 and M7. Only per-way hit
-  and state bits run to the spine.
+  spine. The tag read registers, decoders, encoders and the tag write queue
+  therefore stand in the channels above and below the tag row, over the
+  macro columns whose bits they handle, and reach the macros on M5 and M7.
+  Only the outcome of the lookup runs to the spine.
 - The ring-stop registers stand along the west edge and the register ring
   node by the east edge.
-- Each tier's beat tree carries two 128-bit corrected beats from two groups
-  toward the spine, and the write lanes (288 bits) run out along the tiers.
-  Both use M6 over the tiers (47 / 0.064 = 734 tracks) and M2 and M4 in the
-  gaps. Each tier's row-buffer return (256 bits) is a separate tree, routed
-  on M6 over the tag row, which carries only hit and state bits otherwise.
+- Each tier's two beat lanes carry 128-bit corrected beats toward the
+  spine, and the four write lanes (144-bit beats) run out along the tiers.
+  Both use M6 over the tiers (46.8 / 0.064 = 731 tracks) and M2 and M4 in
+  the gaps. Each tier's row-buffer return (256 bits) is a separate tree.
 - The keep-out of 35 x 35 um in the southeast corner, over the array's
   repair fuse bank, gets a placement blockage and routing blockages on M1 to
-  M4. No pin stands on the south edge east of x = 509 or on the east edge
-  below y = 35.
+  M4. No pin stands on the south edge east of the south tier or on the east
+  edge below y = 35.
 
 All macro pins are on one side, on M4. The tag macros of a pair are placed
 R0 and MY, back to back. The row buffers (R0) face their pins west, into
 their group's gap. The write-buffer macros stand at the west end of each
-tier with their pins facing east (MY), into group 0's or group 8's gap
+tier with their pins facing east (MY), into group 0's or group 4's gap
 beside the ring stop. The south tier's macros are flipped in y (MX and
-R180) to mirror the north tier.
+R180) to mirror the north tier. The pLRU macros stand back to back (R0 and
+MY) in the middle of the spine.
 
-Pins at 16 groups:
+Pins at 8 groups:
 
 =====  ==================================================  =====  ==========
 edge   ports                                               pins   layers
 =====  ==================================================  =====  ==========
 west   rs_req 63, rs_wr 290, rs_rd 271, rs_cpl 60,         686    M4, M6
        core_clk and core_rst_n 2
-north  groups 0 to 7, 303 each (command 13, write beat     2,424  M5, M7
+north  groups 0 to 3, 304 each (command 14, write beat     1,216  M5, M7
        145, read beat 145)
-south  groups 8 to 15, 303 each                            2,424  M5, M7
+south  groups 4 to 7, 304 each                             1,216  M5, M7
 east   rr 18, ring_clk and ring_rst_n 2, scan 66           86     M4, M6
 =====  ==================================================  =====  ==========
 
-A group's 303 pins fit in a 26 um gap on M5 and M7 together (541 + 406 =
-947 tracks), at about three tracks a pin. The west pins stand in the band of
-about 114 um that the tag row and its channels take, between the
-write-buffer macros.
+A group's pins stand over its gap with 1 um kept clear at each end, so 304
+pins share at least 78 um of M5 and M7, far more than they need. The west
+and east pins stand between the tiers, in the band of about 104 um that the
+tag row and its channels take, and the east pins stay above the keep-out.
+The clock pins are at the middle of that band.
 
 =======  ===========================================================
 layer    use
@@ -662,12 +901,13 @@ supply is fed at M9 points spaced at the chip's bump pitch, not along whole
 straps.
 
 Static IR is judged at SS (0.63 V) and each rail is held to 2.5%, or
-15.75 mV. The SRAM power at 16 groups is
+15.75 mV. The SRAM power at 8 groups is
 
-   20 x 2.5 + 18 x 2 + 2 x 1 = 88 mW
+   20 x 2.5 + 10 x 2 + 2 x 1 = 72 mW
 
-which alone draws about 140 mA at 0.63 V. The cell power comes from the
-workload run's activity, and the IR run gives both figures.
+which alone draws about 114 mA at 0.63 V (88 mW at 16 groups). The cell
+power comes from the workload run's activity, and the IR run gives both
+figures.
 
 
 Clock tree
@@ -689,10 +929,10 @@ where the hold of 50 ps comes from the typical-only SRAM views (estimate).
 The kit's RVT SDFHx1 at FF has a clock-to-QN of about 35 ps at light load, so
 an advance of 25 ps covers it at B0's 10 ps uncertainty, and 30 ps leaves
 5 ps for correlation. LVT and SLVT flops (about 29 and 25 ps) that drive an
-SRAM input may still need a small hold fix. Without the advance about 7,800
-SRAM inputs would need hold cells. The advance costs 30 ps of setup on paths
-into the SRAMs, where stage 0 uses about 550 of its 822 ps, and gives 30 ps
-to paths out of them (cycles 1 and 5). The skew target
+SRAM input may still need a small hold fix. Without the advance about 5,700
+SRAM inputs would need hold cells at 8 groups. The advance costs 30 ps of
+setup on paths into the SRAMs, where stage 0 uses about 550 of its 822 ps,
+and gives 30 ps to paths out of them (cycles 1 and 5). The skew target
 counts the advance, so the flops share the remaining 30 ps.
 
 ring_clk has a small tree near the east edge for the ring node and chain 31.
@@ -709,11 +949,11 @@ scan_en. scan_mode holds the outputs of both reset synchronizers released
 during test.
 
 There are 32 chains. Chains 0 to 30 hold the core_clk flops, balanced within
-a few flops, about 26,000 / 31 = 840 each (estimate). Chain 31 holds the
-ring_clk flops, about 300. No chain mixes clocks, so no lockup latch is
-needed, and no chain ends on a synchronizer's first stage. A load of the
-longest chain takes about 8.4 us at 100 MHz. The chains are stitched by
-location after a first global placement, and the RTL drives scan_out to 0.
+a flop, 832 or 833 each at 8 groups (run 03). Chain 31 holds the 162
+ring_clk flops. No chain mixes clocks, so no lockup latch is needed, and no
+chain ends on a synchronizer's first stage. A load of the longest chain
+takes about 8.3 us at 100 MHz. The chains are stitched by location after
+the timed placement, and the RTL drives scan_out to 0.
 
 
 B0 ECO designed in
@@ -725,23 +965,24 @@ of the cell area. RTL, macros, pins, clock tree and power grid are frozen for
 B0, and setup must still show no negative slack with the SLVT share at
 most 28%.
 
-======================  ==========================  ===========================
-budget                  arithmetic                  figure (estimate)
-======================  ==========================  ===========================
-instances touched       3% of 78,000                about 2,340
-hold buffer area        7% of 14,000 um²            about 980 um²
-======================  ==========================  ===========================
+======================  ==============================  =====================
+budget                  arithmetic                      figure (estimate)
+======================  ==============================  =====================
+instances touched       3% of 136,401 placed (run 03)   about 4,100
+hold buffer area        7% of 15,868 um² synthesized    about 1,110 um²
+======================  ==============================  =====================
 
 Both are recomputed from the routed A0's placed_cells and cell area. A
 repeater chain built to 120 ps fails B0's 100 ps, and about 1,700 long bus
 bits carry such chains. Together with hold repaired only to 6 ps, that is
-more than 2,340 changes can mend. A0's flow therefore repairs to B0's figures
-wherever that costs no setup. It repairs transition to about 90 ps, and
-hold to 10 ps plus a few ps for correlation with sign-off. A0 still signs off at its
-own limits (150 ps, 6 ps), and B0 fixes what remains with resizing, Vt swaps
-and buffers in free space left near flops. Each routed A0 run records its
-count of nets over 100 ps and of hold endpoints under 10 ps, and the B0
-script is tried on it. B0's netlist is proved equivalent to the A0 RTL.
+more than the budget of touched instances can mend. A0's flow therefore
+repairs to B0's figures wherever that costs no setup. It repairs transition
+to about 90 ps, and hold to 10 ps plus a few ps for correlation with
+sign-off. A0 still signs off at its own limits (150 ps, 6 ps), and B0 fixes
+what remains with resizing, Vt swaps and buffers in free space left near
+flops. Each routed A0 run records its count of nets over 100 ps and of hold
+endpoints under 10 ps, and the B0 script is tried on it. B0's netlist is
+proved equivalent to the A0 RTL.
 
 
 Verification
@@ -750,8 +991,8 @@ Verification
 The reference model in SystemVerilog and the testbench are written from
 *llc_bank interface*. The testbench has an eDRAM array model, which
 enforces the array contract, checks that every row is refreshed within
-47,200 cycles, and can inject single and double bit errors. Each run is
-selected by name:
+47,200 cycles, and can inject single and double bit errors. It follows
+GROUPS through one constant. Each run is selected by name:
 
 ==================  ==========================================================
 run                 what it exercises
@@ -767,8 +1008,8 @@ ring_reset          ring reset alone in mid-traffic, defaults in effect,
 fill_evict          FILL hits, clean and dirty victims, READ of a victim just
                     after its FILL
 partial_write       merges, uncorrectable words under a partial write
-subbank_stream      fills and writes in one sub-bank, state, data and lookup
-                    rate
+subbank_stream      fills and first writes in one sub-bank, state, data and
+                    lookup rate
 backpressure        rs_rd_ready and rs_cpl_ready toggled and held low at full
                     rate
 ecc                 single and double bit errors in array and tags, counters
