@@ -212,7 +212,10 @@ Throughput and latency
 
 - The bank looks up one request a cycle while the tag updates it owes
   spread over the four sub-banks. A tag update is owed by a FILL, by an
-  INVAL that hits, and by a WRITE that hits a line not in M. When every
+  INVAL that hits, and by a WRITE that hits a line not in M. A stream in
+  which every lookup owes an update to a distinct set runs at one lookup a
+  cycle when the sets take the four sub-banks in turn, and at 0.9 lookups
+  a cycle or more when their sub-banks are random. When every
   lookup owes an update in one sub-bank, each lookup needs a read and a
   write of that single-port sub-bank, so the rate falls to one lookup in two
   cycles for distinct sets. A FILL followed by the first WRITE of the same
@@ -220,6 +223,9 @@ Throughput and latency
   cycles.
 - It sustains one line every two cycles on ``rs_wr`` and on ``rs_rd`` at
   once, for half reads and half full writes to random lines that hit.
+- "No request queued ahead" means that no earlier request waits in the
+  queue for its pick; earlier requests already picked may still be moving
+  their data.
 - With no request queued ahead, a READ that hits and finds its group idle
   has its command in the group's port register in cycle 6, where cycle 0 is
   the cycle after the edge that takes the request. A READ whose group is
