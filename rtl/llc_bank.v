@@ -84,10 +84,27 @@ module llc_bank #(
 
   assign scan_out = 32'd0;
 
+  // RESET COPIES
+  // The synchronized core reset drives only the port qualifiers below and
+  // one register per unit, and each unit takes its reset from its own copy.
+  // The units therefore enter and leave reset one cycle after the ports,
+  // while the qualifiers keep the ports low for the whole interval.
+  localparam UNITS = GROUPS + 15;
+
+  reg  [UNITS-1:0] unit_reset_q;
+  wire [UNITS-1:0] unit_reset_n;
+
+  always @(posedge core_clk) begin
+    unit_reset_q <= {UNITS{core_reset_n}};
+  end
+
+  // Test mode holds the units out of reset, as the synchronizer does
+  assign unit_reset_n = unit_reset_q | {UNITS{scan_mode}};
+
   // PORT QUALIFIERS
-  // The synchronized reset also masks the handshake and valid outputs, so
-  // they fall one edge after the reset is synchronized, before the port
-  // registers are cleared.
+  // The synchronized reset masks the handshake and valid outputs, so they
+  // fall at the edge that synchronizes the reset, two edges before the
+  // units clear their port registers.
   wire              req_ready_q;
   wire              wr_ready_q;
   wire              rd_valid_q;
@@ -121,7 +138,7 @@ module llc_bank #(
     .ring_clk       (ring_clk),
     .ring_rst_n     (ring_reset_n),
     .core_clk       (core_clk),
-    .core_rst_n     (core_reset_n),
+    .core_rst_n     (unit_reset_n[0]),
     .scan_en        (scan_en),
     .rr_in_valid    (rr_in_valid),
     .rr_in_data     (rr_in_data),
@@ -153,7 +170,7 @@ module llc_bank #(
 
   llc_request_input u_request_input (
     .clk          (core_clk),
-    .rst_n        (core_reset_n),
+    .rst_n        (unit_reset_n[1]),
     .scan_en      (scan_en),
     .enable       (port_enable),
     .rs_req_valid (rs_req_valid),
@@ -190,7 +207,7 @@ module llc_bank #(
     .GROUPS (GROUPS)
   ) u_tag_pipe (
     .clk              (core_clk),
-    .rst_n            (core_reset_n),
+    .rst_n            (unit_reset_n[2]),
     .scan_en          (scan_en),
     .in_valid         (req_valid),
     .in_ready         (req_ready),
@@ -241,13 +258,12 @@ module llc_bank #(
   wire [45:0]            pick_completion;
   wire                   pick_ring;
   wire                   pick_read_request;
-  wire                   pick_buffer_present;
-  wire [4:0]             pick_buffer_slot;
   wire [1:0]             pick_lane;
   wire [GROUPS-1:0]      busy_next;
   wire [GROUPS-1:0]      busy_soon;
   wire                   return_take;
   wire [15:0]            buffer_go;
+  wire                   buffer_soon;
   wire [11:0]            buffer_id;
   wire [45:0]            buffer_completion;
   wire [2:0]             buffer_return_slot;
@@ -258,10 +274,15 @@ module llc_bank #(
   wire [3:0]             write_pick;
   wire [2:0]             return_slot;
   wire [3:0]             return_free_base;
-  wire                   return_free_bonus;
   wire                   cpl_room;
   wire                   cpl_room_next;
-  wire [4:0]             pick_next_slot;
+  wire [4:0]             next_slot;
+  wire                   late_read;
+  wire                   late_write;
+  wire [GROUPS-1:0]      late_group;
+  wire [LINE_W-1:0]      late_line;
+  wire                   late_present;
+  wire [4:0]             late_slot;
   wire                   alloc_event;
   wire                   alloc_new;
   wire [4:0]             alloc_slot;
@@ -271,12 +292,16 @@ module llc_bank #(
   wire [4:0]             resolve_slot;
   wire                   resolve_ok;
 
+  // ROW-BUFFER EVENTS
   // A READ request reuses the row-buffer slot that holds its line, else it
   // takes the group's next FIFO slot. A WRITE clears the slot of its line.
-  assign alloc_event = pick_valid & (pick_route == ROUTE_READ) & pick_read_request;
-  assign alloc_new = ~pick_buffer_present;
-  assign alloc_slot = pick_buffer_present ? pick_buffer_slot : pick_next_slot;
-  assign clear_event = pick_valid & (pick_route == ROUTE_WRITE) & pick_buffer_present;
+  // Both apply one cycle after the pick, to every copy of the row-buffer
+  // state at once, so that the state stays consistent while the pick
+  // itself never waits on it.
+  assign alloc_event = late_read;
+  assign alloc_new = ~late_present;
+  assign alloc_slot = late_present ? late_slot : next_slot;
+  assign clear_event = late_write & late_present;
 
   // REQUEST QUEUE
   wire [GROUPS-1:0]     lookup_group;
@@ -290,10 +315,10 @@ module llc_bank #(
   wire                  data_done;
   wire [5:0]            data_done_slot;
   wire                  data_done_partial;
-  wire                  preread;
   wire [GROUPS-1:0]     preread_group;
   wire [4:0]            preread_slot;
   wire [15:0]           preread_entry;
+  wire                  preread_fast;
   wire [3:0]            lane_free;
   wire [15:0]           lane_entry;
   wire [3:0]            lane_loaded;
@@ -328,7 +353,7 @@ module llc_bank #(
     .LINE_W (LINE_W)
   ) u_row_tags (
     .clk            (core_clk),
-    .rst_n          (core_reset_n),
+    .rst_n          (unit_reset_n[3]),
     .scan_en        (scan_en),
     .lookup_group   (lookup_group),
     .lookup_line    (lookup_line),
@@ -336,14 +361,14 @@ module llc_bank #(
     .lookup_slot    (lookup_slot),
     .lookup_valid   (lookup_valid),
     .alloc          (alloc_event),
-    .alloc_group    (pick_group),
+    .alloc_group    (late_group),
     .alloc_new      (alloc_new),
     .alloc_slot     (alloc_slot),
-    .alloc_line     (pick_line),
-    .next_slot      (pick_next_slot),
+    .command_line   (grp_cmd_line),
+    .next_slot      (next_slot),
     .clear          (clear_event),
-    .clear_group    (pick_group),
-    .clear_slot     (pick_buffer_slot),
+    .clear_group    (late_group),
+    .clear_slot     (late_slot),
     .resolve        (resolve_event),
     .resolve_group  (resolve_group),
     .resolve_slot   (resolve_slot),
@@ -356,7 +381,7 @@ module llc_bank #(
     .SLOTS  (SLOTS)
   ) u_request_queue (
     .clk                 (core_clk),
-    .rst_n               (core_reset_n),
+    .rst_n               (unit_reset_n[4]),
     .scan_en             (scan_en),
     .cfg_rowbuf_en       (cfg_rowbuf_en),
     .out_valid           (out_valid),
@@ -387,23 +412,23 @@ module llc_bank #(
     .data_done_slot      (data_done_slot),
     .data_done_partial   (data_done_partial),
     .alloc_event         (alloc_event),
-    .alloc_group         (pick_group),
+    .alloc_group         (late_group),
     .alloc_slot          (alloc_slot),
-    .alloc_line          (pick_line),
+    .alloc_line          (late_line),
     .alloc_new           (alloc_new),
     .clear_event         (clear_event),
-    .clear_group         (pick_group),
-    .clear_slot          (pick_buffer_slot),
+    .clear_group         (late_group),
+    .clear_slot          (late_slot),
     .resolve_event       (resolve_event),
     .resolve_group       (resolve_group),
     .resolve_slot        (resolve_slot),
     .resolve_ok          (resolve_ok),
     .busy_next           (busy_next),
     .busy_soon           (busy_soon),
-    .preread             (preread),
     .preread_group       (preread_group),
     .preread_slot        (preread_slot),
     .preread_entry       (preread_entry),
+    .preread_fast        (preread_fast),
     .lane_free           (lane_free),
     .lane_entry          (lane_entry),
     .lane_loaded         (lane_loaded),
@@ -433,9 +458,13 @@ module llc_bank #(
     .pick_completion     (pick_completion),
     .pick_ring           (pick_ring),
     .pick_read_request   (pick_read_request),
-    .pick_buffer_present (pick_buffer_present),
-    .pick_buffer_slot    (pick_buffer_slot),
     .pick_lane           (pick_lane),
+    .late_read           (late_read),
+    .late_write          (late_write),
+    .late_group          (late_group),
+    .late_line           (late_line),
+    .late_present        (late_present),
+    .late_slot           (late_slot),
     .drop_release        (drop_release),
     .drop_slot           (drop_slot),
     .return_slot         (return_slot),
@@ -462,7 +491,7 @@ module llc_bank #(
     .GROUPS (GROUPS)
   ) u_refresh (
     .clk            (core_clk),
-    .rst_n          (core_reset_n),
+    .rst_n          (unit_reset_n[5]),
     .enable         (port_enable),
     .cfg_refresh_en (cfg_refresh_en),
     .cfg_interval   (cfg_interval),
@@ -484,7 +513,7 @@ module llc_bank #(
     .LINE_W (LINE_W)
   ) u_issue_scheduler (
     .clk              (core_clk),
-    .rst_n            (core_reset_n),
+    .rst_n            (unit_reset_n[6]),
     .cand_read        (cand_read),
     .cand_ring        (cand_ring),
     .cand_buffer      (cand_buffer),
@@ -495,8 +524,8 @@ module llc_bank #(
     .cand_group       (cand_group),
     .older            (older),
     .preread_entry    (preread_entry),
+    .preread_fast     (preread_fast),
     .return_free_base (return_free_base),
-    .return_free_bonus (return_free_bonus),
     .cpl_room_next    (cpl_room_next),
     .stream_busy_next (lane_stream_busy),
     .block_next       (block_next),
@@ -515,6 +544,7 @@ module llc_bank #(
     .pick_beat_lane   (pick_beat_lane),
     .return_take      (return_take),
     .buffer_go        (buffer_go),
+    .buffer_soon      (buffer_soon),
     .write_pick       (write_pick),
     .busy_next        (busy_next),
     .busy_soon        (busy_soon),
@@ -536,7 +566,7 @@ module llc_bank #(
 
   llc_write_buffer u_write_buffer (
     .clk            (core_clk),
-    .rst_n          (core_reset_n),
+    .rst_n          (unit_reset_n[7]),
     .scan_en        (scan_en),
     .enable         (port_enable),
     .rs_wr_valid    (rs_wr_valid),
@@ -591,7 +621,8 @@ module llc_bank #(
     .GROUPS (GROUPS)
   ) u_read_path (
     .clk               (core_clk),
-    .rst_n             (core_reset_n),
+    .scan_en           (scan_en),
+    .rst_n             (unit_reset_n[8]),
     .edge_valid        (edge_valid),
     .edge_data         (edge_data),
     .edge_single       (edge_single),
@@ -602,7 +633,7 @@ module llc_bank #(
     .pick_slot         (return_slot),
     .pick_beat_lane    (pick_beat_lane),
     .pick_fill         (pick_read_request),
-    .pick_fill_slot    (alloc_slot),
+    .late_fill_slot    (alloc_slot),
     .quarter_valid     (quarter_valid),
     .quarter_slot      (quarter_slot),
     .quarter_data      (quarter_data),
@@ -653,7 +684,7 @@ module llc_bank #(
         .MERGE ((lane % 2) == 0)
       ) u_write_lane (
         .clk              (core_clk),
-        .rst_n            (core_reset_n),
+        .rst_n            (unit_reset_n[9+lane]),
         .scan_en          (scan_en),
         .take             (lane_take[lane]),
         .take_entry       (take_entry),
@@ -713,7 +744,7 @@ module llc_bank #(
         .LINE_W (LINE_W)
       ) u_edge (
         .clk           (core_clk),
-        .rst_n         (core_reset_n),
+        .rst_n         (unit_reset_n[13+slice]),
         .cmd_valid     (cmd_valid[slice]),
         .cmd_op        (cmd_op[slice*2 +: 2]),
         .cmd_line      (cmd_line[slice*LINE_W +: LINE_W]),
@@ -734,8 +765,8 @@ module llc_bank #(
 
       llc_row_buffer u_row_buffer (
         .clk            (core_clk),
-        .rst_n          (core_reset_n),
-        .preread        (preread & preread_group[slice]),
+        .rst_n          (unit_reset_n[13+slice]),
+        .preread        (preread_group[slice]),
         .preread_slot   (preread_slot),
         .fill           (fill[slice]),
         .fill_word      (fill_word[slice]),
@@ -753,11 +784,10 @@ module llc_bank #(
   // its beats there in P+4 to P+7. Its quarters are written in P+7 to
   // P+10, its completion is pushed in P+10 and its ring beats are on rs_rd
   // in P+10 and P+11, the fourth quarter straight from the read path. The
-  // slot is released as the ring takes the last beat, so a pick in P+12
-  // can have it again, and it keeps the line's same-line order until then.
-  // Twelve cycles at one line every two cycles take six slots. Two more
-  // absorb the bursts of the pick, because the ring return runs nearly
-  // full at the workload rate.
+  // slot is released in the cycle after the ring takes the last beat, so a
+  // pick in P+13 can have it again, and it keeps the line's same-line order
+  // until then. Thirteen cycles at one line every two cycles take seven
+  // slots. One more absorbs the bursts of the pick.
   wire        line_push;
   wire [57:0] line_data;
 
@@ -765,18 +795,18 @@ module llc_bank #(
     .SLOTS (SLOTS)
   ) u_return_buffer (
     .clk              (core_clk),
-    .rst_n            (core_reset_n),
+    .rst_n            (unit_reset_n[13+GROUPS]),
     .scan_en          (scan_en),
     .alloc            (return_take),
     .alloc_id         (pick_id),
     .alloc_completion (pick_completion),
     .alloc_slot       (return_slot),
     .buffer_alloc     (|buffer_go),
+    .buffer_soon      (buffer_soon),
     .buffer_id        (buffer_id),
     .buffer_completion (buffer_completion),
     .buffer_slot      (buffer_return_slot),
     .free_base        (return_free_base),
-    .free_bonus       (return_free_bonus),
     .order_line       (order_line),
     .order_victim     (order_victim),
     .order_has_victim (order_has_victim),
@@ -825,7 +855,7 @@ module llc_bank #(
     .DEPTH (8)
   ) u_completion_buffer (
     .clk           (core_clk),
-    .rst_n         (core_reset_n),
+    .rst_n         (unit_reset_n[14+GROUPS]),
     .scan_en       (scan_en),
     .pick_push     (pick_push),
     .pick_data     (pick_record),

@@ -42,7 +42,6 @@ module llc_completion_buffer #(
   wire [1:0]       pushes;
   wire [PTR_W:0]   count_next;
   wire [PTR_W:0]   reserved_next;
-  wire [PTR_W:0]   held_next;
   wire [PTR_W:0]   held_worst;
   wire [PTR_W-1:0] second_ptr;
   wire [PTR_W-1:0] third_ptr;
@@ -52,13 +51,13 @@ module llc_completion_buffer #(
   assign pushes = {1'b0, pick_push} + {1'b0, line_push} + {1'b0, lane_push};
   assign count_next = count + {{(PTR_W-1){1'b0}}, pushes} - {{PTR_W{1'b0}}, pop};
   assign reserved_next = reserved + {{PTR_W{1'b0}}, reserve} - {{PTR_W{1'b0}}, lane_push};
-  assign held_next = count_next + reserved_next;
   assign second_ptr = write_ptr + {{(PTR_W-1){1'b0}}, 1'b1};
   assign third_ptr = write_ptr + {{(PTR_W-2){1'b0}}, 2'd2};
 
-  // The pick of the next cycle is not known yet, so one push or
-  // reservation from it is always assumed here.
-  assign held_worst = count + reserved + {{PTR_W{1'b0}}, line_push} + {{PTR_W{1'b0}}, 1'b1} - {{PTR_W{1'b0}}, pop};
+  // The pick of this cycle is not known here, so one push or reservation
+  // from it is always assumed, and a pop now is left out. Neither the pick
+  // nor rs_cpl_ready therefore reaches room or room_next.
+  assign held_worst = count + reserved + {{PTR_W{1'b0}}, line_push} + {{PTR_W{1'b0}}, 1'b1};
 
   // POINTERS
   always @(posedge clk) begin
@@ -73,7 +72,7 @@ module llc_completion_buffer #(
       read_ptr <= read_ptr + {{(PTR_W-1){1'b0}}, pop};
       count <= count_next;
       reserved <= reserved_next;
-      room_q <= held_next <= DEPTH - 2;
+      room_q <= held_worst <= DEPTH - 2;
     end
   end
 

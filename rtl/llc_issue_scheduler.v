@@ -17,10 +17,10 @@ module llc_issue_scheduler #(
   input  [16*GROUPS-1:0]     cand_group,
   input  [255:0]             older,
   input  [15:0]              preread_entry,
+  input                      preread_fast,
 
   // resources
   input  [3:0]               return_free_base,
-  input                      return_free_bonus,
   input                      cpl_room_next,
   input  [3:0]               stream_busy_next,
   input  [GROUPS-1:0]        block_next,
@@ -43,6 +43,7 @@ module llc_issue_scheduler #(
   output                     pick_beat_lane,
   output                     return_take,
   output [15:0]              buffer_go,          // row-buffer READ issued beside the pick
+  output                     buffer_soon,        // a row-buffer READ that met no queue may issue now
   output [3:0]               write_pick,
   output [GROUPS-1:0]        busy_next,
   output [GROUPS-1:0]        busy_soon,         // busy next cycle, or a ready access waits for it
@@ -199,14 +200,16 @@ module llc_issue_scheduler #(
   // A row-buffer READ issues on its own port, beside the pick, so it takes
   // the second free slot. Slots are counted as if it issues.
   reg  [15:0] buffer_q;
+  reg         buffer_fast_q;
   wire [4:0]  free_after;
   wire        buffer_avail;
 
   assign return_take = pick_valid & (route_or == ROUTE_READ) & pick_ring;
   assign free_after = {1'b0, return_free_base} - {4'd0, return_take} - {4'd0, |buffer_q};
-  assign return_avail = (free_after >= 5'd1) | return_free_bonus;
-  assign buffer_avail = (free_after >= 5'd2) | ((free_after >= 5'd1) & return_free_bonus);
+  assign return_avail = free_after >= 5'd1;
+  assign buffer_avail = free_after >= 5'd2;
   assign buffer_go = buffer_q & ~picked;
+  assign buffer_soon = (|buffer_q) & buffer_fast_q;
 
   // READY BITS
   wire [15:0] ready_next;
@@ -236,10 +239,12 @@ module llc_issue_scheduler #(
       ready_q <= 16'd0;
       route_q <= 32'd0;
       buffer_q <= 16'd0;
+      buffer_fast_q <= 1'b0;
     end else begin
       ready_q <= ready_next;
       route_q <= route_next;
       buffer_q <= preread_entry & cand_buffer & ~picked & {16{buffer_avail}};
+      buffer_fast_q <= preread_fast;
     end
   end
 

@@ -4,6 +4,7 @@ module llc_read_path #(
 ) (
   input                   clk,
   input                   rst_n,
+  input                   scan_en,
 
   // corrected beats at the group edges
   input  [GROUPS-1:0]     edge_valid,
@@ -18,7 +19,7 @@ module llc_read_path #(
   input  [2:0]            pick_slot,         // return buffer slot
   input                   pick_beat_lane,    // beat lane within the group's tier
   input                   pick_fill,         // the line fills the group's row buffer
-  input  [4:0]            pick_fill_slot,
+  input  [4:0]            late_fill_slot,    // its row-buffer slot, one cycle after the pick
 
   // quarters of a line for the return buffer
   output [3:0]            quarter_valid,
@@ -35,7 +36,7 @@ module llc_read_path #(
   output [GROUPS-1:0]     fill_word,
   output [GROUPS*5-1:0]   fill_slot,
   output [GROUPS*256-1:0] fill_data,
-  input  [GROUPS-1:0]     fill_dropped,
+  input  [GROUPS-1:0]     fill_dropped,      // registered, one cycle after the fill
   output                  resolve,
   output [GROUPS-1:0]     resolve_group,
   output [4:0]            resolve_slot,
@@ -78,7 +79,7 @@ module llc_read_path #(
   reg  [10:1]           line_ring;
   reg  [2:0]            line_slot  [1:10];
   reg  [10:1]           line_fill;
-  reg  [4:0]            line_fill_slot [1:10];
+  reg  [4:0]            line_fill_slot [2:10];
   reg  [10:1]           line_double;
   reg  [10:1]           line_dropped;
 
@@ -152,14 +153,21 @@ module llc_read_path #(
   end
 
   wire [GROUPS-1:0] stage7_group;
+  wire [GROUPS-1:0] stage8_group;
   wire [GROUPS-1:0] stage9_group;
-  wire              drop7;
-  wire              drop9;
+  wire [GROUPS-1:0] stage10_group;
+  wire              drop8;
+  wire              drop10;
 
+  // A dropped fill is reported by its group in the next cycle, when its
+  // line has moved on by one stage. A group takes a command at most every
+  // four cycles, so the flag can only belong to that line.
   assign stage7_group = {{(GROUPS-1){1'b0}}, line_valid[7] & line_fill[7]} << line_group[7];
+  assign stage8_group = {{(GROUPS-1){1'b0}}, line_valid[8] & line_fill[8]} << line_group[8];
   assign stage9_group = {{(GROUPS-1){1'b0}}, line_valid[9] & line_fill[9]} << line_group[9];
-  assign drop7 = |(fill_dropped & stage7_group);
-  assign drop9 = |(fill_dropped & stage9_group);
+  assign stage10_group = {{(GROUPS-1){1'b0}}, line_valid[10] & line_fill[10]} << line_group[10];
+  assign drop8 = |(fill_dropped & stage8_group);
+  assign drop10 = |(fill_dropped & stage10_group);
 
   always @(posedge clk) begin
     if (!rst_n)
@@ -174,7 +182,6 @@ module llc_read_path #(
     line_ring[1] <= pick_ring;
     line_slot[1] <= pick_slot;
     line_fill[1] <= pick_fill;
-    line_fill_slot[1] <= pick_fill_slot;
     line_double[1] <= 1'b0;
     line_dropped[1] <= 1'b0;
     for (stage = 2; stage <= 10; stage = stage + 1) begin
@@ -183,12 +190,13 @@ module llc_read_path #(
       line_ring[stage] <= line_ring[stage-1];
       line_slot[stage] <= line_slot[stage-1];
       line_fill[stage] <= line_fill[stage-1];
-      line_fill_slot[stage] <= line_fill_slot[stage-1];
       line_double[stage] <= line_double[stage-1] | ((stage > 7) ? (|lane_double[line_lane[stage-1]]) : 1'b0);
       line_dropped[stage] <= line_dropped[stage-1];
     end
-    line_dropped[8] <= line_dropped[7] | drop7;
-    line_dropped[10] <= line_dropped[9] | drop9;
+    line_fill_slot[2] <= late_fill_slot;
+    for (stage = 3; stage <= 10; stage = stage + 1)
+      line_fill_slot[stage] <= line_fill_slot[stage-1];
+    line_dropped[9] <= line_dropped[8] | drop8;
   end
 
   // QUARTERS
@@ -208,22 +216,37 @@ module llc_read_path #(
   endgenerate
 
   // ROW-BUFFER FILLS
-  // Word 0 is beat 1 at the edge with beat 0 from the lane register, two
-  // cycles later word 1 is beat 3 with beat 2.
+  // Word 0 is beat 1 at the edge with beat 0 held beside it, two cycles
+  // later word 1 is beat 3 with beat 2. Each group holds its own previous
+  // beat, so that no fill data crosses the tier.
   genvar index;
   generate
     for (index = 0; index < GROUPS; index = index + 1) begin : g_fill
+      wire         held_clk;
+      reg  [127:0] held_beat;
+
+      llc_clock_gate u_held_gate (
+        .clk         (clk),
+        .enable      (edge_valid[index]),
+        .test_enable (scan_en),
+        .gated_clk   (held_clk)
+      );
+
+      always @(posedge held_clk) begin
+        held_beat <= edge_data[index*128 +: 128];
+      end
+
       assign fill[index] = stage7_group[index] | stage9_group[index];
       assign fill_word[index] = stage9_group[index];
       assign fill_slot[index*5 +: 5] = stage9_group[index] ? line_fill_slot[9] : line_fill_slot[7];
-      assign fill_data[index*256 +: 256] = {edge_data[index*128 +: 128], lane_data[stage9_group[index] ? line_lane[9] : line_lane[7]]};
+      assign fill_data[index*256 +: 256] = {edge_data[index*128 +: 128], held_beat};
     end
   endgenerate
 
   assign resolve = line_valid[10] & line_fill[10];
   assign resolve_group = {{(GROUPS-1){1'b0}}, 1'b1} << line_group[10];
   assign resolve_slot = line_fill_slot[10];
-  assign resolve_ok = ~line_dropped[10] & ~line_double[10] & ~|lane_double[line_lane[10]];
+  assign resolve_ok = ~line_dropped[10] & ~drop10 & ~line_double[10] & ~|lane_double[line_lane[10]];
 
   // ROW-BUFFER RETURN TREES
   reg  [255:0] north_tree;

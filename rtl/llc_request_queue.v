@@ -60,10 +60,10 @@ module llc_request_queue #(
   // ROW-BUFFER PRE-READ
   input  [GROUPS-1:0]     busy_next,
   input  [GROUPS-1:0]     busy_soon,
-  output                  preread,
-  output [GROUPS-1:0]     preread_group,
+  output [GROUPS-1:0]     preread_group,     // row buffers that start a pre-read now
   output [4:0]            preread_slot,
   output [15:0]           preread_entry,
+  output                  preread_fast,      // the pre-read is for the READ in stage 4
 
   // WRITE LANES, TWO PER TIER
   input  [3:0]            lane_free,
@@ -101,9 +101,17 @@ module llc_request_queue #(
   output [45:0]           pick_completion,   // {status, state, addr}
   output                  pick_ring,
   output                  pick_read_request,
-  output                  pick_buffer_present,
-  output [4:0]            pick_buffer_slot,
   output [1:0]            pick_lane,
+
+  // PICK OF LAST CYCLE
+  // Row-buffer events and the write-buffer release of a pick are formed
+  // here from registers, one cycle after the pick.
+  output                  late_read,         // array READ that fills the row buffer
+  output                  late_write,        // array WRITE
+  output [GROUPS-1:0]     late_group,
+  output [LINE_W-1:0]     late_line,
+  output                  late_present,      // the line holds a row-buffer slot
+  output [4:0]            late_slot,
   output                  drop_release,
   output [5:0]            drop_slot,
 
@@ -358,6 +366,7 @@ module llc_request_queue #(
   wire [31:0]          entry_lane;
   wire [15:0]          entry_tier;
   wire [15:0]          entry_none;
+  wire [15:0]          entry_pending;
   wire [15:0]          entry_read_request;
   wire [15:0]          entry_present;
   wire [15:0]          entry_consume;
@@ -616,6 +625,9 @@ module llc_request_queue #(
       assign entry_lane[entry*2 +: 2] = lane_q;
       assign entry_tier[entry] = |group_q[GROUPS-1:HALF];
       assign entry_none[entry] = valid_q[entry] & none_pending_q & deps_ok[entry] & (~consume_q | here_q);
+      // The pre-read guess of a busy group counts every queued array access,
+      // ready or not, so that it is formed from registers alone.
+      assign entry_pending[entry] = valid_q[entry] & (read_pending_q | write_pending_q);
       assign entry_read_request[entry] = read_request_q;
       assign entry_present[entry] = present_q;
       assign entry_consume[entry] = consume_q;
@@ -661,6 +673,8 @@ module llc_request_queue #(
   wire [15:0]  queued_choice;
   wire         queued_any;
   wire         fast;
+  wire         fast_base;
+  wire [GROUPS-1:0] fast_group;
   reg  [GROUPS-1:0] queued_group;
   reg  [4:0]   queued_slot;
 
@@ -682,8 +696,11 @@ module llc_request_queue #(
   end
 
   assign queued_any = |buffer_cand_q & ~preread_busy;
-  assign fast = ~preread_busy & ~|buffer_cand_q & s4_valid & s4_read_request & s4_buffer_valid & cfg_rowbuf_en
-              & (|(s4_group & (busy_soon | queued_or)));
+  // Each group forms its own port enable, so that the busy guess meets the
+  // registered terms only at the group.
+  assign fast_base = ~preread_busy & ~|buffer_cand_q & s4_valid & s4_read_request & s4_buffer_valid & cfg_rowbuf_en;
+  assign fast_group = s4_group & (busy_soon | queued_or) & {GROUPS{fast_base}};
+  assign fast = |fast_group;
 
   always @(posedge clk) begin
     if (!rst_n)
@@ -692,10 +709,10 @@ module llc_request_queue #(
       preread_busy <= queued_any | fast;
   end
 
-  assign preread = queued_any | fast;
-  assign preread_group = queued_any ? queued_group : s4_group;
+  assign preread_group = queued_any ? queued_group : fast_group;
   assign preread_slot = queued_any ? queued_slot : s4_buffer_slot;
   assign preread_entry = queued_any ? queued_choice : (alloc_onehot & {16{fast}});
+  assign preread_fast = fast;
 
   // WRITE LANE TAKE
   // One take a cycle, the oldest candidate whose tier has a lane free. A
@@ -742,19 +759,69 @@ module llc_request_queue #(
   assign take_slot = stage_slot;
   assign take_partial = stage_partial;
 
+  // LATE PICK
+  // An entry's fields still hold the picked request in the next cycle even
+  // when it retired at the pick, and its row-buffer state by then has every
+  // earlier pick's events applied.
+  reg  [15:0]       late_pick;
+  reg  [1:0]        late_route;
+  reg  [GROUPS-1:0] late_group_or;
+  reg  [LINE_W-1:0] late_line_or;
+  reg  [4:0]        late_slot_or;
+  reg  [5:0]        late_data_or;
+  reg               late_present_or;
+  reg               late_request_or;
+  reg               late_consume_or;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      late_pick <= 16'd0;
+      late_route <= ROUTE_NONE;
+    end else begin
+      late_pick <= picked;
+      late_route <= pick_route;
+    end
+  end
+
+  always @(*) begin
+    late_group_or = {GROUPS{1'b0}};
+    late_line_or = {LINE_W{1'b0}};
+    late_slot_or = 5'd0;
+    late_data_or = 6'd0;
+    late_present_or = 1'b0;
+    late_request_or = 1'b0;
+    late_consume_or = 1'b0;
+    for (index = 0; index < 16; index = index + 1) begin
+      if (late_pick[index]) begin
+        late_group_or = late_group_or | entry_group[index*GROUPS +: GROUPS];
+        late_line_or = late_line_or | entry_loc[index*LINE_W +: LINE_W];
+        late_slot_or = late_slot_or | entry_buffer_slot[index*5 +: 5];
+        late_data_or = late_data_or | entry_data_slot[index*6 +: 6];
+        late_present_or = late_present_or | entry_present[index];
+        late_request_or = late_request_or | entry_read_request[index];
+        late_consume_or = late_consume_or | entry_consume[index];
+      end
+    end
+  end
+
+  assign late_read = late_request_or & (late_route == ROUTE_READ);
+  assign late_write = (|late_pick) & (late_route == ROUTE_WRITE);
+  assign late_group = late_group_or;
+  assign late_line = late_line_or;
+  assign late_present = late_present_or;
+  assign late_slot = late_slot_or;
+  assign drop_release = late_consume_or & (late_route == ROUTE_NONE);
+  assign drop_slot = late_data_or;
+
   // PICKED ENTRY
   reg [3:0]        pick_index;
   reg [GROUPS-1:0] pick_group_or;
   reg [LINE_W-1:0] pick_line_or;
   reg [11:0]       pick_id_or;
   reg [45:0]       pick_completion_or;
-  reg [4:0]        pick_slot_or;
-  reg [5:0]        pick_data_or;
   reg              pick_ring_or;
   reg              pick_request_or;
-  reg              pick_present_or;
   reg [1:0]        pick_lane_or;
-  reg              pick_consume_or;
 
   always @(*) begin
     pick_index = 4'd0;
@@ -762,13 +829,9 @@ module llc_request_queue #(
     pick_line_or = {LINE_W{1'b0}};
     pick_id_or = 12'd0;
     pick_completion_or = 46'd0;
-    pick_slot_or = 5'd0;
-    pick_data_or = 6'd0;
     pick_ring_or = 1'b0;
     pick_request_or = 1'b0;
-    pick_present_or = 1'b0;
     pick_lane_or = 2'd0;
-    pick_consume_or = 1'b0;
     for (index = 0; index < 16; index = index + 1) begin
       if (picked[index]) begin
         pick_index = pick_index | index[3:0];
@@ -776,13 +839,9 @@ module llc_request_queue #(
         pick_line_or = pick_line_or | entry_loc[index*LINE_W +: LINE_W];
         pick_id_or = pick_id_or | entry_id[index*12 +: 12];
         pick_completion_or = pick_completion_or | entry_completion[index*46 +: 46];
-        pick_slot_or = pick_slot_or | entry_buffer_slot[index*5 +: 5];
-        pick_data_or = pick_data_or | entry_data_slot[index*6 +: 6];
         pick_ring_or = pick_ring_or | entry_ring[index];
         pick_request_or = pick_request_or | entry_read_request[index];
-        pick_present_or = pick_present_or | entry_present[index];
         pick_lane_or = pick_lane_or | entry_lane[index*2 +: 2];
-        pick_consume_or = pick_consume_or | entry_consume[index];
       end
     end
   end
@@ -803,7 +862,7 @@ module llc_request_queue #(
         buffer_id_or = buffer_id_or | entry_id[index*12 +: 12];
         buffer_completion_or = buffer_completion_or | entry_completion[index*46 +: 46];
       end
-      if (entry_read[index] | entry_write[index])
+      if (entry_pending[index])
         queued_or = queued_or | entry_group[index*GROUPS +: GROUPS];
     end
   end
@@ -818,10 +877,6 @@ module llc_request_queue #(
   assign pick_completion = pick_completion_or;
   assign pick_ring = pick_ring_or;
   assign pick_read_request = pick_request_or;
-  assign pick_buffer_present = pick_present_or;
-  assign pick_buffer_slot = pick_slot_or;
   assign pick_lane = pick_lane_or;
-  assign drop_release = (|picked) & (pick_route == ROUTE_NONE) & pick_consume_or;
-  assign drop_slot = pick_data_or;
 
 endmodule

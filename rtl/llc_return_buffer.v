@@ -14,12 +14,12 @@ module llc_return_buffer #(
 
   // a row-buffer READ issued beside the pick
   input          buffer_alloc,
+  input          buffer_soon,          // a row-buffer READ with no queue ahead may issue now
   input  [11:0]  buffer_id,
   input  [45:0]  buffer_completion,
   output [2:0]   buffer_slot,
 
   output [3:0]   free_base,            // slots free next cycle before this cycle's issues
-  output         free_bonus,           // one more is freed by the last beat leaving now
 
   // same-line order of the request in stage 4 against the lines held here
   input  [39:0]  order_line,
@@ -92,7 +92,7 @@ module llc_return_buffer #(
       assign alloc_hit[index] = alloc & (alloc_q == index);
       assign buffer_hit[index] = buffer_alloc & (buffer_q == index);
       assign take_hit[index] = alloc_hit[index] | buffer_hit[index];
-      assign release_now[index] = held[index] & cpl_done[index] & (sent[index] | left_now[index]);
+      assign release_now[index] = held[index] & cpl_done[index] & sent[index];
     end
   endgenerate
 
@@ -167,10 +167,9 @@ module llc_return_buffer #(
       free_count = free_count + {3'd0, ~held[slot] | (cpl_done[slot] & sent[slot])};
   end
 
-  // A slot keeps the line's order until its last beat is taken. The
-  // release by the beat taken now is counted apart, because rs_rd_ready
-  // arrives late in the cycle.
-  assign free_bonus = |(left_now & held & cpl_done & ~sent);
+  // A slot keeps the line's order until the cycle after its last beat is
+  // taken. Releasing it one cycle late keeps rs_rd_ready out of the queue's
+  // order holds and out of the next pick.
 
   // SLOT FIELDS
   generate
@@ -281,7 +280,11 @@ module llc_return_buffer #(
 
   assign load = ~out_valid | rs_rd_ready;
   assign bypass_start = word_valid & ~word;
-  assign start = load & ~middle & (bypass_start | ready_any);
+  // An array line does not start while a row-buffer READ that met no
+  // queue may issue, so that its word finds the sender free in the next
+  // cycle and keeps the seventh-cycle beat. Queued row-buffer READs do not
+  // hold the sender, which would cost line rate under load.
+  assign start = load & ~middle & (bypass_start | (ready_any & ~buffer_soon));
   assign start_slot = bypass_start ? word_slot : ready_slot;
   assign start_now = {{(SLOTS-1){1'b0}}, start} << start_slot;
   assign left_now = {{(SLOTS-1){1'b0}}, out_valid & rs_rd_ready & out_last} << current;

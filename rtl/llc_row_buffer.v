@@ -12,7 +12,7 @@ module llc_row_buffer (
   input               fill_word,
   input  [4:0]        fill_slot,
   input  [255:0]      fill_data,
-  output              fill_dropped,
+  output              fill_dropped,      // a fill write was dropped last cycle
 
   output              read_valid,        // rdata holds a word read last cycle
   output [255:0]      rdata
@@ -24,6 +24,7 @@ module llc_row_buffer (
   reg        second_word;
   reg  [4:0] second_slot;
   reg        read_q;
+  reg        dropped_q;
   wire       read_now;
   wire [5:0] read_addr;
 
@@ -31,9 +32,11 @@ module llc_row_buffer (
     if (!rst_n) begin
       second_word <= 1'b0;
       read_q <= 1'b0;
+      dropped_q <= 1'b0;
     end else begin
       second_word <= preread;
       read_q <= read_now;
+      dropped_q <= fill & read_now;
     end
   end
 
@@ -54,7 +57,7 @@ module llc_row_buffer (
     .rdata (rdata)
   );
 
-  assign fill_dropped = fill & read_now;
+  assign fill_dropped = dropped_q;
   assign read_valid = read_q;
 
 endmodule

@@ -14,12 +14,12 @@ module llc_row_tags #(
   output [4:0]            lookup_slot,
   output                  lookup_valid,
 
-  // array READ of a READ request picked
+  // array READ of a READ request picked last cycle
   input                   alloc,
   input  [GROUPS-1:0]     alloc_group,
   input                   alloc_new,         // take the FIFO slot, else reuse the line's slot
   input  [4:0]            alloc_slot,
-  input  [LINE_W-1:0]     alloc_line,
+  input  [GROUPS*LINE_W-1:0] command_line,   // each group's command port register
   output [4:0]            next_slot,         // FIFO slot of alloc_group
 
   // WRITE picked to a line held in a row buffer
@@ -83,8 +83,10 @@ module llc_row_tags #(
           .gated_clk   (tag_clk)
         );
 
+        // The group's command register holds the READ's line in the cycle
+        // after the pick, which is when its row-buffer events apply.
         always @(posedge tag_clk) begin
-          tag_q <= alloc_line;
+          tag_q <= command_line[group*LINE_W +: LINE_W];
         end
 
         assign group_tags[group][slot*LINE_W +: LINE_W] = tag_q;

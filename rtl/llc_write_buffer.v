@@ -105,6 +105,18 @@ module llc_write_buffer (
 
   assign table_next = (table_valid | table_take) & ~table_release;
 
+  // Room for the next beat, worked out for both outcomes of the port
+  // handshake so that rs_wr_valid only selects between them. A slot given
+  // back now counts as free from the next cycle on, which keeps the lane
+  // grants off this register.
+  wire [5:0] pointer_step;
+  wire       ready_idle;
+  wire       ready_taken;
+
+  assign pointer_step = pointer + 6'd1;
+  assign ready_idle = beat | ~slot_busy[pointer];
+  assign ready_taken = ~beat | ~slot_busy[pointer_step];
+
   always @(posedge clk) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
@@ -116,7 +128,7 @@ module llc_write_buffer (
       slot_partial <= 64'd0;
       table_valid <= 8'd0;
     end else begin
-      ready_q <= enable & (beat_next | ~busy_next[pointer_next]) & ~&table_next;
+      ready_q <= enable & (accept ? ready_taken : ready_idle) & ~&table_next;
       beat <= beat_next;
       pointer <= pointer_next;
       in_valid <= accept;
@@ -196,17 +208,18 @@ module llc_write_buffer (
   assign enable_mask = slot_partial[enable_slot_q] ? table_mask[slot_table[enable_slot_q]] : {64{1'b1}};
 
   // MACRO PORTS
-  // The intake writes in the cycle after each beat is taken and always
-  // wins the macro, so the ring never waits on a write lane.
+  // The intake writes in the cycle after each beat is taken. A lane read
+  // of the same macro in that cycle is granted as well, and the beat is
+  // written into the row being read, because the macro reads before it
+  // writes. Each macro therefore does one access a cycle for both, and
+  // the rows of a line are found through a map from its slot.
   wire       intake_low;
   wire       intake_high;
-  wire [5:0] low_addr;
-  wire [5:0] high_addr;
+  reg  [5:0] low_lane_slot;
+  reg  [5:0] high_lane_slot;
 
   assign intake_low = in_valid & ~in_beat;
   assign intake_high = in_valid & in_beat;
-  reg [5:0] low_lane_slot;
-  reg [5:0] high_lane_slot;
 
   // Lanes are served in the order they took their lines. Row k of the age
   // matrix marks the lanes that took theirs before lane k.
@@ -228,8 +241,8 @@ module llc_write_buffer (
   genvar lane;
   generate
     for (lane = 0; lane < 4; lane = lane + 1) begin : g_grant
-      assign grant_low[lane] = lane_want_low[lane] & ~|(lane_want_low & lane_older[lane]) & ~intake_low;
-      assign grant_high[lane] = lane_want_high[lane] & ~|(lane_want_high & lane_older[lane]) & ~intake_high;
+      assign grant_low[lane] = lane_want_low[lane] & ~|(lane_want_low & lane_older[lane]);
+      assign grant_high[lane] = lane_want_high[lane] & ~|(lane_want_high & lane_older[lane]);
     end
   endgenerate
 
@@ -244,23 +257,86 @@ module llc_write_buffer (
     end
   end
 
-  assign low_addr = intake_low ? in_slot : low_lane_slot;
-  assign high_addr = intake_high ? in_slot : high_lane_slot;
+  // ROW MAPS
+  // Side 0 is the macro of beat 0 and side 1 that of beat 1. A row is
+  // taken by an intake write and freed by the lane read of its word, or
+  // by the drop of a line that no WRITE uses.
+  wire [1:0] side_intake;
+  wire [1:0] side_read;
+  wire [5:0] side_read_slot [0:1];
+  wire [5:0] side_addr [0:1];
+
+  assign side_intake = {intake_high, intake_low};
+  assign side_read = {|grant_high, |grant_low};
+  assign side_read_slot[0] = low_lane_slot;
+  assign side_read_slot[1] = high_lane_slot;
+
+  genvar side;
+  generate
+    for (side = 0; side < 2; side = side + 1) begin : g_side
+      reg  [63:0] row_free;
+      reg  [5:0]  row_map [0:63];
+      reg  [5:0]  free_row;
+      reg  [5:0]  next_free;
+      integer     row;
+      wire [5:0]  read_row;
+      wire [5:0]  write_row;
+      wire [63:0] row_take;
+      wire [63:0] row_give;
+      wire [63:0] row_left;
+
+      // The next free row is chosen a cycle ahead from the rows that stay
+      // free, so that no search stands before the macro address. Rows
+      // given back now join the choice a cycle later.
+      assign row_left = row_free & ~row_take;
+
+      always @(*) begin
+        next_free = 6'd0;
+        for (row = 63; row >= 0; row = row - 1) begin
+          if (row_left[row])
+            next_free = row[5:0];
+        end
+      end
+
+      assign read_row = row_map[side_read_slot[side]];
+      assign write_row = side_read[side] ? read_row : free_row;
+      assign row_take = {64{side_intake[side] & ~side_read[side]}} & (64'd1 << free_row);
+      assign row_give = ({64{side_read[side] & ~side_intake[side]}} & (64'd1 << read_row))
+                      | ({64{drop_release}} & (64'd1 << row_map[drop_slot]));
+
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          row_free <= {64{1'b1}};
+          free_row <= 6'd0;
+        end else begin
+          row_free <= row_left | row_give;
+          free_row <= next_free;
+        end
+      end
+
+      always @(posedge clk) begin
+        if (side_intake[side])
+          row_map[in_slot] <= write_row;
+      end
+
+      assign side_addr[side] = write_row;
+    end
+  endgenerate
 
   llc_line_ram u_low_ram (
     .clk   (clk),
-    .ce    (intake_low | (|grant_low)),
+    .ce    (intake_low | side_read[0]),
     .we    (intake_low),
-    .addr  (low_addr),
+    .addr  (side_addr[0]),
     .wdata (in_data),
     .rdata (read_low)
   );
 
   llc_line_ram u_high_ram (
     .clk   (clk),
-    .ce    (intake_high | (|grant_high)),
+    .ce    (intake_high | side_read[1]),
     .we    (intake_high),
-    .addr  (high_addr),
+    .addr  (side_addr[1]),
     .wdata (in_data),
     .rdata (read_high)
   );
