@@ -54,17 +54,6 @@ module llc_tag_pipe #(
   localparam WAYS = 16;
   localparam SLOTS = 4;
 
-  localparam [2:0] OP_READ = 3'd0;
-  localparam [2:0] OP_RESERVED = 3'd7;
-
-  // Only these ops can change a set, so only they need a queue slot
-  function may_update;
-    input [2:0] op;
-    begin
-      may_update = (op != OP_READ) && (op != OP_RESERVED);
-    end
-  endfunction
-
   // The way that the node bits lead to, as a one-hot vector
   function [WAYS-1:0] victim_onehot;
     input [14:0] tree;
@@ -126,6 +115,13 @@ module llc_tag_pipe #(
   reg          s2_valid;
   reg          s3_valid;
   reg          stale_q;                  // stage 1 read data was overwritten
+  reg  [2:0]   s1_op;
+  reg  [2:0]   s2_op;
+  reg  [9:0]   s1_set;
+  reg  [9:0]   s2_set;
+  reg  [9:0]   s3_set;
+  reg          s3_update;
+  reg          s3_touch;
   wire         hold;
   wire         advance;
   wire         accept;
@@ -152,60 +148,91 @@ module llc_tag_pipe #(
   assign lookup_sub_bank = lookup_set[1:0] ^ lookup_set[3:2] ^ lookup_set[5:4] ^ lookup_set[7:6] ^ lookup_set[9:8];
   assign lookup_want = {4{in_valid && !stale_q}} & (4'b0001 << lookup_sub_bank);
 
-  // QUEUE ROOM
-  // A taken lookup adds its row at most three cycles later. The rows
-  // pending and those that the lookups in stages 1 to 3 may still add are
-  // counted. A lookup of the set of the one just ahead writes into that
-  // one's slot, so the pair counts once. At four the queue is full, so the
-  // oldest row takes its sub-bank and a lookup of that sub-bank waits.
-  reg  [2:0]   s1_op;
-  reg  [2:0]   s2_op;
-  reg  [9:0]   s1_set;
-  reg  [9:0]   s2_set;
-  reg  [9:0]   s3_set;
-  reg          s3_update;
-  reg          s3_touch;
-  wire [2:0]   dirty_count;
-  wire         s3_demand;
-  wire         s2_demand;
-  wire         s1_demand;
-  wire [2:0]   slot_demand;
-  wire         full;
-  wire         force_write;
-
-  assign s3_demand = s3_valid && s3_update;
-  assign s2_demand = s2_valid && may_update(s2_op) && !(s3_demand && (s3_set == s2_set));
-  assign s1_demand = s1_valid && may_update(s1_op) && !(s2_valid && may_update(s2_op) && (s2_set == s1_set));
-  assign slot_demand = dirty_count + {2'd0, s3_demand} + {2'd0, s2_demand} + {2'd0, s1_demand};
-  assign full = (slot_demand >= 3'd4);
-  assign force_write = full || sweep_busy;
-
   // SUB-BANK ACCESS
   // Reads go out whether or not the lookup is taken, so no enable waits for
   // the hold. A stage 1 whose data was overwritten reads its row again.
+  // Each pair of sub-banks has its oldest row on its own write bus, and the
+  // older of the two rows whose sub-bank is left idle is written. With all
+  // four slots pending the older row is forced, a lookup of its sub-bank
+  // waits, and a push takes the slot. A forced row never meets a reread,
+  // because a reread follows a hold, which pushes nothing while the forced
+  // row leaves.
   reg  [3:0]   s1_bank;
-  wire [3:0]   queue_bank;
-  wire [7:0]   queue_row;
-  wire [639:0] write_data;
-  wire [3:0]   write_target;
+  wire [3:0]   low_bank;
+  wire [3:0]   high_bank;
+  wire [7:0]   low_row;
+  wire [7:0]   high_row;
+  wire [639:0] low_data;
+  wire [639:0] high_data;
+  wire         all_pending;
+  wire         low_first;
+  wire [3:0]   bank_reread;
+  wire         force_low;
+  wire         force_high;
+  wire [3:0]   forced_bank;
   wire [3:0]   bank_write;
   wire [3:0]   bank_read;
-  wire [3:0]   bank_reread;
-  wire [3:0]   bank_use_write_row;
-  wire [7:0]   write_row;
-  wire         drain;
-  wire [3:0]   write_sub_bank;
+  wire [3:0]   bank_enable;
+  wire         drain_low;
+  wire         drain_high;
 
-  assign write_target = queue_bank | {4{sweep_busy}};
   assign bank_reread = {4{stale_q}} & s1_bank;
-  assign bank_use_write_row = write_target & ({4{force_write}} | ~lookup_want);
-  assign bank_write = bank_use_write_row & ~bank_reread;
-  assign bank_read = lookup_want & ~({4{force_write}} & write_target);
-  assign write_row = sweep_busy ? sweep_row : queue_row;
-  assign drain = |(bank_write & queue_bank);
-  assign write_sub_bank = bank_write;
+  assign force_low = all_pending && low_first;
+  assign force_high = all_pending && !low_first;
+  assign forced_bank = ({4{force_low}} & low_bank) | ({4{force_high}} & high_bank);
 
-  assign in_ready = !sweep_busy && !hold && !stale_q && !(full && |(lookup_want & queue_bank));
+  // The write for each sub-bank that the lookup may read, and for no
+  // lookup, is worked out from registers, and the lookup's sub-bank picks
+  // one last. A lookup in stage 0 means no reread this cycle.
+  function [5:0] write_choice;                  // {drain_high, drain_low, banks}
+    input [11:0] state;                         // {force_high, force_low, all_pending, low_first, high_bank, low_bank}
+    input [3:0]  busy;
+    reg          low_pending;
+    reg          high_pending;
+    reg          low_clash;
+    reg          high_clash;
+    reg          take_low;
+    reg          take_high;
+    begin
+      low_pending = |state[3:0];
+      high_pending = |state[7:4];
+      low_clash = |(state[3:0] & busy);
+      high_clash = |(state[7:4] & busy);
+      take_low = state[10] || (low_pending && !state[9] && !low_clash && (state[8] || high_clash || !high_pending));
+      take_high = state[11] || (high_pending && !state[9] && !high_clash && (!state[8] || low_clash || !low_pending));
+      write_choice = {take_high, take_low, ({4{take_low}} & state[3:0]) | ({4{take_high}} & state[7:4])};
+    end
+  endfunction
+
+  wire [11:0]  offer;
+  wire         lookup_active;
+  wire [5:0]   write_idle;
+  reg  [5:0]   write_lookup;
+  reg  [3:0]   enable_lookup;
+  wire [5:0]   write_now;
+
+  assign offer = {force_high, force_low, all_pending, low_first, high_bank, low_bank};
+  assign lookup_active = in_valid && !stale_q;
+  assign write_idle = write_choice(offer, bank_reread);
+
+  always @(*) begin
+    case (lookup_sub_bank)
+      2'd0: write_lookup = write_choice(offer, 4'b0001);
+      2'd1: write_lookup = write_choice(offer, 4'b0010);
+      2'd2: write_lookup = write_choice(offer, 4'b0100);
+      default: write_lookup = write_choice(offer, 4'b1000);
+    endcase
+    enable_lookup = write_lookup[3:0] | ((4'b0001 << lookup_sub_bank) & ~forced_bank);
+  end
+
+  assign write_now = lookup_active ? write_lookup : write_idle;
+  assign bank_write = {4{sweep_busy}} | write_now[3:0];
+  assign bank_read = lookup_want & ~forced_bank & ~{4{sweep_busy}};
+  assign bank_enable = {4{sweep_busy}} | bank_reread | (lookup_active ? enable_lookup : write_idle[3:0]);
+  assign drain_low = write_now[4];
+  assign drain_high = write_now[5];
+
+  assign in_ready = !sweep_busy && !hold && !stale_q && !(|(lookup_want & forced_bank));
   assign accept = in_valid && in_ready;
 
   wire [4*640-1:0] bank_read_data;
@@ -214,14 +241,25 @@ module llc_tag_pipe #(
   genvar macro;
   generate
     for (bank = 0; bank < 4; bank = bank + 1) begin : g_bank
-      wire [7:0] address;
+      wire [7:0]   address;
+      wire [7:0]   write_row;
+      wire [639:0] write_data;
 
-      assign address = bank_reread[bank] ? s1_set[9:2] : (bank_use_write_row[bank] ? write_row : lookup_set[9:2]);
+      // Sub-banks 0 and 1 take the low pair's bus, 2 and 3 the high pair's
+      if (bank < 2) begin : g_low
+        assign write_row = sweep_busy ? sweep_row : low_row;
+        assign write_data = low_data;
+      end else begin : g_high
+        assign write_row = sweep_busy ? sweep_row : high_row;
+        assign write_data = high_data;
+      end
+
+      assign address = bank_reread[bank] ? s1_set[9:2] : (bank_read[bank] ? lookup_set[9:2] : write_row);
 
       for (macro = 0; macro < 5; macro = macro + 1) begin : g_macro
         llc_tag_ram u_ram (
           .clk   (clk),
-          .ce    (bank_read[bank] | bank_write[bank] | bank_reread[bank]),
+          .ce    (bank_enable[bank]),
           .we    (bank_write[bank]),
           .addr  (address),
           .wdata (write_data[macro*128 +: 128]),
@@ -283,11 +321,16 @@ module llc_tag_pipe #(
     .push          (push),
     .push_set      (push_set),
     .push_codeword (push_codeword),
-    .drain         (drain),
-    .dirty_count   (dirty_count),
-    .write_bank    (queue_bank),
-    .write_row     (queue_row),
-    .write_data    (write_data),
+    .drain_low     (drain_low),
+    .drain_high    (drain_high),
+    .all_pending   (all_pending),
+    .low_first     (low_first),
+    .low_bank      (low_bank),
+    .low_row       (low_row),
+    .low_data      (low_data),
+    .high_bank     (high_bank),
+    .high_row      (high_row),
+    .high_data     (high_data),
     .slot_valid    (slot_valid),
     .slot_set      (slot_set),
     .slot_codeword (slot_codeword)
