@@ -368,8 +368,9 @@ Core reset alone (``core_rst_n``):
   ``rs_cpl_valid``, ``grp_cmd_valid`` and ``grp_wr_valid`` are low.
   ``rs_req_ready`` and ``rs_wr_ready`` stay low until the sweep and the copy
   below are done.
-- Refresh restarts from row 0 as soon as the reset ends, with the default
-  settings until the copy lands.
+- Refresh restarts from row 0 once the sweep and the register copy below
+  are done. The 40 us bound of the array contract still counts from the end
+  of the reset.
 - After it ends the tag array and pseudo-LRU are swept to invalid (256
   cycles) and the core asks the ring node for every register again.
   ``rs_req_ready`` rises once both are done and the first request can be

@@ -5,14 +5,16 @@ One row a run that decided something. Timing is at SS (0.63 V, 100 C) with
 5% OCV and 25 ps setup uncertainty, on placement estimates unless the stage
 says otherwise. Cells are placed cells without taps.
 
-===  ==========  ==========  =========  ===========  ==========  ========  =====  =========  =============================
+===  ==========  ==========  =========  ===========  ==========  ========  =====  =========  ===================================================
 run  GROUPS      stage       WNS (ps)   TNS (ps)     hold (ps)   overflow  DRC    cells      record
-===  ==========  ==========  =========  ===========  ==========  ========  =====  =========  =============================
+===  ==========  ==========  =========  ===========  ==========  ========  =====  =========  ===================================================
 01   16          placement   -880.55    -3,846,836   +11.7       not run   --     155,805    01-first-placement.rst
 02   16          placement   -137.2     -71,521      not read    395,076   --     170,448    02-placement-timing.rst
 02   16          global rt.  -683       not read     not read    395,076   --     170,448    02-placement-timing.rst
 03   8           placement   -153.89    -60,484      +18.79      not run   --     136,401    03-eight-groups.rst
-===  ==========  ==========  =========  ===========  ==========  ========  =====  =========  =============================
+04   8           placement   -40.19     -334.23      +16.73      not run   --     134,032    04-core-timing.rst
+04   8           placement   -36.49     -947.38      +18.39      not run   --     not read   04-core-timing.rst (two-bus tag drain)
+===  ==========  ==========  =========  ===========  ==========  ========  =====  =========  ===================================================
 
 The clock tree was built once, on run 01's placement (48 ps of flop
 spread, setup WNS -357 ps after repair); global routing of that placement
