@@ -347,6 +347,9 @@ module llc_bank #(
   wire [SLOTS-1:0]      slot_release;
   wire [3:0]            lane_match;
   wire [3:0]            lane_cpl_push;
+  wire                  cpl_match;
+  wire [3:0]            cpl_pushed;
+  wire [3:0]            cpl_sent;
 
   llc_row_tags #(
     .GROUPS (GROUPS),
@@ -477,7 +480,10 @@ module llc_bank #(
     .lane_match          (lane_match),
     .lane_release        (lane_cpl_push),
     .lane_cpl_event      (lane_push),
-    .lane_cpl_event_entry (lane_push_entry)
+    .lane_cpl_event_entry (lane_push_entry),
+    .cpl_match           (cpl_match),
+    .cpl_pushed          (cpl_pushed),
+    .cpl_sent            (cpl_sent)
   );
 
   // REFRESH
@@ -854,24 +860,30 @@ module llc_bank #(
   llc_completion_buffer #(
     .DEPTH (8)
   ) u_completion_buffer (
-    .clk           (core_clk),
-    .rst_n         (unit_reset_n[14+GROUPS]),
-    .scan_en       (scan_en),
-    .pick_push     (pick_push),
-    .pick_data     (pick_record),
-    .line_push     (line_push),
-    .line_data     (line_data),
-    .reserve       (reserve),
-    .lane_push     (lane_push),
-    .lane_data     (lane_push_data),
-    .room          (cpl_room),
-    .room_next     (cpl_room_next),
-    .rs_cpl_valid  (cpl_valid_q),
-    .rs_cpl_ready  (rs_cpl_ready),
-    .rs_cpl_id     (rs_cpl_id),
-    .rs_cpl_status (rs_cpl_status),
-    .rs_cpl_state  (rs_cpl_state),
-    .rs_cpl_addr   (rs_cpl_addr)
+    .clk              (core_clk),
+    .rst_n            (unit_reset_n[14+GROUPS]),
+    .scan_en          (scan_en),
+    .pick_push        (pick_push),
+    .pick_data        (pick_record),
+    .line_push        (line_push),
+    .line_data        (line_data),
+    .reserve          (reserve),
+    .lane_push        (lane_push),
+    .lane_data        (lane_push_data),
+    .room             (cpl_room),
+    .room_next        (cpl_room_next),
+    .order_line       (order_line),
+    .order_victim     (order_victim),
+    .order_has_victim (order_has_victim),
+    .order_match      (cpl_match),
+    .pushed           (cpl_pushed),
+    .sent             (cpl_sent),
+    .rs_cpl_valid     (cpl_valid_q),
+    .rs_cpl_ready     (rs_cpl_ready),
+    .rs_cpl_id        (rs_cpl_id),
+    .rs_cpl_status    (rs_cpl_status),
+    .rs_cpl_state     (rs_cpl_state),
+    .rs_cpl_addr      (rs_cpl_addr)
   );
 
 endmodule

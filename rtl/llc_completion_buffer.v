@@ -20,6 +20,14 @@ module llc_completion_buffer #(
   output        room,                  // a line push fits this cycle beside a pick push
   output        room_next,             // a pick push or reservation fits next cycle, whatever the pick does now
 
+  // same-line order against the completions not yet sent
+  input  [39:0] order_line,
+  input  [39:0] order_victim,
+  input         order_has_victim,
+  output        order_match,
+  output [3:0]  pushed,                // completions pushed, modulo 16
+  output [3:0]  sent,                  // completions taken by the ring, modulo 16
+
   output        rs_cpl_valid,
   input         rs_cpl_ready,
   output [11:0] rs_cpl_id,
@@ -59,6 +67,22 @@ module llc_completion_buffer #(
   // nor rs_cpl_ready therefore reaches room or room_next.
   assign held_worst = count + reserved + {{PTR_W{1'b0}}, line_push} + {{PTR_W{1'b0}}, 1'b1};
 
+  // ORDER COUNTS
+  // At most DEPTH + 1 completions are in the bank at once, so counts
+  // modulo 16 tell exactly when a given push has been sent.
+  reg  [3:0] pushed_q;
+  reg  [3:0] sent_q;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      pushed_q <= 4'd0;
+      sent_q <= 4'd0;
+    end else begin
+      pushed_q <= pushed_q + {2'd0, pushes};
+      sent_q <= sent_q + {3'd0, out_valid & rs_cpl_ready};
+    end
+  end
+
   // POINTERS
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -77,7 +101,11 @@ module llc_completion_buffer #(
   end
 
   // STORAGE
-  wire [57:0] entry [0:DEPTH-1];
+  wire [57:0]      entry [0:DEPTH-1];
+  reg  [DEPTH-1:0] live;               // pushed and not yet popped
+  wire [DEPTH-1:0] push_hit;
+  wire [DEPTH-1:0] pop_hit;
+  wire [DEPTH-1:0] live_match;
 
   genvar slot;
   generate
@@ -110,8 +138,19 @@ module llc_completion_buffer #(
       end
 
       assign entry[slot] = entry_q;
+      assign push_hit[slot] = first_hit | second_hit | third_hit;
+      assign pop_hit[slot] = pop & (read_ptr == slot);
+      assign live_match[slot] = live[slot]
+                              & ((order_line == entry_q[39:0]) | (order_has_victim & (order_victim == entry_q[39:0])));
     end
   endgenerate
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      live <= {DEPTH{1'b0}};
+    else
+      live <= (live & ~pop_hit) | push_hit;
+  end
 
   // OUTPUT REGISTER
   always @(posedge clk) begin
@@ -134,6 +173,13 @@ module llc_completion_buffer #(
     out_data <= entry[read_ptr];
   end
 
+  wire out_match;
+
+  assign out_match = out_valid & ((order_line == out_data[39:0]) | (order_has_victim & (order_victim == out_data[39:0])));
+
+  assign order_match = (|live_match) | out_match;
+  assign pushed = pushed_q;
+  assign sent = sent_q;
   assign room = room_q;
   assign room_next = held_worst <= DEPTH - 1;
   assign rs_cpl_valid = out_valid;

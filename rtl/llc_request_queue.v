@@ -118,7 +118,8 @@ module llc_request_queue #(
   // LINES IN FLIGHT
   // A READ or WRITE leaves the queue at its pick. Its return-buffer slot or
   // write lane keeps the line's order until the slot is released or the
-  // lane pushes the completion.
+  // lane pushes the completion, and the completion buffer keeps it until
+  // the completion is sent.
   input  [2:0]            return_slot,       // slot that a READ picked now takes
   input  [2:0]            buffer_return_slot,
   output [39:0]           order_line,        // request in stage 4
@@ -129,7 +130,12 @@ module llc_request_queue #(
   input  [3:0]            lane_match,
   input  [3:0]            lane_release,
   input                   lane_cpl_event,
-  input  [3:0]            lane_cpl_event_entry
+  input  [3:0]            lane_cpl_event_entry,
+
+  // COMPLETIONS NOT YET SENT
+  input                   cpl_match,         // a completion in the buffer is for the line in stage 4
+  input  [3:0]            cpl_pushed,
+  input  [3:0]            cpl_sent
 );
 
   function integer log2;
@@ -392,7 +398,7 @@ module llc_request_queue #(
   wire [SLOTS+3:0]     holder_release;
 
   // An entry that retires at its pick hands its dependants to its slot or
-  // lane. A FILL with a victim stays until its completion is pushed.
+  // lane. A FILL with a victim stays until its completion is sent.
   assign pick_retires = |(picked & retire);
   assign pick_holder = {({3'd0, pick_retires & (pick_route == ROUTE_WRITE) & ~pick_ring} << pick_lane),
                         ({{(SLOTS-1){1'b0}}, pick_retires & (pick_route == ROUTE_READ)} << return_slot)};
@@ -475,6 +481,11 @@ module llc_request_queue #(
       reg             stage_cand;
       reg  [15:0]     dep_q;
       reg  [SLOTS+3:0] hold_q;
+      reg             blocked_q;
+      reg             drain_q;
+      reg  [3:0]      drain_mark_q;
+      reg             tail_q;
+      reg             tail_start_q;
       reg  [15:0]     older_q;
       wire            mine;
       wire            data_arrives;
@@ -490,6 +501,11 @@ module llc_request_queue #(
       wire [15:0]     dep_source;
       wire [SLOTS+3:0] hold_source;
       wire [SLOTS+3:0] hold_next;
+      wire            work_done;
+      wire            tail_set;
+      wire            released;
+      wire            drain_start;
+      wire            drain_next;
 
       assign mine = picked[entry];
       assign data_arrives = valid_q[entry] & consume_q & ~here_q & data_done & (data_done_slot == slot_q);
@@ -531,8 +547,26 @@ module llc_request_queue #(
       assign lane_cpl_next = (lane_cpl_q | (mine & (pick_route == ROUTE_WRITE) & ~ring_q & has_victim_q))
                            & ~(lane_cpl_event & (lane_cpl_event_entry == entry));
       assign slot_busy_next = (slot_busy_q & ~slot_release[slot_index_q]) | (ring_pick & write_pending_q);
-      assign retire[entry] = valid_q[entry] & ~read_pending_next & ~write_pending_next & ~none_pending_next
-                           & ~lane_cpl_next & ~slot_busy_next;
+      assign work_done = ~read_pending_next & ~write_pending_next & ~none_pending_next & ~lane_cpl_next & ~slot_busy_next;
+
+      // Once its work is done, a FILL with a victim stays until its
+      // completion has been sent, because the completion carries only the
+      // victim's address and the entry alone keeps the order of the FILL's
+      // own line.
+      assign tail_set = valid_q[entry] & has_victim_q & work_done & ~tail_q;
+      assign retire[entry] = valid_q[entry] & work_done & (~has_victim_q | (tail_q & ~tail_start_q & ~drain_q));
+
+      // DRAIN WAIT
+      // A slot or lane frees its dependants once the completion is pushed,
+      // but the ring may not have taken it yet. An entry that sends a line
+      // on rs_rd therefore also waits, after its last dependency clears,
+      // until every completion pushed by then has been sent. The mark is
+      // taken one cycle after the clear, from registers, so that the pick
+      // does not reach it, and it then counts the completion pushed by the
+      // pick or lane that cleared the dependency.
+      assign released = ring_q & blocked_q & ~|dep_q & ~|hold_q;
+      assign drain_start = released | tail_start_q;
+      assign drain_next = drain_start ? (cpl_sent != cpl_pushed) : (drain_q & (cpl_sent != drain_mark_q));
 
       // Dependants of an entry that retires into a slot or lane wait on it
       assign dep_source = alloc_onehot[entry] ? entry_match : dep_q;
@@ -562,11 +596,22 @@ module llc_request_queue #(
           stage_cand <= 1'b0;
           dep_q <= 16'd0;
           hold_q <= {(SLOTS+4){1'b0}};
+          blocked_q <= 1'b0;
+          drain_q <= 1'b0;
+          drain_mark_q <= 4'd0;
+          tail_q <= 1'b0;
+          tail_start_q <= 1'b0;
           older_q <= 16'd0;
         end else begin
           dep_q <= dep_source & ~retire;
           hold_q <= hold_next;
+          if (drain_start)
+            drain_mark_q <= cpl_pushed;
           if (alloc_onehot[entry]) begin
+            blocked_q <= (|entry_match) | (|holder_match) | cpl_match;
+            drain_q <= 1'b0;
+            tail_q <= 1'b0;
+            tail_start_q <= 1'b0;
             valid_r <= 1'b1;
             here_q <= s4_here;
             partial_q <= s4_partial;
@@ -583,6 +628,10 @@ module llc_request_queue #(
             stage_cand <= 1'b0;
             older_q <= valid_q;
           end else begin
+            blocked_q <= (|dep_q) | (|hold_q);
+            drain_q <= drain_next;
+            tail_q <= tail_q | tail_set;
+            tail_start_q <= tail_set;
             valid_r <= valid_r & ~retire[entry];
             if (data_arrives) begin
               here_q <= 1'b1;
@@ -617,7 +666,7 @@ module llc_request_queue #(
                            | (lane_loaded[2] & (lane_entry[11:8] == entry)) | (lane_loaded[3] & (lane_entry[15:12] == entry));
 
       // ENTRY OUTPUTS
-      assign deps_ok[entry] = ~|dep_q & ~|hold_q;
+      assign deps_ok[entry] = ~|dep_q & ~|hold_q & ~(ring_q & (blocked_q | drain_q));
       assign entry_read[entry] = valid_q[entry] & read_pending_q & deps_ok[entry] & (ring_q | loaded[entry]);
       assign entry_ring[entry] = ring_q;
       assign entry_buffer[entry] = valid_q[entry] & read_pending_q & read_request_q & buffer_valid_q & cfg_rowbuf_en & deps_ok[entry];
@@ -645,12 +694,14 @@ module llc_request_queue #(
       // CANDIDATES, WITH THE ENTRY THAT STAGE 4 WRITES NOW
       wire new_entry;
       wire new_free;
+      wire new_ring_free;
 
       assign new_entry = alloc_onehot[entry];
       assign new_free = ~|entry_match & ~|holder_match;
-      assign cand_read[entry] = new_entry ? (s4_ring & new_free) : entry_read[entry];
+      assign new_ring_free = new_free & ~cpl_match;
+      assign cand_read[entry] = new_entry ? (s4_ring & new_ring_free) : entry_read[entry];
       assign cand_ring[entry] = new_entry ? s4_ring : ring_q;
-      assign cand_buffer[entry] = new_entry ? (s4_read_request & s4_buffer_next & cfg_rowbuf_en & new_free) : entry_buffer[entry];
+      assign cand_buffer[entry] = new_entry ? (s4_read_request & s4_buffer_next & cfg_rowbuf_en & new_ring_free) : entry_buffer[entry];
       assign cand_write[entry] = ~new_entry & entry_write[entry];
       assign cand_write_lane[entry*2 +: 2] = lane_q;
       assign cand_write_cpl[entry] = new_entry ? ~s4_ring : ~ring_q;
