@@ -262,9 +262,10 @@ covers it, none does yet.
        that an array line starts only when no hit word is due next cycle is
        not in the RTL.
      - medium
-     - Open. Hold off the start of an array line in the cycle of a
-       row-buffer issue, which gives one cycle of notice.
-     - None yet. The latency run never aligns the two lines.
+     - Fixed. The return buffer holds back the start of an array line
+       while a row-buffer READ that met no queue may issue.
+     - latency (A, C and B at every spacing from 2 to 14 cycles, in one
+       tier and across tiers)
    * - 25
      - Restaged tag pipeline. Worked: an idle READ has its command in cycle 6
        and a row-buffer hit its first beat in cycle 7 (latency run). The
@@ -288,6 +289,10 @@ covers it, none does yet.
        miss over the same spread of sets ran at 1.000. *llc_bank
        interface*, Throughput and latency, states one a cycle.
      - medium
-     - Open. Either the queue drains any row whose sub-bank is idle, or the
-       interface states the rate of this pattern.
-     - None yet. subbank_stream covers one sub-bank only.
+     - Fixed. The queue drains over two buses, one for each pair of
+       sub-banks, each carrying its pair's oldest row, and the lookup picks
+       the older row whose sub-bank it leaves idle. The interface states
+       the rates: one a cycle with the sub-banks in turn, 0.9 or more at
+       random. Measured 1.000 and 0.923 to 0.934.
+     - subbank_stream (FIGURE spread_turn_lookups_per_cycle and
+       spread_random_lookups_per_cycle)
