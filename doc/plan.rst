@@ -527,6 +527,15 @@ on that slot or lane:
   its WRITE is picked and that slot is released.
 - A row-buffer hit moves to its return slot in the same way.
 
+A slot or lane releases its dependents when the completion is pushed into
+the completion buffer, which can still hold it behind rs_cpl back-pressure.
+An entry that returns a line therefore also waits until every completion
+pushed before its last dependency cleared has been sent on rs_cpl, and a new
+READ in stage 4 is held while the completion buffer still holds a
+completion for its line or victim line. A FILL with a victim keeps its entry
+until its own completion has been sent, since that completion carries only
+the victim's address.
+
 The victim address matters in this case. FILL B picks the modified line V as
 its victim, and READ V arrives one cycle later. READ V sees the FILL's tag
 update by bypass and misses. Without the victim address in the compare, its

@@ -14,6 +14,7 @@ run  GROUPS      stage       WNS (ps)   TNS (ps)     hold (ps)   overflow  DRC  
 03   8           placement   -153.89    -60,484      +18.79      not run   --     136,401    03-eight-groups.rst
 04   8           placement   -40.19     -334.23      +16.73      not run   --     134,032    04-core-timing.rst
 04   8           placement   -36.49     -947.38      +18.39      not run   --     not read   04-core-timing.rst (two-bus tag drain)
+05   8           placement   -30.71     -380.60      +15.00      not run   --     144,568    05-line-order.rst
 ===  ==========  ==========  =========  ===========  ==========  ========  =====  =========  ===================================================
 
 The clock tree was built once, on run 01's placement (48 ps of flop

@@ -11,31 +11,31 @@ every two cycles in each direction. A register ring node on its own 100 MHz
 clock holds the refresh settings and error counters. One database serves all
 96 banks of the chip. The bank is built with GROUPS = 8 subarray groups.
 
-![placement at eight groups](runs/04-core-timing.png)
+![placement at eight groups](runs/05-line-order.png)
 
 The block is **not signed off**. It is placed, with setup slack on
 placement estimates within 5% of the period, but not yet routed.
 
 ## Targets and results
 
-Figures come from the commit `c5ae120` and the runs named. Timing is at
+Figures come from the commit `22683df` (runs/05, a clean CI run) unless another run is named. Timing is at
 SS (0.63 V, 100 C) with 5% OCV.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup slack at 1.18 GHz, 25 ps uncertainty | >= 0 | -36.49 ps, placement estimate | runs/04 |
-| hold slack, 6 ps uncertainty (A0) | >= 0 | +18.39 ps, ideal clocks | runs/04 |
+| setup slack at 1.18 GHz, 25 ps uncertainty | >= 0 | -30.71 ps, placement estimate | runs/05 |
+| hold slack, 6 ps uncertainty (A0) | >= 0 | +15.00 ps, ideal clocks | runs/05 |
 | skew within core_clk | <= 60 ps | 48 ps flop spread, first clock tree at 16 groups | runs/README |
 | max transition, signals / clocks | 150 / 80 ps | not measured after routing | |
-| SLVT share of cells | <= 28% | 13.6% | runs/04 |
+| SLVT share of cells | <= 28% | 11.0% | runs/05 |
 | static IR drop per rail | <= 2.5% | not run | |
-| lookups per cycle (workload) | >= 0.95 | 0.929 | CI bench, seed 1 |
-| read lines per cycle | >= 0.475 | 0.456 | CI bench |
-| write lines per cycle | >= 0.475 | 0.488 (0.472 at seed 3) | CI bench |
-| idle read command (cycles) | <= 6 | 6 | CI bench |
-| row-buffer first beat (cycles) | <= 7 | 7 | CI bench |
-| refresh age of every row | <= 47,200 cycles | 45,648 | CI bench |
-| planned size | about 78,000 placed, 40 macros | 134,032 placed, 32 macros | runs/04 |
+| lookups per cycle (workload) | >= 0.95 | 0.967 | runs/05 bench |
+| read lines per cycle | >= 0.475 | 0.472 | runs/05 bench |
+| write lines per cycle | >= 0.475 | 0.495 | runs/05 bench |
+| idle read command (cycles) | <= 6 | 6 | runs/05 bench |
+| row-buffer first beat (cycles) | <= 7 | 7 | runs/05 bench |
+| refresh age of every row | <= 47,200 cycles | 45,647 | runs/05 bench |
+| planned size | about 78,000 placed, 40 macros | 144,568 placed, 32 macros | runs/05 |
 | B0 hold buffers, instances touched | < 7% area, <= 3% | not run | |
 
 ## What is closed and what is open
@@ -56,13 +56,16 @@ Closed:
 
 Open (each row in `signoff/pending`):
 
-- Placed setup slack, -153.89 ps. The issue loop, the row-buffer events
-  after the pick and the long buses need the RTL changes listed in
-  `runs/02-placement-timing.rst`.
-- The workload's lookup and read-line goals. The two single-port
-  write-buffer macros bound the write rate at exactly the line rate.
-- The size: 136,401 placed instances against the planned 78,000, and 32
+- Placed setup slack, -30.71 ps on placement estimates (47 endpoints in the
+  tag syndrome registers, the write-buffer ready flag and the tag queue).
+  Routed timing is not known yet.
+- The workload's read-line goal, 0.472 against 0.475. The return path runs
+  at about 95% of the line rate, and the figure moves by about 0.01 from
+  seed to seed.
+- The size: 144,568 placed instances against the planned 78,000, and 32
   macros against 40. `runs/03-eight-groups.rst` gives the group-count study.
+  The synthesized count, 108,537, is close to the 110,000 that a whole
+  sign-off run fits on this machine.
 - Clock tree, routing, GDS, the whole sign-off run and the B0 ECO. The back-end
   scripts exist (`flow/cts.tcl`, `flow/route.tcl`, `flow/finish.tcl`) and
   have run once on a 16-group placement whose global route overflowed.
@@ -76,7 +79,7 @@ The test command, which CI runs through `.ci/run`, is
 It runs sign-off's lock, design, bench, coverage and mutant checks, then
 synthesis, floorplan, power grid and placement, the placed-slack check
 against `signoff/pending`, the floorplan and scan check, sign-off's early
-checks on the placed DEF, and equivalence. It takes about 30 minutes on 8
+checks on the placed DEF, and equivalence. It took 16 minutes on 8
 threads.
 
 Other targets: `make bench` (the twelve runs in Verilator), `make model`
