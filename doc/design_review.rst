@@ -83,8 +83,9 @@ covers it, none does yet.
      - A0's flow repairs to B0's figures where that costs no setup (about
        90 ps, and 10 ps of hold plus a correlation margin). A0 still signs
        off at its own limits.
-     - counts of nets over 100 ps and hold endpoints under 10 ps in each
-       routed A0 run in runs/ (no routed run yet), B0 script tried on each
+     - the repair margins in flow/config_back.tcl and the counts that
+       flow/reports.tcl prints after the clock tree and routing; no routed
+       A0 run exists yet, so no count is recorded
    * - 7
      - Hold cells are missing from the size and area budgets. About 7,800
        SRAM inputs need 50 ps of hold, flop clock-to-output at FF is
@@ -94,8 +95,8 @@ covers it, none does yet.
      - Hold cells are counted in the estimate, the SRAM clock pins are
        advanced on the register tree, and placed instances are counted as
        sign-off's placed_cells.
-     - first placement record in runs/ (not yet run), with its hold-cell
-       count, placed_cells and the GROUPS decision
+     - runs/01 and runs/03 (placed_cells and the GROUPS decision); the
+       hold-cell count comes with the first clock tree at eight groups
    * - 8
      - The row buffer serves uncorrectable data. It keeps no check bits, so
        a line read with a double-bit error is filled and later returned as a
@@ -197,7 +198,8 @@ covers it, none does yet.
      - Open. The spine width or the split of the tag row has to be set
        from these units' area. A smaller return buffer or row-tag store is
        not an option without a new derivation.
-     - runs/03 placed timing (-153.89 ps), not yet traced to these units
+     - runs/05 placed timing (-30.71 ps). The remaining endpoints are in
+       the tag pipeline and the write buffer, not in the spine units.
    * - 20
      - Four write lanes. Worked: WRITEs to one north group picked in cycles
        P and P+4 on lanes 0 and 1. The group timer keeps their beats apart
