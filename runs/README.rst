@@ -15,8 +15,10 @@ run  GROUPS      stage       WNS (ps)   TNS (ps)     hold (ps)   overflow  DRC  
 04   8           placement   -40.19     -334.23      +16.73      not run   --     134,032    04-core-timing.rst
 04   8           placement   -36.49     -947.38      +18.39      not run   --     not read   04-core-timing.rst (two-bus tag drain)
 05   8           placement   -30.71     -380.60      +15.00      not run   --     144,568    05-line-order.rst
+06   8           clock tree  -16.2      -40.2        +12.0       not run   --     not read   06-clock-tree.rst
+06   8           global rt.  -523.3     -280,476     -40.8       59,772    --     not read   06-clock-tree.rst
 ===  ==========  ==========  =========  ===========  ==========  ========  =====  =========  ===================================================
 
-The clock tree was built once, on run 01's placement (48 ps of flop
+The clock tree was also built once on run 01's placement (48 ps of flop
 spread, setup WNS -357 ps after repair); global routing of that placement
-overflowed by 956,336 tracks and detailed routing was not started.
+overflowed by 956,336 tracks. Detailed routing has not been started.

@@ -25,7 +25,7 @@ SS (0.63 V, 100 C) with 5% OCV.
 |---|---|---|---|
 | setup slack at 1.18 GHz, 25 ps uncertainty | >= 0 | -30.71 ps, placement estimate | runs/05 |
 | hold slack, 6 ps uncertainty (A0) | >= 0 | +15.00 ps, ideal clocks | runs/05 |
-| skew within core_clk | <= 60 ps | 48 ps flop spread, first clock tree at 16 groups | runs/README |
+| skew within core_clk | <= 60 ps | 39.2 ps flop spread after the tree | runs/06 |
 | max transition, signals / clocks | 150 / 80 ps | not measured after routing | |
 | SLVT share of cells | <= 28% | 11.0% | runs/05 |
 | static IR drop per rail | <= 2.5% | not run | |
@@ -66,9 +66,11 @@ Open (each row in `signoff/pending`):
   macros against 40. `runs/03-eight-groups.rst` gives the group-count study.
   The synthesized count, 108,537, is close to the 110,000 that a whole
   sign-off run fits on this machine.
-- Clock tree, routing, GDS, the whole sign-off run and the B0 ECO. The back-end
-  scripts exist (`flow/cts.tcl`, `flow/route.tcl`, `flow/finish.tcl`) and
-  have run once on a 16-group placement whose global route overflowed.
+- Routing, GDS, the whole sign-off run and the B0 ECO. The back-end scripts
+  exist (`flow/cts.tcl`, `flow/route.tcl`, `flow/finish.tcl`) but are not
+  yet in make. On run 05's placement the clock tree gave -16.2 ps setup
+  and +12.0 ps hold at SS, and global routing still overflowed by 59,772
+  tracks, mostly on M6 along the tiers (`runs/06-clock-tree.rst`).
 
 ## Building and testing
 
