@@ -245,7 +245,9 @@ module llc_bank #(
   wire [GROUPS-1:0]     stage_mask;
 
   assign input_group = req_line[GROUP_BITS-1:0] ^ req_line[10 +: GROUP_BITS];
-  assign stage_mask = ({{(GROUPS-1){1'b0}}, req_valid} << input_group) | pipe_group_mask | stage4_group;
+  // The valid masks the decoded group rather than being shifted by it. The line has no reset, and a shift by an
+  // unknown amount is unknown in every bit, even with a zero valid.
+  assign stage_mask = ({GROUPS{req_valid}} & ({{(GROUPS-1){1'b0}}, 1'b1} << input_group)) | pipe_group_mask | stage4_group;
 
   // SHARED NETS
   wire [15:0]            picked;
