@@ -19,3 +19,12 @@ tool-versions:
 # EQUIVALENCE
 # $(1) work folder, $(2) synthesized netlist, $(3) layout database, $(4) constraints, $(5) RTL files
 equivalence = EQUIV_THREADS=$(TOOL_THREADS) tools/equiv.sh $(1) $(2) $(3) $(4) $(5)
+
+# SIMULATION
+# $(1) testbench, $(2) file list, $(3) build folder, $(4) plusargs
+gate_sim = tools/gate_sim.sh $(1) $(2) $(3) $(4)
+
+# NETLIST FROM A LAYOUT DATABASE
+# $(1) database, $(2) netlist file, $(3) log file
+layout_netlist = NETLIST_DB=$(1) NETLIST_FILE=$(2) FLOW_THREADS=$(TOOL_THREADS) $(LAYOUT) -exit flow/write_netlist.tcl \
+	> $(3) 2>&1 || { tail -n 20 $(3); exit 1; }
