@@ -4,6 +4,7 @@ SYNTH_DIR := $(BUILD)/synth
 PNR_DIR := $(BUILD)/pnr
 BENCH_DIR := $(BUILD)/bench
 SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_JOBS ?= 4
 
 RTL := $(sort $(wildcard rtl/*.v))
 MODELS := $(sort $(wildcard models/*.v))
@@ -13,10 +14,12 @@ BENCH_RUNS := workload latency core_reset ring_reset fill_evict partial_write su
 BENCH_TOP ?= llc_bank_tb
 FUNC_SDC := constraints/func.sdc
 FLOW_COMMON := flow/config.tcl flow/scan.tcl
+BACK_COMMON := $(FLOW_COMMON) flow/config_back.tcl flow/reports.tcl
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan pdn place picture slack check model bench early signoff-ci ci signoff clean FORCE
+.PHONY: all synth floorplan pdn place cts route finish picture slack route-slack check check-final check-clock reset-sim \
+	scan-sim model bench early signoff-ci ci signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -37,6 +40,12 @@ $(PNR_DIR)/floorplan.sha: $(SYNTH_DIR)/$(TOP).v flow/floorplan.tcl $(FLOW_COMMON
 $(PNR_DIR)/pdn.sha: $(PNR_DIR)/floorplan.def flow/pdn.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
 $(PNR_DIR)/place.sha: $(PNR_DIR)/pdn.def flow/place.tcl $(FUNC_SDC) $(FLOW_COMMON) FORCE
+	$(stamp)
+$(PNR_DIR)/cts.sha: $(PNR_DIR)/place.def flow/cts.tcl $(FUNC_SDC) $(BACK_COMMON) FORCE
+	$(stamp)
+$(PNR_DIR)/route.sha: $(PNR_DIR)/cts.def flow/route.tcl tools/route_repair.tcl $(FUNC_SDC) $(BACK_COMMON) FORCE
+	$(stamp)
+$(PNR_DIR)/final.sha: $(PNR_DIR)/route.def flow/finish.tcl flow/gds_merge.py $(FUNC_SDC) $(BACK_COMMON) FORCE
 	$(stamp)
 
 FORCE:
@@ -64,6 +73,22 @@ $(PNR_DIR)/place.def: $(PNR_DIR)/place.sha
 	$(call layout_stage,flow/place.tcl,$(PNR_DIR),,$(PNR_DIR)/place.log)
 	@cat $(PNR_DIR)/place_timing.rpt
 
+cts: $(PNR_DIR)/cts.def
+route: $(PNR_DIR)/route.def
+finish: $(PNR_DIR)/final.def
+
+$(PNR_DIR)/cts.def: $(PNR_DIR)/cts.sha
+	$(call layout_stage,flow/cts.tcl,$(PNR_DIR),,$(PNR_DIR)/cts.log)
+	@cat $(PNR_DIR)/cts_timing.rpt | head -n 9
+
+$(PNR_DIR)/route.def: $(PNR_DIR)/route.sha
+	$(call layout_stage,flow/route.tcl,$(PNR_DIR),,$(PNR_DIR)/route.log)
+	@cat $(PNR_DIR)/route_summary.rpt
+
+$(PNR_DIR)/final.def: $(PNR_DIR)/final.sha
+	$(call layout_stage,flow/finish.tcl,$(PNR_DIR),,$(PNR_DIR)/finish.log)
+	@cat $(PNR_DIR)/final_timing.rpt | head -n 9
+
 picture: runs/$(TOP)_place.png
 
 runs/$(TOP)_place.png: $(PNR_DIR)/place.def flow/picture.tcl
@@ -74,8 +99,34 @@ runs/$(TOP)_place.png: $(PNR_DIR)/place.def flow/picture.tcl
 slack: $(PNR_DIR)/place.def
 	python3 tests/check_slack.py $(PNR_DIR)/place_timing.rpt signoff/pending
 
-check: $(PNR_DIR)/place.def
-	CHECK_DEF=$(PNR_DIR)/place.def openroad -exit -no_init -no_splash tests/check_floorplan.tcl
+# Routed slack at SS on extracted wires and the router's violations, against the pending list.
+route-slack: $(PNR_DIR)/final.def
+	python3 tests/check_slack.py $(PNR_DIR)/final_timing.rpt signoff/pending routed $(PNR_DIR)/route_summary.rpt
+
+# Floorplan and scan targets, on the placed design in CI and on the finished one at sign-off.
+CHECK_STAGE ?= place
+check: $(PNR_DIR)/$(CHECK_STAGE).def
+	CHECK_DEF=$(PNR_DIR)/$(CHECK_STAGE).def openroad -exit -no_init -no_splash tests/check_floorplan.tcl
+
+# Skew, clock transition and SLVT share on the finished layout, timed on its extracted parasitics.
+check-clock: $(PNR_DIR)/final.def
+	CHECK_DEF=$(PNR_DIR)/final.def CHECK_SPEF=$(PNR_DIR)/final.spef openroad -exit -no_init -no_splash tests/check_clock.tcl
+
+# No control output unknown after reset, on the RTL and on the synthesized netlist.
+reset-sim: $(SYNTH_DIR)/$(TOP).v
+	@mkdir -p $(BUILD)/reset_rtl
+	printf '%s\n' $(RTL) $(MODELS) > $(BUILD)/reset_rtl/files.f
+	$(call gate_sim,tests/reset_x_tb.sv,$(BUILD)/reset_rtl/files.f,$(BUILD)/reset_rtl)
+	python3 tests/gate_models.py $(SYNTH_DIR)/$(TOP).v $(BUILD)/reset_synth
+	$(call gate_sim,tests/reset_x_tb.sv,$(BUILD)/reset_synth/files.f,$(BUILD)/reset_synth)
+
+# Every chain shifted at 100 MHz on both clocks, on the netlist of the finished database.
+scan-sim: $(PNR_DIR)/final.def
+	@mkdir -p $(BUILD)/scan_sim
+	$(call layout_netlist,$(PNR_DIR)/final.odb,$(BUILD)/scan_sim/final.v,$(BUILD)/scan_sim/netlist.log)
+	python3 tests/gate_models.py $(BUILD)/scan_sim/final.v $(BUILD)/scan_sim
+	python3 tests/scan_chain_args.py $(PNR_DIR)/scan_chains.txt $(BUILD)/scan_sim/final.v > $(BUILD)/scan_sim/plusargs
+	$(call gate_sim,tests/scan_shift_tb.sv,$(BUILD)/scan_sim/files.f,$(BUILD)/scan_sim,$$(cat $(BUILD)/scan_sim/plusargs))
 
 model:
 	@if [ -f model/Makefile ]; then $(MAKE) -C model; \
@@ -101,10 +152,20 @@ early: $(PNR_DIR)/place.def
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
 
-ci: signoff-ci place slack check early equiv
+ci: signoff-ci reset-sim place slack check early finish route-slack scan-sim equiv
 
-signoff: place
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff
+# The whole sign-off on the finished layout, then the project's own checks. Every step runs, and the target fails
+# if any of them failed.
+signoff: finish
+	@failed=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff || failed=1; \
+	for target in route-slack check-final check-clock scan-sim reset-sim; do \
+		$(MAKE) --no-print-directory $$target || failed=1; \
+	done; \
+	test $$failed -eq 0
+
+check-final: $(PNR_DIR)/final.def
+	$(MAKE) --no-print-directory check CHECK_STAGE=final
 
 clean:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(BENCH_DIR) $(BUILD)/equiv $(BUILD)/signoff_early $(BUILD)/signoff_ci $(BUILD)/signoff
@@ -113,5 +174,5 @@ clean:
 # The synthesized netlist and the netlist of the placed database are both proved against the RTL.
 .PHONY: equiv
 
-equiv: $(PNR_DIR)/place.def
-	$(call equivalence,$(BUILD)/equiv,$(SYNTH_DIR)/$(TOP).v,$(PNR_DIR)/place.odb,$(FUNC_SDC),$(RTL))
+equiv: $(PNR_DIR)/final.def
+	$(call equivalence,$(BUILD)/equiv,$(SYNTH_DIR)/$(TOP).v,$(PNR_DIR)/final.odb,$(FUNC_SDC),$(RTL))

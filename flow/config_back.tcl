@@ -30,25 +30,38 @@ proc read_corner_libraries {} {
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_wire_layer M5
-set clock_max_skew 45                  ;# 15 ps under the 60 ps limit, kept for routing and the SRAM advance
+# The tree builder's own skew is far below the timer's, which adds derates and the SRAM taps: at 45 ps the timer saw
+# the flops 73 ps apart, and group 3's port registers 52 ps after the mean. At 25 ps it saw them 32 ps apart.
+set clock_max_skew 25
 set clock_max_slew 50                  ;# at SS, leaving room under the 80 ps clock-net limit for repair
 set sram_clock_pins {clk rclk wclk}
 set sram_clock_buffer BUFx16f_ASAP7_75t_SL   ;# each SRAM clock pin loads 25 fF
 set sram_clock_advance 15              ;# ps ahead of the median input arrival of the leaf buffers
-set sram_leaf_window 15                ;# ps either side of that
+set sram_tap_reach 150                 ;# um from the pin within which a tree buffer is taken
+set sram_buffer_delay 18               ;# ps through each SRAM clock buffer at SS
+set sram_wire_delay 0.3                ;# ps an um of wire between the SRAM buffers
+set sram_wire_cost 0.1                 ;# ps an um, so that of two taps that come alike the nearer wins
+set sram_buffer_reach 30               ;# um of wire one SRAM buffer drives; a second one stands near a farther pin
 
 # TIMING REPAIR
-# A0 is repaired to the B0 figures where that costs no setup: transition to 90 ps (150 ps less 40%) and hold to
-# 10 ps plus 3 ps for correlation with sign-off.
+# A0 is repaired to the B0 figures where that costs no setup: transition to 90 ps (150 ps less 40%), and hold to
+# B0's 10 ps of uncertainty plus 3 ps for correlation with sign-off. The constraints already carry A0's 6 ps, so the
+# repair keeps 7 ps more. At 13 ps more (the 13 counted twice) the tree stage added 18,197 hold buffers.
 set slew_margin 40
-set hold_margin 13
+set hold_margin 7
 set hold_report_floor 10               ;# endpoints under this hold slack are counted for B0
 set b0_max_transition 100              ;# pins over it are counted for B0
 
 # ROUTING
 # Signals stay on the placement's layers, inside M1 to M7, and M8 and M9 carry only the power mesh.
 set route_threads 8                    ;# fixed, so that the route does not follow the make setting
-set route_wns_gate -100                ;# ps of setup on global routes, below which detailed routing is not started
+
+# The placement's 0.25 on every layer left M6 overflowing along the tiers, where it is the only horizontal layer over
+# the memories. Global routing of the same placement with these values left 389 gcell edges over, against 53,142.
+# The lower layers keep more in hand for pin access and the rails.
+set route_layer_adjustment {M2 0.2 M3 0.2 M4 0.1 M5 0.05 M6 0.05 M7 0.05}
+set route_overflow_limit 5000         ;# gcell edges over capacity that detailed routing is still started with
+set route_repair_rounds 3              ;# of repair on extracted wires, each followed by a route of the changes
 
 # FINISHING
 # Every Vt needs fillers of its own implant beside its cells.

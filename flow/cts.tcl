@@ -37,83 +37,94 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -no_i
     -max_skew $clock_max_skew -max_slew $clock_max_slew
 
 # SRAMS ON THE REGISTER TREE
-# Each SRAM clock pin gets a buffer of its own, fed from the input net of a leaf buffer (one that drives flops only)
-# on the ungated part of its clock's tree. Hung there directly, the pin's 25 fF would slow the whole branch. The
-# buffer drives one pin, so the SRAM is clocked a little ahead of the flops around it. That eases the 50 ps hold
-# time of the SRAM inputs and costs the paths into them as much setup.
-set leaves {}
+# Each SRAM clock pin gets a buffer of its own, fed from the input net of a buffer of the ungated part of its clock's
+# tree. Hung there directly, the pin's 25 fF would slow the whole branch. The SRAM is to be clocked a little ahead of
+# the flops around it, which eases the 50 ps hold time of its inputs and costs the paths into it as much setup.
+set taps {}
+set leaf_arrivals {}
 foreach root [lsort -unique [lmap item $sram_clocks {lindex $item 1}]] {
     foreach net [fanout_tree [$block findNet $root] 0] {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
             continue
         }
+        dict lappend taps $root [$driver getInst]
         set flops 0
-        set others 0
         foreach iterm [$net getITerms] {
-            if {$iterm eq $driver} {
-                continue
-            }
             set master [[$iterm getInst] getMaster]
-            if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+            if {$iterm ne $driver && [$master isSequential] && ![string match ICG* [$master getName]]} {
                 incr flops
-            } else {
-                incr others
             }
         }
-        if {$flops && !$others} {
-            dict lappend leaves $root [$driver getInst]
+        if {$flops} {
+            dict lappend leaf_arrivals $root [$driver getInst]
         }
     }
 }
 
-# Some leaf buffers drive long wires to far flops, and their input nets come early. Only leaves whose input
-# arrival lies within a window a little ahead of the median of all leaves of the clock are taken, and of those the
-# nearest.
+# Leaves near the tag macros are few, and leaves picked by their input arrival alone were up to 184 um away, with the
+# pins 60 ps late and 172 ps of slew. So every buffer of the tree is a candidate tap, and the pin's arrival is foretold
+# from the tap's input arrival, the SRAM buffers and the distance. The tap nearest a target ahead of the median leaf
+# wins, with distance weighed in as well. The first SRAM buffer stands beside its tap, so that the tree nets take no
+# long branch (hung halfway, they spread the flops by 58 ps), and a second one stands near a far pin.
 estimate_parasitics -placement
 set dbu [$block getDefUnits]
+proc input_arrival {inst} {
+    set arrival [get_property [get_pins "[$inst getName]/A"] arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+        error "clock buffer [$inst getName] has no arrival"
+    }
+    return $arrival
+}
+proc foretell {arrival distance} {
+    set buffers [expr {$distance > $::sram_buffer_reach ? 2 : 1}]
+    expr {$arrival + $buffers * $::sram_buffer_delay + $::sram_wire_delay * $distance}
+}
 set index 0
 foreach item $sram_clocks {
     lassign $item iterm root
     set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    if {![dict exists $leaves $root]} {
+    if {![dict exists $leaf_arrivals $root]} {
         error "clock net $root has no leaf buffers for $pin_name"
     }
-    set arrivals {}
-    foreach leaf [dict get $leaves $root] {
-        lappend arrivals [list $leaf [get_property [get_pins "[$leaf getName]/A"] arrival_max_rise]]
-    }
-    set sorted [lsort -real -index 1 $arrivals]
-    set median [lindex $sorted [expr {[llength $sorted] / 2}] 1]
+    set sorted [lsort -real [lmap leaf [dict get $leaf_arrivals $root] {input_arrival $leaf}]]
+    set target [expr {[lindex $sorted [expr {[llength $sorted] / 2}]] - $sram_clock_advance}]
 
     lassign [$iterm getAvgXY] found pin_x pin_y
     set nearest ""
-    set nearest_distance 0
-    foreach candidate $arrivals {
-        lassign $candidate leaf arrival
-        if {abs($arrival - $median + $sram_clock_advance) > $sram_leaf_window} {
+    set nearest_cost 0
+    foreach candidate [dict get $taps $root] {
+        lassign [$candidate getLocation] tap_x tap_y
+        set distance [expr {double(abs($tap_x - $pin_x) + abs($tap_y - $pin_y)) / $dbu}]
+        if {$distance > $sram_tap_reach} {
             continue
         }
-        lassign [$leaf getLocation] leaf_x leaf_y
-        set distance [expr {abs($leaf_x - $pin_x) + abs($leaf_y - $pin_y)}]
-        if {$nearest eq "" || $distance < $nearest_distance} {
-            set nearest $leaf
+        set cost [expr {abs([foretell [input_arrival $candidate] $distance] - $target) + $sram_wire_cost * $distance}]
+        if {$nearest eq "" || $cost < $nearest_cost} {
+            set nearest $candidate
+            set nearest_cost $cost
             set nearest_distance $distance
         }
     }
-
     if {$nearest eq ""} {
-        error "no leaf buffer of $root has its input arrival in the window for $pin_name"
+        error "no buffer of the $root tree lies within $sram_tap_reach um of $pin_name"
     }
 
-    # The buffer stands halfway, so that the wire to the SRAM pin is split between the tree and the buffer.
     $iterm connect [[$nearest findITerm A] getNet]
-    lassign [$nearest getLocation] leaf_x leaf_y
-    set buffer_x [expr {($leaf_x + $pin_x) / 2.0 / $dbu}]
-    set buffer_y [expr {($leaf_y + $pin_y) / 2.0 / $dbu}]
+    lassign [$nearest getLocation] tap_x tap_y
+    set buffer_x [expr {double($tap_x) / $dbu}]
+    set buffer_y [expr {double($tap_y) / $dbu}]
     insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins $pin_name] -location [list $buffer_x $buffer_y] \
         -buffer_name sram_clkbuf_$index -net_name sram_clknet_$index
-    puts [format "SRAM clock %s from %s, %.1f um" $pin_name [$nearest getName] [expr {double($nearest_distance) / $dbu}]]
+    if {$nearest_distance > $sram_buffer_reach} {
+        set share [expr {1.0 - $sram_buffer_reach / $nearest_distance / 2.0}]
+        set buffer_x [expr {($tap_x + $share * ($pin_x - $tap_x)) / $dbu}]
+        set buffer_y [expr {($tap_y + $share * ($pin_y - $tap_y)) / $dbu}]
+        insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins $pin_name] \
+            -location [list $buffer_x $buffer_y] -buffer_name sram_clkrep_$index -net_name sram_clkrepnet_$index
+    }
+    puts [format "SRAM clock %s from %s, %.1f um, foretold %.1f ps against %.1f ps" $pin_name [$nearest getName] \
+        $nearest_distance [foretell [input_arrival $nearest] $nearest_distance] $target]
     incr index
 }
 detailed_placement

@@ -139,8 +139,39 @@ proc report_timing_summary {file hold_floor b0_slew sdc} {
     report_check_types -max_slew -violators > [file rootname $file]_b0_slew.rpt
     uplevel #0 [list source $sdc]
     set in [open [file rootname $file]_b0_slew.rpt]
-    set over [regexp -all {VIOLATED} [read $in]]
+    set over 0
+    set over_nets {}
+    foreach line [split [read $in] "\n"] {
+        if {[regexp {^(\S+)\s.*VIOLATED} $line -> pin_name]} {
+            incr over
+            set pin [get_pins -quiet $pin_name]
+            if {$pin eq ""} {
+                set pin [get_ports -quiet $pin_name]
+            }
+            if {$pin eq ""} {
+                error "pin $pin_name of the slew report is not found"
+            }
+            dict set over_nets [get_full_name [get_nets -of_objects $pin]] 1
+        }
+    }
     close $in
+
+    # Hold cells are the buffers that hold repair names hold*.
+    set hold_area 0.0
+    set cell_area 0.0
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP}} {
+            continue
+        }
+        set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        set cell_area [expr {$cell_area + $area}]
+        if {[string match hold* [$inst getName]]} {
+            set hold_area [expr {$hold_area + $area}]
+        }
+    }
 
     set out [open $file w]
     puts $out "setup"
@@ -155,6 +186,9 @@ proc report_timing_summary {file hold_floor b0_slew sdc} {
     set out [open $file a]
     puts $out [format "hold endpoints under %.0f ps: %d of %d" $hold_floor $near [llength $endpoints]]
     puts $out [format "pins over %.0f ps transition: %d" $b0_slew $over]
+    puts $out [format "nets over %.0f ps transition: %d" $b0_slew [dict size $over_nets]]
+    puts $out [format "hold cell area: %.1f um2 of %.1f um2 standard cell area, %.2f%%" $hold_area $cell_area \
+        [expr {$cell_area > 0 ? 100.0 * $hold_area / $cell_area : 0.0}]]
     close $out
     report_design_area >> $file
     report_check_types -max_slew -max_capacitance -max_fanout >> $file
