@@ -45,7 +45,7 @@ foreach inst [$block getInsts] {
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
         lappend macros $inst
-    } elseif {[$master getType] ne "CORE_WELLTAP"} {
+    } elseif {[$master getType] ni {CORE_WELLTAP CORE_SPACER}} {
         set cell_area [expr {$cell_area + $area}]
     }
 }
@@ -127,13 +127,17 @@ foreach net [$block getNets] {
 }
 
 # Routed signal wires are read from the DEF text: each ROUTED or NEW statement on M1 to M4 is a run of points, and
-# any run that reaches into the keep-out counts.
+# any run that reaches into the keep-out counts. Signal wires above M7 are counted on the same pass.
 set stream [open $def_file]
 set in_nets 0
+set high_signal 0
 while {[gets $stream line] >= 0} {
     if {[regexp {^\s*(SPECIALNETS|NETS) } $line -> section]} {
         set in_nets [expr {$section eq "NETS"}]
         continue
+    }
+    if {$in_nets && [regexp {(ROUTED|NEW) M(8|9) } $line]} {
+        incr high_signal
     }
     if {!$in_nets || ![regexp {(ROUTED|NEW) (M[1-4]) (.*)} $line -> kind layer points]} {
         continue
@@ -455,21 +459,6 @@ expect {$unscanned == 0} "every flop is a scan flop"
 
 # ROUTING LAYERS
 # Signals stay on M1 to M7 and no supply wire runs on M7; the mesh is on M8 and M9.
-set high_signal 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        continue
-    }
-    foreach shape [$wire getShapes] {
-        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > 7} {
-            incr high_signal
-        }
-    }
-}
 set supply_layers {}
 foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND}} {
