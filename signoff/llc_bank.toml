@@ -29,6 +29,12 @@ model = ["models/fakeram7_64x256.v"]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
 
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["rs_req_addr[0]", "rs_req_addr[1]", "rs_req_addr[2]", "rs_req_addr[3]", "rs_req_addr[4]", "rs_req_addr[5]"]
+reason = "the byte offset within a 64-byte line; the bank moves whole lines"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
@@ -45,9 +51,10 @@ reason = "both reset pins are asynchronous and pass a two-flop synchronizer in t
 
 [[crossing]]
 scheme = "other"
-from = ["core_rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "scan_mode holds the synchronized resets inactive while the chains shift"
+from = ["*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "the chain ends reach scan_out, which only shift mode samples, on the chain's own clock, and the functional constraints only bound it against ring_clk"
 
 [[crossing]]
 scheme = "synchroniser"
