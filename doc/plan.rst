@@ -793,61 +793,70 @@ them.
 Floorplan
 ---------
 
-At 8 groups the synthesized cells take 15,868 um² and the macros 44,212
+At 8 groups the synthesized cells take 17,002 um² and the macros 44,212
 um². At the starting utilization of 62% the core would need
 
-   (15,868 + 44,212) / 0.62 = 96,900 um²
+   (17,002 + 44,212) / 0.62 = 98,732 um²
 
-which at 2.6:1 is 193 um high. The stack of two tiers, the tag row and two
+which at 2.6:1 is 195 um high. The stack of two tiers, the tag row and two
 channels sets a floor on the height instead:
 
-   2 x 46.8 + 84.0 + 2 x 12 + 0.27 = 201.9 um, or 202.0 um in whole rows
+   2 x 46.8 + 84.0 + 2 x 18 + 0.27 = 213.9 um, or 214.1 um in whole rows
 
 where 46.8 um is the height of a row-buffer macro, 84.0 um that of a tag
-macro, 12 um the narrowest channel between the tag row and a tier, and
+macro, 18 um the narrowest channel between the tag row and a tier, and
 0.27 um one row. The floor binds at 8 groups, so the core keeps the aspect
-ratio and is 525.1 x 202.0 um, with a starting utilization of
-60,080 / 106,048 = 56.7%, below the 62% target. Placement raises it to
-61.7% (run 03). The die adds 1.08 um on each side. The outline is fixed at
-RTL freeze.
+ratio and is 556.686 x 214.110 um, with a starting utilization of
+61,214 / 119,192 = 51.4%, below the 62% target. The die adds 1.08 um on
+each side, 558.846 x 216.270 um. The outline is fixed at RTL freeze.
+
+The channels were 12 um until the first detailed route, which left 5,044
+violations, nearly all M6 shorts just west of the spine: every bus into
+the spine crosses the west tag block on M6 alone, and the channels carry
+the rest. At 18 um the route ends with a handful of violations, for 12%
+more core area (``runs/07-routing.rst``).
 
 ::
 
-   y=202 +--------------------------------------------------------------------+
+   y=214 +--------------------------------------------------------------------+
          | WB0 |  gap 0  | RB0 |  gap 1  | RB1 |  gap 2  | RB2 |  gap 3  | RB3 |  north tier, 46.8 um
-         +--------------------------------------------------------------------+  channel, 12 um
+         +--------------------------------------------------------------------+  channel, 18 um
          | RS |  tag block, 10 macros  |  spine  |  tag block, 10 macros  | RR |  tag row, 84 um
-         +--------------------------------------------------------------------+  channel, 12 um
+         +--------------------------------------------------------------------+  channel, 18 um
          | WB1 |  gap 4  | RB4 |  gap 5  | RB5 |  gap 6  | RB6 |  gap 7  | RB7 | keep-out
    y=0   +---------------------------------------------------------------+----+  south tier, 46.8 um
-        x=0                                                          x=489   525
+        x=0                                                          x=522   557
 
 - The north tier holds write-buffer macro 0 at its west end and then, for
   each of groups 0 to 3, a gap for the group's port registers and edge
   decoders under its pins and the group's row buffer. The gaps share the
-  tier's free width, up to 90 um each, and are 89.7 um wide.
+  tier's free width, up to 90 um each, and are 90 um wide.
 - The south tier holds write-buffer macro 1 and groups 4 to 7 in the same
-  way, mirrored. It must end 2 um short of the keep-out, at x = 489, so its
-  gaps are 80.7 um wide.
+  way, mirrored. It must end 2 um short of the keep-out, at x = 521.8, so
+  its gaps are 88.6 um wide.
 - The tag row holds two blocks of 10 tag macros in back-to-back pairs, with
-  the pins of facing macros sharing channels of 8 um. Each block is
-  10 x 16.72 + 6 x 8 = 215.2 um wide. The macros stand in column order: a
-  pair holds sub-banks 0 and 1, or 2 and 3, of one 128-bit column, so the
-  four sub-banks of a column stand side by side and the sub-bank select and
-  the write-data fan-out of each bit stay within about 70 um. Columns 0, 1
-  and half of 2 are in the west block.
-- The 94.7 um of the row that the blocks leave is split into 23.7 um for the
-  ring stop west of the blocks, a spine of 56.8 um between them, and
-  14.2 um for the register ring node east of them.
+  the pins of facing macros sharing channels of 8 um. The two macros of a
+  pair stand 0.54 um apart, since their M1 to M4 obstructions run to their
+  edges and broke M4 spacing where they abutted. Each block is
+  10 x 16.72 + 6 x 8 + 5 x 0.54 = 217.9 um wide. The macros stand in column
+  order: a pair holds sub-banks 0 and 1, or 2 and 3, of one 128-bit column,
+  so the four sub-banks of a column stand side by side and the sub-bank
+  select and the write-data fan-out of each bit stay within about 70 um.
+  Columns 0, 1 and half of 2 are in the west block.
+- The 120.9 um of the row that the blocks leave is split into 30.2 um for
+  the ring stop west of the blocks, a spine of 72.5 um between them, and
+  18.1 um for the register ring node east of them.
 - The spine holds the queue, scheduler, refresh, the pLRU macros, the
   row-buffer tags, line assembly and the root of the return trees, so the
   beat lanes of both tiers meet between the tag macros.
 - Only M6 crosses the tag row horizontally, with 84 / 0.064 = 1,312 tracks.
   That cannot carry 640 read and 640 write bits from each block to the
   spine. The tag read registers, decoders, encoders and the tag write queue
-  therefore stand in the channels above and below the tag row, over the
-  macro columns whose bits they handle, and reach the macros on M5 and M7.
-  Only the outcome of the lookup runs to the spine.
+  are meant to stand in the channels above and below the tag row, over the
+  macro columns whose bits they handle, and reach the macros on M5 and M7,
+  so that only the outcome of the lookup runs to the spine. The placer does
+  not hold them there: in the first routed run, tag read and write data
+  still crossed the west block to the spine.
 - The ring-stop registers stand along the west edge and the register ring
   node by the east edge.
 - Each tier's two beat lanes carry 128-bit corrected beats toward the

@@ -3,7 +3,9 @@ Runs
 
 One row a run that decided something. Timing is at SS (0.63 V, 100 C) with
 5% OCV and 25 ps setup uncertainty, on placement estimates unless the stage
-says otherwise. Cells are placed cells without taps.
+says otherwise (a routed stage is timed on extracted wires, hold at FF where
+marked). Cells are placed cells without taps, fill or memories. Overflow
+counts overflowing gcell edges from run 07 on, and tracks before it.
 
 ===  ==========  ==========  =========  ===========  ==========  ========  =====  =========  ===================================================
 run  GROUPS      stage       WNS (ps)   TNS (ps)     hold (ps)   overflow  DRC    cells      record
@@ -17,8 +19,11 @@ run  GROUPS      stage       WNS (ps)   TNS (ps)     hold (ps)   overflow  DRC  
 05   8           placement   -30.71     -380.60      +15.00      not run   --     144,568    05-line-order.rst
 06   8           clock tree  -16.2      -40.2        +12.0       not run   --     not read   06-clock-tree.rst
 06   8           global rt.  -523.3     -280,476     -40.8       59,772    --     not read   06-clock-tree.rst
+07   8           routed      -114.8     -11,155      +7.0 (FF)   195       13     157,941    07-routing.rst
 ===  ==========  ==========  =========  ===========  ==========  ========  =====  =========  ===================================================
 
-The clock tree was also built once on run 01's placement (48 ps of flop
+Scratch runs of the same scripts, which decided the channel width, the
+tree's skew bound and the hold margin of run 07, are described in its
+record. The clock tree was also built once on run 01's placement (48 ps of flop
 spread, setup WNS -357 ps after repair); global routing of that placement
-overflowed by 956,336 tracks. Detailed routing has not been started.
+overflowed by 956,336 tracks. 
