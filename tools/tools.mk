@@ -9,7 +9,7 @@ synthesize = SYNTH_THREADS=$(TOOL_THREADS) $(SYNTHESIS) tools/synth.tcl $(1) $(2
 
 # LAYOUT
 # $(1) stage script, $(2) build folder, $(3) netlist, $(4) log file
-layout_stage = FLOW_BUILD_DIR=$(2) FLOW_NETLIST=$(3) FLOW_THREADS=$(TOOL_THREADS) FLOW_ROUTE_HOOK=tools/route_repair.tcl FLOW_AIM_HOOK=tools/aim.tcl \
+layout_stage = FLOW_BUILD_DIR=$(2) FLOW_NETLIST=$(3) FLOW_THREADS=$(TOOL_THREADS) FLOW_ROUTE_HOOK=tools/route_repair.tcl \
 	$(LAYOUT) -exit $(1) > $(4) 2>&1 \
 	|| { tail -n 20 $(4); exit 1; }
 
