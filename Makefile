@@ -39,7 +39,7 @@ $(PNR_DIR)/floorplan.sha: $(SYNTH_DIR)/$(TOP).v flow/floorplan.tcl $(FLOW_COMMON
 	$(stamp)
 $(PNR_DIR)/pdn.sha: $(PNR_DIR)/floorplan.def flow/pdn.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
-$(PNR_DIR)/place.sha: $(PNR_DIR)/pdn.def flow/place.tcl tools/aim.tcl $(FUNC_SDC) $(FLOW_COMMON) FORCE
+$(PNR_DIR)/place.sha: $(PNR_DIR)/pdn.def flow/place.tcl $(FUNC_SDC) $(FLOW_COMMON) FORCE
 	$(stamp)
 $(PNR_DIR)/cts.sha: $(PNR_DIR)/place.def flow/cts.tcl $(FUNC_SDC) $(BACK_COMMON) FORCE
 	$(stamp)

@@ -6,12 +6,6 @@ read_libraries
 read_db $build_dir/pdn.odb
 read_sdc $func_sdc
 source $platform_dir/setRC.tcl
-
-# The router's forecast of routed timing, set by a hook where the tool has one. It stays in the database, so that
-# every later stage repairs against routed wires rather than placement estimates.
-if {[info exists ::env(FLOW_AIM_HOOK)] && $::env(FLOW_AIM_HOOK) ne ""} {
-    source $::env(FLOW_AIM_HOOK)
-}
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment

@@ -95,8 +95,8 @@ these paths met on estimates; the repair on extracted wires changed
 nothing on setup (-114.6 ps before it, -114.8 ps after three rounds) while
 it took hold from -14.0 to +7.0 ps. A second run with the router's forecast
 of routed timing set from placement on (a scratch run of the same
-scripts) ended at -90.5 ps, TNS -4,291 ps, and that forecast is now set by
-a hook.
+scripts) ended at -90.5 ps, TNS -4,291 ps. Run 08 tells why it was not
+kept.
 
 The project's clock check on this layout: core_clk skew 65.6 ps (limit
 60), clock transition 85.2 ps at a leaf buffer's input (limit 80), SLVT
