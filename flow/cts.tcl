@@ -137,7 +137,11 @@ estimate_parasitics -placement
 report_clock_tree $build_dir/cts_clock_pre_repair.rpt
 
 # TIMING REPAIR
+# The design-rule repair runs without the test ports' case analysis, as at placement, so that the scan-enable tree
+# and the nets behind the test mode are repaired too.
+unset_case_analysis [get_ports {scan_en scan_mode scan_in*}]
 repair_design -slew_margin $slew_margin -case_ports
+source $func_sdc
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 
