@@ -90,14 +90,21 @@ foreach item $sram_clocks {
     set sorted [lsort -real [lmap leaf [dict get $leaf_arrivals $root] {input_arrival $leaf}]]
     set target [expr {[lindex $sorted [expr {[llength $sorted] / 2}]] - $sram_clock_advance}]
 
+    # Taps within reach of the pin are candidates, or the nearest tap where none is.
     lassign [$iterm getAvgXY] found pin_x pin_y
-    set nearest ""
-    set nearest_cost 0
+    set candidates {}
     foreach candidate [dict get $taps $root] {
         lassign [$candidate getLocation] tap_x tap_y
-        set distance [expr {double(abs($tap_x - $pin_x) + abs($tap_y - $pin_y)) / $dbu}]
-        if {$distance > $sram_tap_reach} {
-            continue
+        lappend candidates [list $candidate [expr {double(abs($tap_x - $pin_x) + abs($tap_y - $pin_y)) / $dbu}]]
+    }
+    set candidates [lsort -real -index 1 $candidates]
+    set reach [expr {max($sram_tap_reach, [lindex $candidates 0 1])}]
+    set nearest ""
+    set nearest_cost 0
+    foreach item $candidates {
+        lassign $item candidate distance
+        if {$distance > $reach} {
+            break
         }
         set cost [expr {abs([foretell [input_arrival $candidate] $distance] - $target) + $sram_wire_cost * $distance}]
         if {$nearest eq "" || $cost < $nearest_cost} {
@@ -107,7 +114,7 @@ foreach item $sram_clocks {
         }
     }
     if {$nearest eq ""} {
-        error "no buffer of the $root tree lies within $sram_tap_reach um of $pin_name"
+        error "the $root tree has no buffer to tap for $pin_name"
     }
 
     $iterm connect [[$nearest findITerm A] getNet]
