@@ -44,9 +44,6 @@ set group_gap_max 90.0                 ;# port registers and edge decoders under
 # west edge after 21 minutes; at 18 um it ended clean in 10. The height floor, and with it the core, grows 12%.
 set min_channel 18.0                   ;# between the tag row and each tier
 set tag_channel 8.0                    ;# between back-to-back tag pairs
-# The memories' M1 to M4 obstructions run to their edges, so two abutting macros broke M4 spacing along their whole
-# height, 13 times in the first routed run.
-set back_to_back_gap 0.54
 set spine_share 0.6                    ;# of the tag row's free width, between the two tag blocks
 set ring_stop_share 0.25               ;# west of the tag blocks; the register ring takes the rest
 set row_halo 2.0                       ;# rows cut around macros

@@ -90,21 +90,14 @@ foreach item $sram_clocks {
     set sorted [lsort -real [lmap leaf [dict get $leaf_arrivals $root] {input_arrival $leaf}]]
     set target [expr {[lindex $sorted [expr {[llength $sorted] / 2}]] - $sram_clock_advance}]
 
-    # Taps within reach of the pin are candidates, or the nearest tap where none is.
     lassign [$iterm getAvgXY] found pin_x pin_y
-    set candidates {}
-    foreach candidate [dict get $taps $root] {
-        lassign [$candidate getLocation] tap_x tap_y
-        lappend candidates [list $candidate [expr {double(abs($tap_x - $pin_x) + abs($tap_y - $pin_y)) / $dbu}]]
-    }
-    set candidates [lsort -real -index 1 $candidates]
-    set reach [expr {max($sram_tap_reach, [lindex $candidates 0 1])}]
     set nearest ""
     set nearest_cost 0
-    foreach item $candidates {
-        lassign $item candidate distance
-        if {$distance > $reach} {
-            break
+    foreach candidate [dict get $taps $root] {
+        lassign [$candidate getLocation] tap_x tap_y
+        set distance [expr {double(abs($tap_x - $pin_x) + abs($tap_y - $pin_y)) / $dbu}]
+        if {$distance > $sram_tap_reach} {
+            continue
         }
         set cost [expr {abs([foretell [input_arrival $candidate] $distance] - $target) + $sram_wire_cost * $distance}]
         if {$nearest eq "" || $cost < $nearest_cost} {
@@ -114,7 +107,7 @@ foreach item $sram_clocks {
         }
     }
     if {$nearest eq ""} {
-        error "the $root tree has no buffer to tap for $pin_name"
+        error "no buffer of the $root tree lies within $sram_tap_reach um of $pin_name"
     }
 
     $iterm connect [[$nearest findITerm A] getNet]
@@ -144,11 +137,7 @@ estimate_parasitics -placement
 report_clock_tree $build_dir/cts_clock_pre_repair.rpt
 
 # TIMING REPAIR
-# The design-rule repair runs without the test ports' case analysis, as at placement, so that the scan-enable tree
-# and the nets behind the test mode are repaired too.
-unset_case_analysis [get_ports {scan_en scan_mode scan_in*}]
 repair_design -slew_margin $slew_margin -case_ports
-source $func_sdc
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 

@@ -161,7 +161,7 @@ foreach tier {north south} {
 # each write data bit stay within about 70 um. In sub-bank order every write data bit spanned the whole tag row.
 lassign [macro_size [lindex $tags 0]] tag_width tag_height
 set tag_y [expr {$core_y0 + [snap [expr {($core_height - $tag_height) / 2}] $row_height]}]
-set block_width [expr {10 * $tag_width + 6 * $tag_channel + 5 * $back_to_back_gap}]
+set block_width [expr {10 * $tag_width + 6 * $tag_channel}]
 set side_room [expr {$core_width - 2 * $block_width}]
 set spine_width [expr {$spine_share * $side_room}]
 set west_x [expr {$core_x0 + [snap [expr {$ring_stop_share * $side_room}] $site_width]}]
@@ -174,7 +174,7 @@ foreach block_x [list $west_x $east_x] first {0 10} {
     set x [expr {$block_x + $tag_channel}]
     for {set pair 0} {$pair < 5} {incr pair} {
         set x [put [lindex $tags [expr {$first + 2 * $pair}]] $x $tag_y R0]
-        set x [put [lindex $tags [expr {$first + 2 * $pair + 1}]] [expr {$x + $back_to_back_gap}] $tag_y MY]
+        set x [put [lindex $tags [expr {$first + 2 * $pair + 1}]] $x $tag_y MY]
         set x [expr {$x + $tag_channel}]
     }
 }
@@ -182,8 +182,8 @@ foreach block_x [list $west_x $east_x] first {0 10} {
 lassign [macro_size [lindex $plrus 0]] plru_width plru_height
 set spine_center [expr {($west_x + $block_width + $east_x) / 2}]
 set plru_y [expr {$tag_y + ($tag_height - $plru_height) / 2}]
-set x [put [lindex $plrus 0] [expr {$spine_center - $plru_width - $back_to_back_gap / 2}] $plru_y R0]
-put [lindex $plrus 1] [expr {$x + $back_to_back_gap}] $plru_y MY
+set x [put [lindex $plrus 0] [expr {$spine_center - $plru_width}] $plru_y R0]
+put [lindex $plrus 1] $x $plru_y MY
 
 # KEEP-OUT
 # The repair fuse bank owns the south-east corner below M5: no cells, no pins and no routing on M1 to M4.

@@ -21,15 +21,11 @@ global_placement -timing_driven -routability_driven -density $place_density -kee
 stitch_scan_chains $build_dir/scan_chains.txt
 
 # PORTS AND DESIGN RULES
-# Buffers go on every port that switches. The scan enable, the test mode and the scan inputs are held by the
-# functional case analysis, and the nets behind them then count as constant, so that neither the port buffers nor
-# the design-rule repair reached them: the first sign-off run found 598 scan-enable pins and a 1.3 ns scan input
-# over the slew limit. The case analysis is lifted for these two steps and set again with the constraints.
+# Buffers go on every port that switches. The scan enable is held by case analysis, yet it fans out to every flop,
+# so repair_design buffers it too.
 estimate_parasitics -placement
-unset_case_analysis [get_ports {scan_en scan_mode scan_in*}]
 buffer_ports
 repair_design -case_ports
-read_sdc $func_sdc
 
 # LEGALIZATION
 detailed_placement
