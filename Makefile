@@ -140,8 +140,10 @@ $(BENCH_DIR)/V$(BENCH_TOP): $(BENCH_SOURCES) $(RTL) $(MODELS)
 
 bench: $(BENCH_DIR)/V$(BENCH_TOP)
 	@failed=0; for run in $(BENCH_RUNS); do \
-		$(BENCH_DIR)/V$(BENCH_TOP) +test=$$run +period_ns=0.847 > $(BENCH_DIR)/$$run.log 2>&1; \
-		if tail -n 1 $(BENCH_DIR)/$$run.log | grep -qx "BENCH PASS"; then echo "PASS $$run"; \
+		$(BENCH_DIR)/V$(BENCH_TOP) +test=$$run +period_ns=0.847 > $(BENCH_DIR)/$$run.log 2>&1; status=$$?; \
+		if [ $$status -eq 0 ] && grep -qx "BENCH PASS" $(BENCH_DIR)/$$run.log \
+			&& ! grep -q "BENCH FAIL" $(BENCH_DIR)/$$run.log; then \
+			echo "PASS $$run"; \
 		else echo "FAIL $$run"; tail -n 5 $(BENCH_DIR)/$$run.log; failed=$$((failed + 1)); fi; \
 	done; test $$failed -eq 0
 
