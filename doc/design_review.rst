@@ -84,8 +84,9 @@ covers it, none does yet.
        90 ps, and 10 ps of hold plus a correlation margin). A0 still signs
        off at its own limits.
      - the repair margins in flow/config_back.tcl and the counts that
-       flow/reports.tcl prints after the clock tree and routing; no routed
-       A0 run exists yet, so no count is recorded
+       flow/reports.tcl prints; runs/07, the first routed A0, has 2,795
+       nets over 100 ps at SS and 661 hold endpoints under 10 ps at FF, so
+       the B0 ECO is not yet within 3% of instances
    * - 7
      - Hold cells are missing from the size and area budgets. About 7,800
        SRAM inputs need 50 ps of hold, flop clock-to-output at FF is
@@ -195,8 +196,11 @@ covers it, none does yet.
        all stand in the spine, as the issue loop and the pre-read paths
        assume.
      - medium
-     - Open. The spine width or the split of the tag row has to be set
-       from these units' area. A smaller return buffer or row-tag store is
+     - Eased, not closed. With the 18 um channels of runs/07 the core is
+       wider and the spine is 75.7 um by 84 um, 6,360 um², above the
+       5,700 um² estimate, but the routed misses still run between the
+       spine and the read path. The spine width or the split of the tag
+       row has to be set from these units' area. A smaller return buffer or row-tag store is
        not an option without a new derivation.
      - runs/05 placed timing (-30.71 ps). The remaining endpoints are in
        the tag pipeline and the write buffer, not in the spine units.

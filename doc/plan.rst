@@ -835,17 +835,17 @@ more core area (``runs/07-routing.rst``).
   way, mirrored. It must end 2 um short of the keep-out, at x = 521.8, so
   its gaps are 88.6 um wide.
 - The tag row holds two blocks of 10 tag macros in back-to-back pairs, with
-  the pins of facing macros sharing channels of 8 um. The two macros of a
-  pair stand 0.54 um apart, since their M1 to M4 obstructions run to their
-  edges and broke M4 spacing where they abutted. Each block is
-  10 x 16.72 + 6 x 8 + 5 x 0.54 = 217.9 um wide. The macros stand in column
-  order: a pair holds sub-banks 0 and 1, or 2 and 3, of one 128-bit column,
+  the pins of facing macros sharing channels of 8 um. Each block is
+  10 x 16.72 + 6 x 8 = 215.2 um wide. The two macros of a pair abut, and
+  since their M1 to M4 obstructions run to their edges the router counts an
+  M4 spacing violation along each abutment (runs/07). The macros stand in
+  column order: a pair holds sub-banks 0 and 1, or 2 and 3, of one 128-bit column,
   so the four sub-banks of a column stand side by side and the sub-bank
   select and the write-data fan-out of each bit stay within about 70 um.
   Columns 0, 1 and half of 2 are in the west block.
-- The 120.9 um of the row that the blocks leave is split into 30.2 um for
-  the ring stop west of the blocks, a spine of 72.5 um between them, and
-  18.1 um for the register ring node east of them.
+- The 126.3 um of the row that the blocks leave is split into 31.6 um for
+  the ring stop west of the blocks, a spine of 75.7 um between them, and
+  18.8 um for the register ring node east of them.
 - The spine holds the queue, scheduler, refresh, the pLRU macros, the
   row-buffer tags, line assembly and the root of the return trees, so the
   beat lanes of both tiers meet between the tag macros.

@@ -85,8 +85,8 @@ signal wire                                 2,583,191 um
 
 The 13 router violations are M4 spacing along the whole height where two
 tag memories, or the two pLRU memories, abut back to back: their M1 to M4
-obstructions run to their edges. The floorplan now leaves 0.54 um between
-them.
+obstructions run to their edges. A gap of 0.54 um between them was tried
+in run 08, and taken back with the placement it moved.
 
 The routed setup miss is on the read path's lane select into lane_data
 (launch 339 ps, capture 290 ps, and a chain of slew buffers on the select)
