@@ -4,7 +4,8 @@ Runs
 One row a run that decided something. Timing is at SS (0.63 V, 100 C) with
 5% OCV and 25 ps setup uncertainty, on placement estimates unless the stage
 says otherwise (a routed stage is timed on extracted wires, hold at FF where
-marked). Cells are placed cells without taps, fill or memories. Overflow
+marked; run 08 is the sign-off command's timing of run 07's layout). Cells
+are placed cells without taps, fill or memories. Overflow
 counts overflowing gcell edges from run 07 on, and tracks before it.
 
 ===  ==========  ==========  =========  ===========  ==========  ========  =====  =========  ===================================================
@@ -20,6 +21,7 @@ run  GROUPS      stage       WNS (ps)   TNS (ps)     hold (ps)   overflow  DRC  
 06   8           clock tree  -16.2      -40.2        +12.0       not run   --     not read   06-clock-tree.rst
 06   8           global rt.  -523.3     -280,476     -40.8       59,772    --     not read   06-clock-tree.rst
 07   8           routed      -114.8     -11,155      +7.0 (FF)   195       13     157,941    07-routing.rst
+08   8           sign-off    -89.0      -6,423       met         --        13     157,941    08-signoff.rst
 ===  ==========  ==========  =========  ===========  ==========  ========  =====  =========  ===================================================
 
 Scratch runs of the same scripts, which decided the channel width, the
