@@ -4,7 +4,7 @@ First whole sign-off run
 The whole sign-off command ran on run 07's layout (the flow of ``c5a35d6``,
 ``signoff run signoff/llc_bank.toml -j 3 --record``), in both modes at SS,
 TT and FF, with other runs beside it. It had not finished when this record
-was written: after 3 hours 20 minutes its audit of the functional
+was written: after four hours its audit of the functional
 constraints at SS was still tracing the ports one by one, so the checks
 that follow it have no verdict yet, and ``runs/signoff.csv`` is not yet
 written. A second run of the checks after the audit

@@ -114,7 +114,7 @@ placed-slack check, the floorplan and scan check, sign-off's early checks
 on the placed DEF, the clock tree, routing and finishing to GDS, the routed
 slack and router-violation check against `signoff/pending`, the scan shift
 simulation on the routed netlist, and equivalence of the synthesized and
-finished netlists with the RTL. A clean clone ran it in 30 minutes on this machine, with other runs beside it.
+finished netlists with the RTL. A clean clone ran it in 27 minutes at `b773bd3` on this machine, with the sign-off run beside it.
 
 `make signoff` rebuilds the layout to GDS and runs the whole sign-off
 command (`SIGNOFF_JOBS=4` by default), then the project's own checks
