@@ -154,7 +154,7 @@ early: $(PNR_DIR)/place.def
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
 
-ci: signoff-ci reset-sim place slack check early finish route-slack scan-sim equiv
+ci: signoff-ci queue-proof reset-sim place slack check early finish route-slack scan-sim equiv
 
 # The whole sign-off on the finished layout, then the project's own checks. Every step runs, and the target fails
 # if any of them failed.
@@ -178,3 +178,21 @@ clean:
 
 equiv: $(PNR_DIR)/final.def
 	$(call equivalence,$(BUILD)/equiv,$(SYNTH_DIR)/$(TOP).v,$(PNR_DIR)/final.odb,$(FUNC_SDC),$(RTL))
+
+# MUTANT PROOF
+# Mutant 95 of the sign-off draw, valid_q[8] stuck at 1 in the request queue's g_entry[8].data_arrives, is proved to
+# change no output of the queue. QUEUE_CHANGE names a file with another change to try in its place.
+.PHONY: queue-proof
+
+QUEUE_PROOF_DIR := $(BUILD)/queue_proof
+QUEUE_CHANGE ?=
+
+queue-proof:
+	@rm -rf $(QUEUE_PROOF_DIR)
+	@mkdir -p $(QUEUE_PROOF_DIR)
+	python3 tests/queue_proof.py mutant rtl/llc_request_queue.v $(QUEUE_PROOF_DIR)/llc_request_queue_mutant.v $(QUEUE_CHANGE)
+	PROOF_DIR=$(QUEUE_PROOF_DIR) yosys -q -l $(QUEUE_PROOF_DIR)/steps.log -c tests/queue_proof_steps.tcl
+	python3 tests/queue_proof.py check $(QUEUE_PROOF_DIR)/steps.json $(QUEUE_PROOF_DIR)/queue_proof_check.sv
+	cp tests/queue_proof.sby tests/queue_proof_invariant.sv $(QUEUE_PROOF_DIR)/
+	cd $(QUEUE_PROOF_DIR) && sby -f queue_proof.sby > sby.log 2>&1 || { grep -v Warning sby.log | tail -n 12; exit 1; }
+	@grep "DONE" $(QUEUE_PROOF_DIR)/sby.log
