@@ -9,7 +9,13 @@ synthesize = SYNTH_THREADS=$(TOOL_THREADS) $(SYNTHESIS) tools/synth.tcl $(1) $(2
 
 # LAYOUT
 # $(1) stage script, $(2) build folder, $(3) netlist, $(4) log file
-layout_stage = FLOW_BUILD_DIR=$(2) FLOW_NETLIST=$(3) FLOW_THREADS=$(TOOL_THREADS) FLOW_ROUTE_HOOK=tools/route_repair.tcl \
+# Hooks that each stage sources, for its stamp
+PLACE_HOOKS := tools/signoff_aim.tcl tools/estimates.tcl
+CTS_HOOKS := tools/signoff_aim.tcl tools/estimates.tcl tools/cts_options.tcl
+ROUTE_HOOKS := tools/signoff_aim.tcl tools/estimates.tcl tools/route_repair.tcl
+LAYOUT_HOOKS := FLOW_CONSTRAINTS_HOOK=tools/signoff_aim.tcl FLOW_ESTIMATES_HOOK=tools/estimates.tcl \
+	FLOW_CTS_HOOK=tools/cts_options.tcl FLOW_ROUTE_HOOK=tools/route_repair.tcl
+layout_stage = FLOW_BUILD_DIR=$(2) FLOW_NETLIST=$(3) FLOW_THREADS=$(TOOL_THREADS) $(LAYOUT_HOOKS) \
 	$(LAYOUT) -exit $(1) > $(4) 2>&1 \
 	|| { tail -n 20 $(4); exit 1; }
 
