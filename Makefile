@@ -39,11 +39,11 @@ $(PNR_DIR)/floorplan.sha: $(SYNTH_DIR)/$(TOP).v flow/floorplan.tcl $(FLOW_COMMON
 	$(stamp)
 $(PNR_DIR)/pdn.sha: $(PNR_DIR)/floorplan.def flow/pdn.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
-$(PNR_DIR)/place.sha: $(PNR_DIR)/pdn.def flow/place.tcl $(FUNC_SDC) $(FLOW_COMMON) FORCE
+$(PNR_DIR)/place.sha: $(PNR_DIR)/pdn.def flow/place.tcl $(PLACE_HOOKS) $(FUNC_SDC) $(FLOW_COMMON) FORCE
 	$(stamp)
-$(PNR_DIR)/cts.sha: $(PNR_DIR)/place.def flow/cts.tcl $(FUNC_SDC) $(BACK_COMMON) FORCE
+$(PNR_DIR)/cts.sha: $(PNR_DIR)/place.def flow/cts.tcl $(CTS_HOOKS) $(FUNC_SDC) $(BACK_COMMON) FORCE
 	$(stamp)
-$(PNR_DIR)/route.sha: $(PNR_DIR)/cts.def flow/route.tcl tools/route_repair.tcl $(FUNC_SDC) $(BACK_COMMON) FORCE
+$(PNR_DIR)/route.sha: $(PNR_DIR)/cts.def flow/route.tcl $(ROUTE_HOOKS) $(FUNC_SDC) $(BACK_COMMON) FORCE
 	$(stamp)
 $(PNR_DIR)/final.sha: $(PNR_DIR)/route.def flow/finish.tcl flow/gds_merge.py $(FUNC_SDC) $(BACK_COMMON) FORCE
 	$(stamp)

@@ -77,6 +77,33 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set layer_adjustment 0.25
 
+# TEST PORTS
+# The functional constraints hold these at 0 by case analysis. That hides their nets, and the nets that the constant
+# reaches, from port buffering and design-rule repair, while sign-off judges their transition in both modes: the
+# c5a35d6 layout had scan_in[3] driving a chain head 440 um away at 1.33 ns, and the inverted test mode 25 gates at
+# 1.29 ns. Port buffering and design-rule repair run with them free and untimed, and the constraints are read again
+# after.
+set test_ports {scan_en scan_mode scan_in}
+
+proc with_test_ports_free {script} {
+    set ports [get_ports $::test_ports]
+    unset_case_analysis $ports
+    set_false_path -from $ports
+    uplevel 1 $script
+    unset_path_exceptions -from $ports
+    read_sdc $::func_sdc
+    source_hook constraints
+}
+
+# HOOKS
+# A hook holds what only the installed layout tool takes; the make include names them (see tools/).
+proc source_hook {name} {
+    set variable FLOW_[string toupper $name]_HOOK
+    if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+        uplevel #0 [list source $::env($variable)]
+    }
+}
+
 proc read_libraries {} {
     foreach lef $::lef_files {
         read_lef $lef

@@ -6,11 +6,15 @@ set_thread_count $threads
 read_corner_libraries
 read_db $build_dir/place.odb
 read_sdc $func_sdc
+source_hook constraints
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 set block [ord::get_db_block]
+# Options that only the installed tree builder takes come from a hook.
+set clock_tree_options {}
+source_hook cts
 
 # SRAM CLOCK PINS
 # The tree builder would give the memories a macro tree of their own, clocked well apart from the flops. Their
@@ -33,8 +37,9 @@ puts "SRAM clock pins taken off the clock nets: [llength $sram_clocks]"
 # CLOCK TREE
 # Clock wires are estimated on M5, where the trunks go, instead of the platform's average clock layer.
 set_wire_rc -clock -layer $clock_wire_layer
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -no_inverters \
-    -max_skew $clock_max_skew -max_slew $clock_max_slew
+source_hook estimates
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -max_skew $clock_max_skew -max_slew $clock_max_slew {*}$clock_tree_options
 
 # SRAMS ON THE REGISTER TREE
 # Each SRAM clock pin gets a buffer of its own, fed from the input net of a buffer of the ungated part of its clock's
@@ -133,13 +138,22 @@ detailed_placement
 # Port budgets count from the mean clock arrival, which only exists once the tree is built.
 set ::clock_tree_built 1
 source $func_sdc
+source_hook constraints
 estimate_parasitics -placement
 report_clock_tree $build_dir/cts_clock_pre_repair.rpt
 
 # TIMING REPAIR
-repair_design -slew_margin $slew_margin -case_ports
+with_test_ports_free {
+    repair_design -slew_margin $slew_margin
+}
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+
+# Setup repair sees the nets behind the test ports as constant and takes buffers off them again (scan enable at
+# 237.7 ps after it in run 09), so their limits are repaired once more.
+with_test_ports_free {
+    repair_design -slew_margin $slew_margin
+}
 
 # LEGALIZATION
 detailed_placement
@@ -149,7 +163,7 @@ check_placement
 estimate_parasitics -placement
 report_clock_tree $build_dir/cts_clock.rpt
 report_scan_enable $build_dir/cts_scan_enable.rpt
-report_timing_summary $build_dir/cts_timing.rpt $hold_report_floor $b0_max_transition $func_sdc
+report_timing_summary $build_dir/cts_timing.rpt $hold_report_floor $b0_max_transition
 report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} > $build_dir/cts_paths.rpt
 report_checks -path_delay min -group_path_count 5 -fields {fanout capacitance slew} > $build_dir/cts_hold_paths.rpt
 report_checks -path_delay max -group_path_count 200 -format end > $build_dir/cts_endpoints.rpt

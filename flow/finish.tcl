@@ -47,7 +47,7 @@ write_spef $build_dir/final.spef
 read_spef $build_dir/final.spef
 
 # REPORTS AT SS
-report_timing_summary $build_dir/final_timing.rpt $hold_report_floor $b0_max_transition $func_sdc
+report_timing_summary $build_dir/final_timing.rpt $hold_report_floor $b0_max_transition
 report_clock_tree $build_dir/final_clock.rpt
 report_scan_enable $build_dir/final_scan_enable.rpt
 report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} > $build_dir/final_paths.rpt

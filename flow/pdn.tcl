@@ -21,8 +21,11 @@ add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch -offse
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch -offset [expr {$mesh_pitch / 4}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-# The stack from M5 to M8 passes V6, whose cuts need 78 nm of pitch to meet the deck's spacing.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# The stack from M5 to M8 passes V6, whose cuts need 78 nm of pitch to meet the deck's spacing. Filling the crossing
+# with the 1.6 um M8 strap, the stack took 20 rows of cuts and left M6 pads 1.5 um tall (M6.W.2: 640 nm at most, 247
+# places in the c5a35d6 layout) and V7 cuts at the ends of M7 without enclosure (V7.M7.EN.1, 59). Six rows give M6
+# pads of 0.44 um and 11 nm of M7 around the end cuts.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
 # Cuts between M8 and M9 at the default pitch break the deck's rules on the final wires.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 

@@ -5,7 +5,9 @@ set_thread_count $threads
 read_libraries
 read_db $build_dir/pdn.odb
 read_sdc $func_sdc
+source_hook constraints
 source $platform_dir/setRC.tcl
+source_hook estimates
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
@@ -21,11 +23,13 @@ global_placement -timing_driven -routability_driven -density $place_density -kee
 stitch_scan_chains $build_dir/scan_chains.txt
 
 # PORTS AND DESIGN RULES
-# Buffers go on every port that switches. The scan enable is held by case analysis, yet it fans out to every flop,
-# so repair_design buffers it too.
+# Buffers go on every port that switches, the test ports included (see with_test_ports_free): the scan enable fans out
+# to every flop, and each scan input reaches the head of a chain that lies where its flops were placed.
 estimate_parasitics -placement
-buffer_ports
-repair_design -case_ports
+with_test_ports_free {
+    buffer_ports
+    repair_design
+}
 
 # LEGALIZATION
 detailed_placement

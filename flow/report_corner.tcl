@@ -28,7 +28,7 @@ if {[file exists $build_dir/$stage.spef]} {
 
 # REPORTS
 set prefix $build_dir/${stage}_${corner}
-report_timing_summary ${prefix}_timing.rpt $hold_report_floor $b0_max_transition $func_sdc
+report_timing_summary ${prefix}_timing.rpt $hold_report_floor $b0_max_transition
 report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} > ${prefix}_paths.rpt
 report_checks -path_delay min -group_path_count 5 -fields {fanout capacitance slew} > ${prefix}_hold_paths.rpt
 report_clock_tree ${prefix}_clock.rpt

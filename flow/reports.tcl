@@ -116,7 +116,9 @@ proc report_scan_enable {file} {
         }
         set widest [expr {max($widest, $fanout)}]
     }
-    lassign [worst_pin_slew $nets] slew where
+    with_test_ports_free {
+        lassign [worst_pin_slew $nets] slew where
+    }
     set out [open $file w]
     puts $out [format "scan_en: %d nets, %d loads, largest fanout %d, worst slew %.1f ps at %s" \
         [llength $nets] $loads $widest $slew $where]
@@ -125,8 +127,9 @@ proc report_scan_enable {file} {
 
 # TIMING SUMMARY
 # Counts for B0 come with the figures: endpoints under the hold floor and pins over the B0 transition limit. The
-# transition count lowers the design's limit for one report, and the constraints are then read again.
-proc report_timing_summary {file hold_floor b0_slew sdc} {
+# transition count lowers the design's limit for one report, and the constraints are then read again. Transitions are
+# read with the test ports free, since a constant net keeps no slew in the timer while sign-off still judges it.
+proc report_timing_summary {file hold_floor b0_slew} {
     set endpoints [concat [all_registers -data_pins] [all_outputs]]
     set near 0
     foreach pin $endpoints {
@@ -136,8 +139,9 @@ proc report_timing_summary {file hold_floor b0_slew sdc} {
         }
     }
     set_max_transition $b0_slew [current_design]
-    report_check_types -max_slew -violators > [file rootname $file]_b0_slew.rpt
-    uplevel #0 [list source $sdc]
+    with_test_ports_free {
+        report_check_types -max_slew -violators > [file rootname $file]_b0_slew.rpt
+    }
     set in [open [file rootname $file]_b0_slew.rpt]
     set over 0
     set over_nets {}
@@ -191,7 +195,9 @@ proc report_timing_summary {file hold_floor b0_slew sdc} {
         [expr {$cell_area > 0 ? 100.0 * $hold_area / $cell_area : 0.0}]]
     close $out
     report_design_area >> $file
-    report_check_types -max_slew -max_capacitance -max_fanout >> $file
+    with_test_ports_free {
+        report_check_types -max_slew -max_capacitance -max_fanout >> $file
+    }
 }
 
 # WIRE LENGTH

@@ -7,7 +7,9 @@ read_corner_libraries
 read_db $build_dir/cts.odb
 set ::clock_tree_built 1
 read_sdc $func_sdc
+source_hook constraints
 source $platform_dir/setRC.tcl
+source_hook estimates
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
@@ -20,7 +22,7 @@ foreach {layer adjustment} $route_layer_adjustment {
 global_route -allow_congestion -verbose -congestion_report_file $build_dir/route_congestion.rpt
 
 estimate_parasitics -global_routing
-report_timing_summary $build_dir/route_global_timing.rpt $hold_report_floor $b0_max_transition $func_sdc
+report_timing_summary $build_dir/route_global_timing.rpt $hold_report_floor $b0_max_transition
 report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} > $build_dir/route_global_paths.rpt
 
 # Overflow makes the detailed route long and its result of no use, so the stage stops before it, with the global
@@ -59,9 +61,7 @@ detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 # TIMING REPAIR ON EXTRACTED WIRES
 # The router's own repair runs from a hook, which also writes the router's violations again once it has routed its
 # changes.
-if {[info exists ::env(FLOW_ROUTE_HOOK)] && $::env(FLOW_ROUTE_HOOK) ne ""} {
-    source $::env(FLOW_ROUTE_HOOK)
-}
+source_hook route
 set_thread_count $threads
 
 # REPORTS
@@ -91,7 +91,9 @@ puts $out "unrouted nets: [llength $unrouted]"
 close $out
 
 extract_parasitics -ext_model_file $extraction_rules
-report_timing_summary $build_dir/route_timing.rpt $hold_report_floor $b0_max_transition $func_sdc
+write_spef $build_dir/route.spef
+read_spef $build_dir/route.spef
+report_timing_summary $build_dir/route_timing.rpt $hold_report_floor $b0_max_transition
 report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} > $build_dir/route_paths.rpt
 report_checks -path_delay min -group_path_count 5 -fields {fanout capacitance slew} > $build_dir/route_hold_paths.rpt
 
