@@ -52,6 +52,7 @@ set hold_margin 7
 # On routed wires the B0 margin costs setup: a round that took pins from 1,096 to 381 over 90 ps on the routed layout
 # took 38 ps of setup with it (run 09). There the repair keeps only 10% of the limit in hand for extraction.
 set routed_slew_margin 10
+set tester_load 10                     ;# fF on every output in shift mode
 set hold_report_floor 10               ;# endpoints under this hold slack are counted for B0
 set b0_max_transition 100              ;# pins over it are counted for B0
 
