@@ -104,5 +104,26 @@ got worse: the same scripts gave +13.07 and -93.68 ps at placement for a
 steadier, and they go back into the flow together with a whole sign-off
 run of their own.
 
-Not run: the B0 ECO, and a second whole sign-off run after the two
-configuration fixes.
+Not run: the B0 ECO.
+
+Second whole run
+----------------
+
+The whole run was started again on the same layout, alone but for layout
+runs beside it (``-j 4``, commit ``da8dd7a``). In 98 minutes it gave these
+verdicts, every failing item being on the pending list:
+
+- PASS: lock, size, structure, design, bench, coverage, equiv, rtl,
+  placement, gatesim, lvs, crossings, grid, mutants, power, parasitics and
+  corners (structure and crossings with the mended configuration).
+- N/A: antenna, rebuilt, frozen.
+- OPEN: drc, electrical and slack, with the figures of the first run.
+
+It then started the constraint audit, one mode at a time. The audit reads
+each of the 3,162 ports twice on the routed layout with its parasitics,
+and did so at 34 ports a minute on one core, so each mode takes about three
+hours. The clocks, routing, macros, IR drop, levels, goals, faults and
+record checks had no verdict while it ran, with job slots free. A whole run therefore takes about eight hours,
+longer than a session can run before its results are committed, and
+``runs/signoff.csv`` is still not written. An ``--only`` run that includes
+the clocks check starts the same audit.

@@ -4,7 +4,9 @@ Runs
 One row a run that decided something. Timing is at SS (0.63 V, 100 C) with
 5% OCV and 25 ps setup uncertainty, on placement estimates unless the stage
 says otherwise (a routed stage is timed on extracted wires, hold at FF where
-marked; run 08 is the sign-off command's timing of run 07's layout). Cells
+marked; runs 08 and 09's sign-off rows are the sign-off command's timing).
+From run 09 on the flow's figures are read under the layout tool's forecast
+of sign-off timing. Cells
 are placed cells without taps, fill or memories. Overflow
 counts overflowing gcell edges from run 07 on, and tracks before it.
 
@@ -22,6 +24,11 @@ run  GROUPS      stage       WNS (ps)   TNS (ps)     hold (ps)   overflow  DRC  
 06   8           global rt.  -523.3     -280,476     -40.8       59,772    --     not read   06-clock-tree.rst
 07   8           routed      -114.8     -11,155      +7.0 (FF)   195       13     157,941    07-routing.rst
 08   8           sign-off    -89.0      -6,423       met         --        13     157,941    08-signoff.rst
+09   8           sign-off    -164.0     not read     not read    --        13     not read   09-closing.rst (build a)
+09   8           routed      +15.0      0            +7.1 (FF)   24        13     162,071    09-closing.rst (build d)
+09   8           sign-off    +19.9      0            +2.0 (FF)   --        13     162,071    09-closing.rst (build d)
+09   8           routed      +17.3      0            +7.1 (FF)   24        13     162,087    09-closing.rst (build e)
+09   8           sign-off    +19.9      0            +2.0 (FF)   --        13     162,087    09-closing.rst (build e)
 ===  ==========  ==========  =========  ===========  ==========  ========  =====  =========  ===================================================
 
 Scratch runs of the same scripts, which decided the channel width, the
