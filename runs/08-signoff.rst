@@ -120,10 +120,12 @@ verdicts, every failing item being on the pending list:
 - OPEN: drc, electrical and slack, with the figures of the first run.
 
 It then started the constraint audit, one mode at a time. The audit reads
-each of the 3,162 ports twice on the routed layout with its parasitics,
-and did so at 34 ports a minute on one core, so each mode takes about three
-hours. The clocks, routing, macros, IR drop, levels, goals, faults and
-record checks had no verdict while it ran, with job slots free. A whole run therefore takes about eight hours,
-longer than a session can run before its results are committed, and
-``runs/signoff.csv`` is still not written. An ``--only`` run that includes
-the clocks check starts the same audit.
+each of the 3,162 ports twice on the routed layout with its parasitics, on
+one core. The shift mode's audit ran from 17:25 to 19:34 (2 hours 9 minutes,
+34 to 46 ports a minute), and the functional mode's started then and had
+passed 572 ports half an hour later, with other runs beside it. The clocks,
+routing, macros, IR drop, levels, goals, faults and record checks had no
+verdict while it ran, with job slots free. A whole run therefore takes about
+seven hours, longer than a session can run before its results are committed,
+and ``runs/signoff.csv`` is still not written. An ``--only`` run that
+includes the clocks check starts the same audit.

@@ -18,9 +18,10 @@ the layout of commit `0ff6408` the sign-off command finds setup and hold
 met in both modes at SS, TT and FF, and no slew or capacitance miss
 (`runs/09-closing.rst`). What is still open is listed below and in
 `signoff/pending`. A whole sign-off run has not been completed: its audit of
-the constraints traces the 3,162 ports one by one, about 34 a minute on the
-routed layout, in two passes for each mode, so the audit alone takes about
-six hours and the whole run about eight (`runs/08-signoff.rst`).
+the constraints traces the 3,162 ports one by one on the routed layout, in
+two passes for each mode, one mode after the other. The shift mode's audit
+took 2 hours 9 minutes, so a whole run needs about seven hours
+(`runs/08-signoff.rst`).
 
 **RTL freeze** is declared at commit `a30c51a`. From there on an RTL change
 needs a reason from a report, a review or a failing test. The outline fixed
@@ -83,7 +84,7 @@ Closed:
   `signoff/pending`.
 - The block is flat, so no flat-timing script across a hierarchy is needed.
 
-Open (each row in `signoff/pending`, with its figure):
+Open (the rows of `signoff/pending` carry their figures):
 
 - A whole sign-off run. Started on run 07's layout, it gave verdicts for 23
   checks in 98 minutes and then spent its time in the constraint audit
@@ -105,7 +106,7 @@ Open (each row in `signoff/pending`, with its figure):
 - The pLRU sweep-row mutant survives the bench, which cannot see it: every
   pseudo-LRU node on a way's path is written by the fill that makes the way
   valid, before any eviction reads it. This is an argument, not a proof.
-- The size: 157,941 routed cells against the planned 78,000, and 32 macros
+- The size: 162,087 routed cells against the planned 78,000, and 32 macros
   against 40 (`runs/03-eight-groups.rst`); the starting utilization is
   51.4% against 62%, set by the height floor.
 - The B0 ECO.
