@@ -84,9 +84,11 @@ covers it, none does yet.
        90 ps, and 10 ps of hold plus a correlation margin). A0 still signs
        off at its own limits.
      - the repair margins in flow/config_back.tcl and the counts that
-       flow/reports.tcl prints; runs/07, the first routed A0, has 2,795
-       nets over 100 ps at SS and 661 hold endpoints under 10 ps at FF, so
-       the B0 ECO is not yet within 3% of instances
+       flow/reports.tcl prints; runs/09, the routed A0 of 0ff6408, has
+       1,723 nets over 100 ps at SS and 210 hold endpoints under 10 ps at
+       FF. On routed wires the 90 ps target cost 38 ps of setup, so the
+       routed repair keeps only 10% of the limit, and the B0 ECO is not
+       yet within 3% of instances
    * - 7
      - Hold cells are missing from the size and area budgets. About 7,800
        SRAM inputs need 50 ps of hold, flop clock-to-output at FF is

@@ -995,8 +995,9 @@ repeater chain built to 120 ps fails B0's 100 ps, and about 1,700 long bus
 bits carry such chains. Together with hold repaired only to 6 ps, that is
 more than the budget of touched instances can mend. A0's flow therefore
 repairs to B0's figures wherever that costs no setup. It repairs transition
-to about 90 ps, and hold to 10 ps plus a few ps for correlation with
-sign-off. A0 still signs off at its own limits (150 ps, 6 ps), and B0 fixes
+to about 90 ps at placement and the tree (on routed wires that margin cost
+setup, so the routed repair keeps 10% of the limit), and hold to 10 ps plus
+a few ps for correlation with sign-off. A0 still signs off at its own limits (150 ps, 6 ps), and B0 fixes
 what remains with resizing, Vt swaps and buffers in free space left near
 flops. Each routed A0 run records its count of nets over 100 ps and of hold
 endpoints under 10 ps, and the B0 script is tried on it. B0's netlist is
