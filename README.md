@@ -124,8 +124,8 @@ on the placed DEF, the clock tree, routing and finishing to GDS, the routed
 slack and router-violation check against `signoff/pending`, the scan shift
 simulation on the routed netlist, equivalence of the synthesized and
 finished netlists with the RTL, and the proof of the request-queue mutant.
-A clean clone ran it in 30 minutes at `0ff6408` on this machine, with two
-sign-off runs beside it.
+A clean clone ran it in 32 minutes at `97d037f` on this machine (the head
+after it changes only documents), with two sign-off runs beside it.
 
 `make signoff` rebuilds the layout to GDS and runs the whole sign-off
 command (`SIGNOFF_JOBS=4` by default), then the project's own checks
