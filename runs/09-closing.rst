@@ -201,7 +201,12 @@ every repair) was tried as build f: it added 318 port buffers, moved the
 placement (placed -57.93 ps, tree -39.0 ps) and routed at -12.9 ps with the
 test-net round taken back, so it was not kept.
 
+``signoff run --only slack,electrical,drc -j 4 --record`` on build e gave
+the same slack and electrical verdicts, passed the DRC deck on 247 of the
+1,232 windows, and wrote its three figures to ``runs/signoff.csv`` (period
+0.847 ns, setup slack 0.019863 ns, hold slack 0.002046 ns), which the
+command generates and the project commits as written.
+
 Not run on build e: the whole sign-off command, and with it the clocks,
 routing, macros, IR drop, levels, goals and faults checks, which wait for
-the constraint audit (run 08), and the DRC deck: build e has build d's grid,
-and its last round rerouted only the nets it changed.
+the constraint audit (run 08).
