@@ -794,75 +794,75 @@ Floorplan
 ---------
 
 At 8 groups the synthesized cells take 17,002 um² and the macros 44,212
-um². At the starting utilization of 62% the core would need
+um². At the starting utilization of 62% the core needs
 
    (17,002 + 44,212) / 0.62 = 98,732 um²
 
-which at 2.6:1 is 195 um high. The stack of two tiers, the tag row and two
-channels sets a floor on the height instead:
+which at 2.6:1 is 194.9 um high. In whole rows and sites the core is
+506.844 x 194.940 um (98,804 um², 62.0% starting utilization) and the die,
+with 1.08 um on each side, 509.004 x 197.100 um (100,325 um²). The outline
+is fixed at RTL freeze.
 
-   2 x 46.8 + 84.0 + 2 x 18 + 0.27 = 213.9 um, or 214.1 um in whole rows
-
-where 46.8 um is the height of a row-buffer macro, 84.0 um that of a tag
-macro, 18 um the narrowest channel between the tag row and a tier, and
-0.27 um one row. The floor binds at 8 groups, so the core keeps the aspect
-ratio and is 556.686 x 214.110 um, with a starting utilization of
-61,214 / 119,192 = 51.4%, below the 62% target. The die adds 1.08 um on
-each side, 558.846 x 216.270 um. The outline is fixed at RTL freeze.
-
-The channels were 12 um until the first detailed route, which left 5,044
-violations, nearly all M6 shorts just west of the spine: every bus into
-the spine crosses the west tag block on M6 alone, and the channels carry
-the rest. At 18 um the route ends with a handful of violations, for 12%
-more core area (``runs/07-routing.rst``).
+The first floorplans stacked a north tier, the tag row and a south tier
+over the whole width, with a channel on each side of the tag row. That
+stack sets a floor of 2 x 46.8 + 84 + 2 x 18 = 213.6 um on the height,
+which gave a core of 119,192 um² and 51.4% utilization. The channels
+could not be narrowed: at 12 um the first detailed route left 5,044
+violations, because every bus into the spine crossed the west tag block on
+M6 alone (``runs/07-routing.rst``). The arrangement below puts the tiers
+and the tag blocks side by side instead, so that no column of the core
+holds more than two macro bands. Three arrangements were placed and
+globally routed at the locked size; ``runs/11-outline.rst`` gives their
+figures.
 
 ::
 
-   y=214 +--------------------------------------------------------------------+
-         | WB0 |  gap 0  | RB0 |  gap 1  | RB1 |  gap 2  | RB2 |  gap 3  | RB3 |  north tier, 46.8 um
-         +--------------------------------------------------------------------+  channel, 18 um
-         | RS |  tag block, 10 macros  |  spine  |  tag block, 10 macros  | RR |  tag row, 84 um
-         +--------------------------------------------------------------------+  channel, 18 um
-         | WB1 |  gap 4  | RB4 |  gap 5  | RB5 |  gap 6  | RB6 |  gap 7  | RB7 | keep-out
-   y=0   +---------------------------------------------------------------+----+  south tier, 46.8 um
-        x=0                                                          x=522   557
+   y=197 +-------------------------------------------+--------------------------+
+         | north tier (46.8 um): WB0, groups 0 to 3   |                          |
+         +--------------------------------------+----+  tag block 1, 84 um      |
+         |                                      |    |                          |
+         | RS  band between the tiers, 101.4 um +----+--------------------------+
+         |     queue, scheduler, buffers  pLRU  |  tag datapath, 26.9 um   RR   |
+         |                                      +-----------------------+       |
+         +--------------------------------------+                       |       |
+         | south tier (46.8 um): WB1, groups    |  tag block 0, 84 um   |  KO   |
+   y=0   +--------------------------------------+-----------------------+-------+
+        x=0                                    257  293                472    509
 
 - The north tier holds write-buffer macro 0 at its west end and then, for
   each of groups 0 to 3, a gap for the group's port registers and edge
-  decoders under its pins and the group's row buffer. The gaps share the
-  tier's free width, up to 90 um each, and are 90 um wide.
+  decoders under its pins and the group's row buffer. The gaps share what
+  tag block 1 leaves of the north edge, 31.3 um each.
 - The south tier holds write-buffer macro 1 and groups 4 to 7 in the same
-  way, mirrored. It must end 2 um short of the keep-out, at x = 521.8, so
-  its gaps are 88.6 um wide.
-- The tag row holds two blocks of 10 tag macros in back-to-back pairs, with
-  the pins of facing macros sharing channels of 8 um. Each block is
-  10 x 16.72 + 6 x 8 = 215.2 um wide. The two macros of a pair abut, and
-  since their M1 to M4 obstructions run to their edges the router counts an
-  M4 spacing violation along each abutment (runs/07). The macros stand in
-  column order: a pair holds sub-banks 0 and 1, or 2 and 3, of one 128-bit column,
-  so the four sub-banks of a column stand side by side and the sub-bank
-  select and the write-data fan-out of each bit stay within about 70 um.
-  Columns 0, 1 and half of 2 are in the west block.
-- The 126.3 um of the row that the blocks leave is split into 31.6 um for
-  the ring stop west of the blocks, a spine of 75.7 um between them, and
-  18.8 um for the register ring node east of them.
-- The spine holds the queue, scheduler, refresh, the pLRU macros, the
-  row-buffer tags, line assembly and the root of the return trees, so the
-  beat lanes of both tiers meet between the tag macros.
-- Only M6 crosses the tag row horizontally, with 84 / 0.064 = 1,312 tracks.
-  That cannot carry 640 read and 640 write bits from each block to the
-  spine. The tag read registers, decoders, encoders and the tag write queue
-  are meant to stand in the channels above and below the tag row, over the
-  macro columns whose bits they handle, and reach the macros on M5 and M7,
-  so that only the outcome of the lookup runs to the spine. The placer does
-  not hold them there: in the first routed run, tag read and write data
-  still crossed the west block to the spine.
-- The ring-stop registers stand along the west edge and the register ring
-  node by the east edge.
+  way, mirrored. Tag block 0 and the keep-out take the east part of the
+  south edge, so its gaps are 22.4 um wide.
+- Each tag block holds 10 tag macros in back-to-back pairs, with the pins
+  of facing macros sharing channels of 8 um, and is 10 x 16.72 + 6 x 8 =
+  215.2 um wide. Block 1 stands against the north edge at the east end of
+  the core, block 0 against the south edge, ending 2 um short of the
+  keep-out, so block 0 is 35.9 um west of block 1. The second macro of a
+  pair abuts the first exactly, off the site grid. On the grid the two
+  stood 20 nm apart, under the 24 nm spacing of their M4 obstructions, and
+  the router flagged every pair (``runs/09-closing.rst``).
+- The macros stand in column order: a pair holds sub-banks 0 and 1, or 2
+  and 3, of one 128-bit column, so the four sub-banks of a column stand side
+  by side and the sub-bank select and the write-data fan-out of each bit
+  stay within about 70 um. Columns 0, 1 and half of 2 are in block 0.
+- The tag datapath (read registers, decoders, compare, the tag write queue)
+  takes the 26.9 um channel between the two blocks and the channels
+  between the pairs, which open into it. Lookups start from the request
+  queue west of the blocks and return their outcome to it, so no bus
+  crosses a tag block.
+- The band between the tiers, 101.4 um high and 256.9 um wide, holds the
+  ring stop at the west edge, the queue, scheduler, refresh, line assembly,
+  the return and write buffers and the root of the return trees. The two
+  pLRU macros stand back to back in it, 20 um west of tag block 0.
+- The register ring node stands at the east edge, between the keep-out
+  and tag block 1.
 - Each tier's two beat lanes carry 128-bit corrected beats toward the
-  spine, and the four write lanes (144-bit beats) run out along the tiers.
+  band, and the four write lanes (144-bit beats) run out along the tiers.
   Both use M6 over the tiers (46.8 / 0.064 = 731 tracks) and M2 and M4 in
-  the gaps. Each tier's row-buffer return (256 bits) is a separate tree.
+  the gaps.
 - The keep-out of 35 x 35 um in the southeast corner, over the array's
   repair fuse bank, gets a placement blockage and routing blockages on M1 to
   M4. No pin stands on the south edge east of the south tier or on the east
@@ -874,7 +874,7 @@ their group's gap. The write-buffer macros stand at the west end of each
 tier with their pins facing east (MY), into group 0's or group 4's gap
 beside the ring stop. The south tier's macros are flipped in y (MX and
 R180) to mirror the north tier. The pLRU macros stand back to back (R0 and
-MY) in the middle of the spine.
+MY).
 
 Pins at 8 groups:
 
@@ -889,11 +889,11 @@ south  groups 4 to 7, 304 each                             1,216  M5, M7
 east   rr 18, ring_clk and ring_rst_n 2, scan 66           86     M4, M6
 =====  ==================================================  =====  ==========
 
-A group's pins stand over its gap with 1 um kept clear at each end, so 304
-pins share at least 78 um of M5 and M7, far more than they need. The west
-and east pins stand between the tiers, in the band of about 104 um that the
-tag row and its channels take, and the east pins stay above the keep-out.
-The clock pins are at the middle of that band.
+A group's pins stand over its gap with 1 um kept clear at each end, so the
+304 pins of a south group share 20.4 um of M5 (425 tracks) and M7 (318
+tracks). The west pins stand between the tiers, in a band of 97.4 um, and
+the east pins between the keep-out and tag block 1, from y = 37 to 110 um.
+Each clock pin is at the middle of its band.
 
 =======  ===========================================================
 layer    use
@@ -902,7 +902,7 @@ M1, M2   cell rails and local wiring
 M3       local wiring
 M4       local wiring, macro pins, west and east pins
 M5       vertical signals, supply straps, north and south pins
-M6       horizontal buses over the tiers and across the tag row
+M6       horizontal buses over the tiers and the tag blocks
 M7       vertical signals, north and south pins
 M8, M9   power mesh only
 =======  ===========================================================

@@ -39,13 +39,9 @@ set die_margin 1.08                    ;# core inset from the die edge, four row
 set site_name asap7sc7p5t
 set keepout_size 35.0                  ;# fuse bank corner, south-east
 set group_gap_max 90.0                 ;# port registers and edge decoders under a group's pins
-# Every bus into the spine crosses the tag row on M6 alone, so the channels beside it carry the rest of the east-west
-# traffic. At 12 um the detailed route still had 5,044 violations, 9,654 M6 shorts at its worst, along the spine's
-# west edge after 21 minutes; at 18 um it ended clean in 10. The height floor, and with it the core, grows 12%.
-set min_channel 18.0                   ;# between the tag row and each tier
+set group_gap_min 20.0
 set tag_channel 8.0                    ;# between back-to-back tag pairs
-set spine_share 0.6                    ;# of the tag row's free width, between the two tag blocks
-set ring_stop_share 0.25               ;# west of the tag blocks; the register ring takes the rest
+set plru_offset 20.0                   ;# pLRU memories west of the tag blocks
 set row_halo 2.0                       ;# rows cut around macros
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25

@@ -43,18 +43,6 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {($cell_area + $macro_area) / $start_utilization}]
 set core_height [snap [expr {sqrt($core_area / $aspect_ratio)}] $row_height]
-
-# The two tiers, the tag row and two channels set a floor on the height, whatever the cell area. Where the floor
-# binds, the aspect ratio is kept and the starting utilization falls below its target.
-set stack_height 0.0
-foreach master_name {fakeram7_64x256 fakeram_256x128 fakeram7_64x256} {
-    set master [[ord::get_db] findMaster $master_name]
-    set stack_height [expr {$stack_height + double([$master getHeight]) / $dbu}]
-}
-set min_height [snap [expr {$stack_height + 2 * $min_channel + $row_height}] $row_height]
-if {$core_height < $min_height} {
-    set core_height $min_height
-}
 set core_width [snap [expr {$core_height * $aspect_ratio}] $site_width]
 set die_width [expr {$core_width + 2 * $die_margin}]
 set die_height [expr {$core_height + 2 * $die_margin}]
@@ -119,28 +107,41 @@ proc macro_size {inst} {
     list [expr {double([$master getWidth]) / $::dbu}] [expr {double([$master getHeight]) / $::dbu}]
 }
 
-# Places a macro on the site grid at or east of x, and returns its east edge.
-proc put {inst x y orient} {
-    set x [snap $x $::site_width]
+# Places a macro on the site grid at or east of x, or at x itself, and returns its east edge.
+proc put {inst x y orient {on_grid 1}} {
+    if {$on_grid} {
+        set x [snap $x $::site_width]
+    }
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
     $inst setPlacementStatus FIRM
     expr {$x + [lindex [macro_size $inst] 0]}
 }
 
-# TIERS
-# North tier: write buffer 0, then per group a gap for its port registers under its pins and its row buffer, whose
-# pins face that gap. The south tier is the mirror image and stops short of the fuse keep-out.
+# MACRO BANDS
+# The tiers stand in the west part of the core, along the north and south edges, and the two tag blocks stand on top
+# of one another in the east part, so that no column of the core stacks a tier, the tag row and two channels. The
+# ring stop, the spine and the pLRU memories fill the band between the tiers. The tag datapath takes the channel
+# between the tag blocks, and the south tag block stops short of the fuse keep-out.
 lassign [macro_size [lindex $row_buffers 0]] line_width line_height
-set north_y [expr {$core_y1 - $line_height}]
-set south_y $core_y0
-set north_room [expr {$core_width - ($half + 1) * $line_width}]
-set south_room [expr {$core_width - $keepout_size + $die_margin - ($half + 1) * $line_width - $row_halo}]
+lassign [macro_size [lindex $tags 0]] tag_width tag_height
+set block_width [expr {10 * $tag_width + 6 * $tag_channel}]
+set tier_macros [expr {($half + 1) * $line_width}]
+set south_limit [expr {$core_x1 - $keepout_size + $die_margin - $row_halo}]
+set north_room [expr {$core_width - $block_width - $tier_macros}]
+set south_room [expr {$south_limit - $core_x0 - $block_width - $tier_macros}]
 set north_gap [expr {min($group_gap_max, floor($north_room / $half / $site_width) * $site_width)}]
 set south_gap [expr {min($group_gap_max, floor($south_room / $half / $site_width) * $site_width)}]
-if {$south_gap < 20.0} {
+if {$south_gap < $group_gap_min} {
     error "south tier gaps of $south_gap um leave no room for the group ports"
 }
+set north_y [expr {$core_y1 - $line_height}]
+set south_y $core_y0
+set north_tag_y [expr {$core_y1 - $tag_height}]
+set south_tag_y $core_y0
 
+# TIERS
+# Each row buffer faces the gap to its west, which holds its group's port registers and edge decoders under the
+# group's pins. Write buffer 0 faces group 0 and write buffer 1 faces group 4.
 set gap_spans {}
 foreach tier {north south} {
     set y [set ${tier}_y]
@@ -152,38 +153,39 @@ foreach tier {north south} {
         dict set gap_spans $group [list $x [expr {$x + $gap}]]
         set x [put [lindex $row_buffers $group] [expr {$x + $gap}] $y [expr {$tier eq "north" ? "R0" : "MX"}]]
     }
+    set ${tier}_end $x
 }
 
-# TAG ROW
-# Two blocks of ten tag macros in back-to-back pairs, pins facing channels, around a spine that holds the pLRU macros
-# and the queue, scheduler and return logic. The macros stand in column order, the four sub-banks of a column side by
-# side. A column holds the same 128 bits of a row in every sub-bank, so the sub-bank read select and the fan-out of
-# each write data bit stay within about 70 um. In sub-bank order every write data bit spanned the whole tag row.
-lassign [macro_size [lindex $tags 0]] tag_width tag_height
-set tag_y [expr {$core_y0 + [snap [expr {($core_height - $tag_height) / 2}] $row_height]}]
-set block_width [expr {10 * $tag_width + 6 * $tag_channel}]
-set side_room [expr {$core_width - 2 * $block_width}]
-set spine_width [expr {$spine_share * $side_room}]
-set west_x [expr {$core_x0 + [snap [expr {$ring_stop_share * $side_room}] $site_width]}]
-set east_x [expr {$west_x + $block_width + [snap $spine_width $site_width]}]
-if {$tag_y < $south_y + $line_height + $min_channel || $tag_y + $tag_height > $north_y - $min_channel} {
-    error "channels between the tag row and the tiers are under $min_channel um"
-}
-
-foreach block_x [list $west_x $east_x] first {0 10} {
-    set x [expr {$block_x + $tag_channel}]
+# TAG BLOCKS
+# Ten tag macros a block, in back-to-back pairs with their pins facing channels. The second macro of a pair abuts
+# the first exactly, off the site grid: the macros are not a whole number of sites wide, and snapped to the grid
+# they stood 20 nm apart, under the 24 nm spacing of their M4 obstructions. The macros stand in column order,
+# the four sub-banks of a column side by side. A column holds the same 128 bits of a row in every sub-bank, so the
+# sub-bank read select and the fan-out of each write data bit stay within about 70 um.
+set block_x0 [dict create 0 [snap [expr {$south_limit - $block_width}] $site_width] 1 [expr {$core_x1 - $block_width}]]
+set block_y [dict create 0 $south_tag_y 1 $north_tag_y]
+foreach tag_block {0 1} {
+    set x [expr {[dict get $block_x0 $tag_block] + $tag_channel}]
+    set y [dict get $block_y $tag_block]
+    set first [expr {10 * $tag_block}]
     for {set pair 0} {$pair < 5} {incr pair} {
-        set x [put [lindex $tags [expr {$first + 2 * $pair}]] $x $tag_y R0]
-        set x [put [lindex $tags [expr {$first + 2 * $pair + 1}]] $x $tag_y MY]
+        set x [put [lindex $tags [expr {$first + 2 * $pair}]] $x $y R0]
+        set x [put [lindex $tags [expr {$first + 2 * $pair + 1}]] $x $y MY 0]
         set x [expr {$x + $tag_channel}]
     }
 }
+if {$north_end > [dict get $block_x0 1] + 1e-6 || $south_end > [dict get $block_x0 0] + 1e-6} {
+    error "a tier runs into a tag block"
+}
 
+# PLRU MEMORIES
+# Back to back and abutting in the middle of the band between the tiers, a little west of the tag blocks whose
+# lookups read them.
 lassign [macro_size [lindex $plrus 0]] plru_width plru_height
-set spine_center [expr {($west_x + $block_width + $east_x) / 2}]
-set plru_y [expr {$tag_y + ($tag_height - $plru_height) / 2}]
-set x [put [lindex $plrus 0] [expr {$spine_center - $plru_width}] $plru_y R0]
-put [lindex $plrus 1] $x $plru_y MY
+set plru_x [expr {[dict get $block_x0 0] - 2 * $plru_width - $plru_offset}]
+set plru_y [expr {$core_y0 + [snap [expr {($core_height - $plru_height) / 2}] $row_height]}]
+set x [put [lindex $plrus 0] $plru_x $plru_y R0]
+put [lindex $plrus 1] $x $plru_y MY 0
 
 # KEEP-OUT
 # The repair fuse bank owns the south-east corner below M5: no cells, no pins and no routing on M1 to M4.
@@ -243,8 +245,12 @@ for {set group 0} {$group < $groups} {incr group} {
     set_io_pin_constraint -pin_names $names -group -order
 }
 
-set side_y0 [expr {$south_y + $line_height + $row_halo}]
-set side_y1 [expr {$north_y - $row_halo}]
+# The ring stop's pins stand on the west edge between the tiers, the register ring's and the test pins on the east
+# edge between the keep-out and tag block 1.
+set west_y0 [expr {$south_y + $line_height + $row_halo}]
+set west_y1 [expr {$north_y - $row_halo}]
+set east_y0 [expr {$keepout_size + $row_halo}]
+set east_y1 [expr {$north_tag_y - $row_halo}]
 set west_names {core_rst_n}
 set east_names {ring_rst_n}
 foreach bterm [$block getBTerms] {
@@ -255,12 +261,12 @@ foreach bterm [$block getBTerms] {
         lappend east_names $name
     }
 }
-set_io_pin_constraint -pin_names $west_names -region "left:$side_y0-$side_y1"
-set_io_pin_constraint -pin_names $east_names -region "right:[expr {max($side_y0, $keepout_size + 1.0)}]-$side_y1"
+set_io_pin_constraint -pin_names $west_names -region "left:$west_y0-$west_y1"
+set_io_pin_constraint -pin_names $east_names -region "right:$east_y0-$east_y1"
 
-set clock_y [expr {($side_y0 + $side_y1) / 2}]
-place_pin -pin_name core_clk -layer M4 -location [list 0.1 $clock_y] -force_to_die_boundary
-place_pin -pin_name ring_clk -layer M4 -location [list [expr {$die_width - 0.1}] $clock_y] -force_to_die_boundary
+place_pin -pin_name core_clk -layer M4 -location [list 0.1 [expr {($west_y0 + $west_y1) / 2}]] -force_to_die_boundary
+place_pin -pin_name ring_clk -layer M4 -location [list [expr {$die_width - 0.1}] [expr {($east_y0 + $east_y1) / 2}]] \
+    -force_to_die_boundary
 place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers -corner_avoidance 2.0 \
     -min_distance 1 -min_distance_in_tracks
 

@@ -68,16 +68,8 @@ while {[gets $record line] >= 0} {
 close $record
 set start_utilization_pct [expr {100.0 * $start_area / $core_area}]
 figure start_utilization_pct [format %.1f $start_utilization_pct]
-set stack_height 0.0
-foreach master_name {fakeram7_64x256 fakeram_256x128 fakeram7_64x256} {
-    set stack_height [expr {$stack_height + [um [[[ord::get_db] findMaster $master_name] getHeight]]}]
-}
-set site_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
-set floor_height [expr {$stack_height + 2 * $min_channel + 2 * $site_height}]
-figure height_floor_um [format %.3f $floor_height]
-expect {abs($start_utilization_pct - 100.0 * $start_utilization) <= 1.0 ||
-        ($start_utilization_pct < 100.0 * $start_utilization && [um [$core dy]] <= $floor_height)} \
-    "starting utilization within 1 point of [expr {100.0 * $start_utilization}]%, or below it with the height at the macro stack's floor"
+expect {abs($start_utilization_pct - 100.0 * $start_utilization) <= 1.0} \
+    "starting utilization within 1 point of [expr {100.0 * $start_utilization}]%"
 expect {$utilization <= 80.0} "placed utilization at most 80%"
 
 # KEEP-OUT
@@ -283,8 +275,8 @@ figure group_pin_order_misses $out_of_order
 expect {$groups == $group_count && $out_of_order == 0} "pins of the $groups groups together and in group order, west to east"
 
 # MACRO ORIENTATION
-# Row buffers face their group's gap to the west, the write buffers face group 0 and group 8, tag pairs stand back to
-# back, and the south tier mirrors the north tier.
+# Row buffers face their group's gap to the west, the write buffers face the first group of their tier, tag pairs
+# stand back to back, and the south tier mirrors the north tier.
 set wrong_orient {}
 set tags {}
 foreach inst $macros {
@@ -296,24 +288,29 @@ foreach inst $macros {
         set want [expr {$north ? "R0" : "MX"}]
     } elseif {$master eq "fakeram7_64x256"} {
         set want [expr {$north ? "MY" : "R180"}]
-    } elseif {$master eq "fakeram_256x128"} {
-        lappend tags [list [um [[$inst getBBox] xMin]] $orient $name]
-        continue
     } else {
-        lappend tags [list [um [[$inst getBBox] xMin]] $orient $name]
+        set box [$inst getBBox]
+        lappend tags [list [um [$box xMin]] $orient $name [list $master [$box yMin]]]
         continue
     }
     if {$orient ne $want} {
         lappend wrong_orient "$name $orient, wants $want"
     }
 }
-set pair_index 0
-foreach item [lsort -real -index 0 [lmap item $tags {if {[string match *plru* [string tolower [lindex $item 2]]]} continue; set item}]] {
-    set want [expr {$pair_index % 2 ? "MY" : "R0"}]
-    if {[lindex $item 1] ne $want} {
-        lappend wrong_orient "[lindex $item 2] [lindex $item 1], wants $want"
+# Pairs alternate R0 and MY from west to east within each row of macros.
+set rows [dict create]
+foreach item $tags {
+    dict lappend rows [lindex $item 3] $item
+}
+dict for {row items} $rows {
+    set pair_index 0
+    foreach item [lsort -real -index 0 $items] {
+        set want [expr {$pair_index % 2 ? "MY" : "R0"}]
+        if {[lindex $item 1] ne $want} {
+            lappend wrong_orient "[lindex $item 2] [lindex $item 1], wants $want"
+        }
+        incr pair_index
     }
-    incr pair_index
 }
 figure macro_orientation_misses [llength $wrong_orient]
 foreach item [lrange $wrong_orient 0 9] {
