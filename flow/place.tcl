@@ -22,12 +22,31 @@ global_placement -timing_driven -routability_driven -density $place_density -kee
 # flops moved away from their neighbours afterwards and the chain links needed thousands of slew buffers.
 stitch_scan_chains $build_dir/scan_chains.txt
 
-# PORTS AND DESIGN RULES
-# Buffers go on every port that switches, the test ports included (see with_test_ports_free): the scan enable fans out
-# to every flop, and each scan input reaches the head of a chain that lies where its flops were placed.
+# PORT BUFFERS
+# Every port that switches gets its buffer here, the test ports included (see with_test_ports_free): the scan enable
+# fans out to every flop, and each scan input reaches the head of a chain that lies where its flops were placed. Both
+# directions are named, so that no port is left out for the delay that the constraints give it outside. The buffers
+# are kept from later repairs, which took some out and left logic at three group outputs.
+set block [ord::get_db_block]
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] 1
+}
 estimate_parasitics -placement
 with_test_ports_free {
-    buffer_ports
+    buffer_ports -inputs -outputs
+}
+set port_buffers 0
+foreach inst [$block getInsts] {
+    if {![dict exists $cells_before [$inst getName]]} {
+        $inst setDoNotTouch 1
+        incr port_buffers
+    }
+}
+puts "port buffers: $port_buffers"
+
+# DESIGN RULES
+with_test_ports_free {
     repair_design
 }
 
