@@ -35,13 +35,15 @@ set clock_wire_layer M5
 set clock_max_skew 25
 set clock_max_slew 50                  ;# at SS, leaving room under the 80 ps clock-net limit for repair
 set sram_clock_pins {clk rclk wclk}
-set sram_clock_buffer BUFx16f_ASAP7_75t_SL   ;# each SRAM clock pin loads 25 fF
+set sram_clock_buffer BUFx16f_ASAP7_75t_SL   ;# beside the pin, which loads 25 fF
+set sram_tap_buffer BUFx8_ASAP7_75t_SL  ;# at the tap, 0.85 fF on the tree net
 set sram_clock_advance 15              ;# ps ahead of the median input arrival of the leaf buffers
-set sram_tap_reach 150                 ;# um from the pin within which a tree buffer is taken
+set sram_tap_reach 400                 ;# um from the pin within which a tree buffer is taken
+set sram_repeater_reach 80             ;# um of wire that one SRAM buffer drives
 set sram_buffer_delay 18               ;# ps through each SRAM clock buffer at SS
 set sram_wire_delay 0.3                ;# ps an um of wire between the SRAM buffers
 set sram_wire_cost 0.1                 ;# ps an um, so that of two taps that come alike the nearer wins
-set sram_buffer_reach 30               ;# um of wire one SRAM buffer drives; a second one stands near a farther pin
+set sram_pin_buffer_offset 10          ;# um of wire from the strong buffer to the pin
 
 # TIMING REPAIR
 # A0 is repaired to the B0 figures where that costs no setup: transition to 90 ps (150 ps less 40%), and hold to
@@ -68,8 +70,17 @@ set route_overflow_limit 5000         ;# gcell edges over capacity that detailed
 set route_repair_rounds 3              ;# of repair on extracted wires, each followed by a route of the changes
 
 # FINISHING
-# Every Vt needs fillers of its own implant beside its cells.
-set fill_cells [concat {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
+# Every Vt needs fill of its own implant beside its cells. The free rows take decap cells, widest first, and the
+# fillers only close the remainders. Fillers alone took 1.47 million instances, nine tenths of the database.
+set fill_cells {}
+foreach size {10 6 4 2 1} {
+    foreach vt {R L SL} {
+        lappend fill_cells DECAPx${size}_ASAP7_75t_$vt
+    }
+}
+foreach vt {R L SL} {
+    lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
 set extraction_rules $platform_dir/rcx_patterns.rules
 set klayout_tech $platform_dir/KLayout/asap7.lyt
 set cell_gds [lmap vt {R L SL} {string cat $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds}]

@@ -42,9 +42,12 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -max_skew $clock_max_skew -max_slew $clock_max_slew {*}$clock_tree_options
 
 # SRAMS ON THE REGISTER TREE
-# Each SRAM clock pin gets a buffer of its own, fed from the input net of a buffer of the ungated part of its clock's
-# tree. Hung there directly, the pin's 25 fF would slow the whole branch. The SRAM is to be clocked a little ahead of
-# the flops around it, which eases the 50 ps hold time of its inputs and costs the paths into it as much setup.
+# Each SRAM clock pin gets buffers of its own, fed from the input net of a buffer of the ungated part of its clock's
+# tree. A small one stands at the tap, so that the tree net takes little load, repeaters follow on a long way, and a
+# strong one beside the pin drives its 25 fF. With one strong buffer at the tap, five of them on one 140 um leaf net
+# gave it 120 ps of slew. The buffers are found by their nets, since insert_buffer adds a number to each name. The
+# SRAM is to be clocked a little ahead of the flops around it, which eases the 50 ps hold time of its inputs and costs
+# the paths into it as much setup.
 set taps {}
 set leaf_arrivals {}
 foreach root [lsort -unique [lmap item $sram_clocks {lindex $item 1}]] {
@@ -68,10 +71,10 @@ foreach root [lsort -unique [lmap item $sram_clocks {lindex $item 1}]] {
 }
 
 # Leaves near the tag macros are few, and leaves picked by their input arrival alone were up to 184 um away, with the
-# pins 60 ps late and 172 ps of slew. So every buffer of the tree is a candidate tap, and the pin's arrival is foretold
-# from the tap's input arrival, the SRAM buffers and the distance. The tap nearest a target ahead of the median leaf
-# wins, with distance weighed in as well. The first SRAM buffer stands beside its tap, so that the tree nets take no
-# long branch (hung halfway, they spread the flops by 58 ps), and a second one stands near a far pin.
+# pins 60 ps late and 172 ps of slew. So every buffer of the ungated tree is a candidate tap, and the pin's arrival is
+# foretold from the tap's input arrival, the SRAM buffers and the distance. The tap nearest a target ahead of the
+# median leaf wins, with distance weighed in as well. The ungated tree stays near the middle of the core, so the far
+# tag macros are reached through repeaters.
 estimate_parasitics -placement
 set dbu [$block getDefUnits]
 proc input_arrival {inst} {
@@ -81,9 +84,11 @@ proc input_arrival {inst} {
     }
     return $arrival
 }
+proc repeaters {distance} {
+    expr {int(floor($distance / $::sram_repeater_reach))}
+}
 proc foretell {arrival distance} {
-    set buffers [expr {$distance > $::sram_buffer_reach ? 2 : 1}]
-    expr {$arrival + $buffers * $::sram_buffer_delay + $::sram_wire_delay * $distance}
+    expr {$arrival + (2 + [repeaters $distance]) * $::sram_buffer_delay + $::sram_wire_delay * $distance}
 }
 set index 0
 foreach item $sram_clocks {
@@ -117,17 +122,24 @@ foreach item $sram_clocks {
 
     $iterm connect [[$nearest findITerm A] getNet]
     lassign [$nearest getLocation] tap_x tap_y
-    set buffer_x [expr {double($tap_x) / $dbu}]
-    set buffer_y [expr {double($tap_y) / $dbu}]
+    set share [expr {$nearest_distance > $sram_pin_buffer_offset ? 1.0 - $sram_pin_buffer_offset / $nearest_distance : 0.0}]
+    set buffer_x [expr {($tap_x + $share * ($pin_x - $tap_x)) / $dbu}]
+    set buffer_y [expr {($tap_y + $share * ($pin_y - $tap_y)) / $dbu}]
     insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins $pin_name] -location [list $buffer_x $buffer_y] \
         -buffer_name sram_clkbuf_$index -net_name sram_clknet_$index
-    if {$nearest_distance > $sram_buffer_reach} {
-        set share [expr {1.0 - $sram_buffer_reach / $nearest_distance / 2.0}]
+    set load [[[$iterm getNet] getFirstOutput] getInst]
+    set count [repeaters $nearest_distance]
+    for {set step $count} {$step > 0} {incr step -1} {
+        set share [expr {double($step) / ($count + 1)}]
         set buffer_x [expr {($tap_x + $share * ($pin_x - $tap_x)) / $dbu}]
         set buffer_y [expr {($tap_y + $share * ($pin_y - $tap_y)) / $dbu}]
-        insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins $pin_name] \
-            -location [list $buffer_x $buffer_y] -buffer_name sram_clkrep_$index -net_name sram_clkrepnet_$index
+        insert_buffer -buffer_cell $sram_tap_buffer -load_pins [get_pins "[$load getName]/A"] \
+            -location [list $buffer_x $buffer_y] -buffer_name sram_clkrep_${index}_$step -net_name sram_clkrepnet_${index}_$step
+        set load [[[[$load findITerm A] getNet] getFirstOutput] getInst]
     }
+    insert_buffer -buffer_cell $sram_tap_buffer -load_pins [get_pins "[$load getName]/A"] \
+        -location [list [expr {double($tap_x) / $dbu}] [expr {double($tap_y) / $dbu}]] \
+        -buffer_name sram_clktap_$index -net_name sram_clktapnet_$index
     puts [format "SRAM clock %s from %s, %.1f um, foretold %.1f ps against %.1f ps" $pin_name [$nearest getName] \
         $nearest_distance [foretell [input_arrival $nearest] $nearest_distance] $target]
     incr index
