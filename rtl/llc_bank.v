@@ -792,10 +792,10 @@ module llc_bank #(
   // its beats there in P+4 to P+7. Its quarters are written in P+7 to
   // P+10, its completion is pushed in P+10 and its ring beats are on rs_rd
   // in P+10 and P+11, the fourth quarter straight from the read path. The
-  // slot is released in the cycle after the ring takes the last beat, so a
-  // pick in P+13 can have it again, and it keeps the line's same-line order
-  // until then. Thirteen cycles at one line every two cycles take seven
-  // slots. One more absorbs the bursts of the pick.
+  // slot counts as free while the last beat is on rs_rd, so a pick in P+12
+  // can have it again, and the line keeps its same-line order until the
+  // ring has taken that beat. Twelve cycles at one line every two cycles
+  // take six slots. Two more absorb the bursts of the pick.
   wire        line_push;
   wire [57:0] line_data;
 

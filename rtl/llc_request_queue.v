@@ -568,13 +568,14 @@ module llc_request_queue #(
       assign drain_start = released | tail_start_q;
       assign drain_next = drain_start ? (cpl_sent != cpl_pushed) : (drain_q & (cpl_sent != drain_mark_q));
 
-      // Dependants of an entry that retires into a slot or lane wait on it
+      // Dependants of an entry that retires into a slot or lane wait on it.
+      // A return slot can be released and taken by a new line in one cycle,
+      // so the release clears the old holds before the pick adds new ones.
       assign dep_source = alloc_onehot[entry] ? entry_match : dep_q;
       assign hold_source = alloc_onehot[entry] ? holder_match : hold_q;
-      assign hold_next = (hold_source
+      assign hold_next = (hold_source & ~holder_release)
                        | ({(SLOTS+4){|(dep_source & picked)}} & pick_holder)
-                       | ({(SLOTS+4){|(dep_source & buffer_go)}} & buffer_holder))
-                       & ~holder_release;
+                       | ({(SLOTS+4){|(dep_source & buffer_go)}} & buffer_holder);
 
       always @(posedge clk) begin
         if (!rst_n) begin

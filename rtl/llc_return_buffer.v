@@ -70,6 +70,8 @@ module llc_return_buffer #(
   wire [SLOTS-1:0] buffer_hit;
   wire [SLOTS-1:0] take_hit;
   wire [SLOTS-1:0] held_next;
+  wire [SLOTS-1:0] early;               // last beat on rs_rd, completion pushed
+  wire [SLOTS-1:0] free_next;
   wire [SLOTS-1:0] start_now;
   wire [SLOTS-1:0] left_now;
   wire [SLOTS-1:0] push_now;
@@ -96,7 +98,9 @@ module llc_return_buffer #(
     end
   endgenerate
 
-  assign held_next = (held | take_hit) & ~release_now;
+  // A slot freed early is taken again in the cycle that releases its old line
+  assign held_next = (held & ~release_now) | take_hit;
+  assign free_next = ~take_hit & (~held | release_now | early);
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -140,11 +144,11 @@ module llc_return_buffer #(
     lowest_free = 3'd0;
     highest_free = 3'd0;
     for (slot = SLOTS - 1; slot >= 0; slot = slot - 1) begin
-      if (!held_next[slot])
+      if (free_next[slot])
         lowest_free = slot[2:0];
     end
     for (slot = 0; slot < SLOTS; slot = slot + 1) begin
-      if (!held_next[slot])
+      if (free_next[slot])
         highest_free = slot[2:0];
     end
   end
@@ -164,12 +168,20 @@ module llc_return_buffer #(
   always @(*) begin
     free_count = 4'd0;
     for (slot = 0; slot < SLOTS; slot = slot + 1)
-      free_count = free_count + {3'd0, ~held[slot] | (cpl_done[slot] & sent[slot])};
+      free_count = free_count + {3'd0, ~held[slot] | (cpl_done[slot] & sent[slot]) | early[slot]};
   end
 
-  // A slot keeps the line's order until the cycle after its last beat is
-  // taken. Releasing it one cycle late keeps rs_rd_ready out of the queue's
-  // order holds and out of the next pick.
+  // SENDER STATE
+  reg          out_valid;
+  reg  [255:0] out_data;
+  reg  [11:0]  out_id;
+  reg  [39:0]  out_line;
+  reg          out_last;
+  reg          middle;
+  reg  [2:0]   current;
+  reg  [SLOTS-1:0] last_out;          // slot whose last beat is in the output register
+  reg          handed;                // last beat still out after its slot was taken again
+  wire         tail_match;
 
   // SLOT FIELDS
   generate
@@ -196,8 +208,9 @@ module llc_return_buffer #(
 
       // The slot's line is the completion address: the line read, or the
       // victim of a FILL.
-      assign order_match[index] = held[index]
-                                & ((order_line == info_q[39:0]) | (order_has_victim & (order_victim == info_q[39:0])));
+      assign order_match[index] = (held[index]
+                                   & ((order_line == info_q[39:0]) | (order_has_victim & (order_victim == info_q[39:0]))))
+                                | (tail_match & (current == index));
 
       for (part = 0; part < 4; part = part + 1) begin : g_quarter
         wire         data_clk;
@@ -250,12 +263,6 @@ module llc_return_buffer #(
   // to the output register. An array line starts as its third quarter is
   // written, and its fourth quarter goes straight into the second beat
   // when that beat loads as the quarter arrives.
-  reg          out_valid;
-  reg  [255:0] out_data;
-  reg  [11:0]  out_id;
-  reg          out_last;
-  reg          middle;
-  reg  [2:0]   current;
   wire         load;
   wire         bypass_start;
   reg  [2:0]   ready_slot;
@@ -287,7 +294,7 @@ module llc_return_buffer #(
   assign start = load & ~middle & (bypass_start | (ready_any & ~buffer_soon));
   assign start_slot = bypass_start ? word_slot : ready_slot;
   assign start_now = {{(SLOTS-1){1'b0}}, start} << start_slot;
-  assign left_now = {{(SLOTS-1){1'b0}}, out_valid & rs_rd_ready & out_last} << current;
+  assign left_now = last_out & {SLOTS{rs_rd_ready}};
   assign second_bypass = word_valid & word & (word_slot == current);
   assign quarter_bypass = quarter_valid[3] & (quarter_slot[11:9] == current);
   assign first_data = bypass_start ? word_data : {data[start_slot*4+1], data[start_slot*4]};
@@ -307,6 +314,26 @@ module llc_return_buffer #(
     end
   end
 
+  // EARLY FREE
+  // A slot counts as free once its line's last beat is in the output
+  // register and its completion has been pushed, so that a pick can take
+  // it in the next cycle while rs_rd_ready stays out of the pick. If the
+  // ring still holds the beat when the slot is taken again, the beat keeps
+  // its line's order under the slot's index until it leaves, and the
+  // slot's next release frees the dependants of both lines.
+  assign early = last_out & cpl_done;
+  assign tail_match = handed & ((order_line == out_line) | (order_has_victim & (order_victim == out_line)));
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      last_out <= {SLOTS{1'b0}};
+      handed <= 1'b0;
+    end else begin
+      last_out <= load ? ({{(SLOTS-1){1'b0}}, middle} << current) : (last_out & ~take_hit);
+      handed <= (handed | (|(last_out & take_hit))) & ~(out_valid & rs_rd_ready);
+    end
+  end
+
   wire out_clk;
 
   llc_clock_gate u_out_gate (
@@ -319,6 +346,7 @@ module llc_return_buffer #(
   always @(posedge out_clk) begin
     out_data <= middle ? second_data : first_data;
     out_id <= middle ? info[current][57:46] : info[start_slot][57:46];
+    out_line <= middle ? info[current][39:0] : info[start_slot][39:0];
     out_last <= middle;
   end
 
