@@ -7,6 +7,11 @@ are the faults that review showed, each with its failing case. Rows 13 to 17
 were found when the specification was written from the plan. Every fix is
 in *llc_bank plan* or *llc_bank interface*, and no requirement was relaxed.
 
+Rows 27 to 36 review the floorplan of the locked outline, the clock-tap and
+fill changes that came with it, in *llc_bank plan*, Floorplan, Power grid
+and Clock tree, as changed at the run recorded in ``runs/11-outline.rst``.
+The review had only the requirements and the changed plan.
+
 Rows 18 to 26 review the changes made after the plan, on the RTL of
 ``c5ae120``: eight groups, four write lanes, queue entries released at their
 pick, eight return slots with central row-buffer tags, and the restaged tag
@@ -304,3 +309,98 @@ covers it, none does yet.
        random. Measured 1.000 and 0.923 to 0.934.
      - subbank_stream (FIGURE spread_turn_lookups_per_cycle and
        spread_random_lookups_per_cycle)
+   * - 27
+     - Outline. The locked die of 100,500 um² needs a core of about 98,800
+       um² at 2.6:1, 194.9 um high. The three-band stack (two 46.8 um
+       tiers, the 84 um tag row and two 18 um channels) needs 213.6 um,
+       and with 8.5 um channels every bus into the spine still crosses a
+       tag block: placed at -133.5 ps with 14,405 gcell edges over.
+     - high
+     - Fixed. Tiers west, the two tag blocks stacked east, so no column
+       holds more than two macro bands. Core 506.844 x 194.940 um, die
+       100,325 um², 62.0% starting utilization, fixed at RTL freeze in the
+       flow's settings. Three arrangements were placed and globally routed.
+     - runs/11-outline.rst (arrangements A, B, C; builds fpA to fpF)
+   * - 28
+     - Keep-out. Rows run across the whole core, so their M1 and M2 rails
+       and any M5 strap's via stacks would enter the 35 x 35 um corner
+       below M5.
+     - high
+     - Holds in the scripts: rows are cut 2 um short of the keep-out
+       before taps, and the floorplan check counts every special and
+       routed shape on M1 to M4 inside it (0 on the final layout). The
+       plan now says so.
+     - make check (keepout_low_wires, keepout_cells)
+   * - 29
+     - Power grid. The section gave no widths or pitches, and sign-off's
+       first IR run on a routed layout read 9.06% on VDD, worst at a pLRU
+       memory (57 mV; 7.5 mW on 8.4 x 33.6 um, met by one core strap or
+       none) and 20 to 40 mV along the bottom rows.
+     - high
+     - Fixed. Mesh at 10.8 um, core M5 straps 0.312 um, M5 straps over
+       every memory, denser ones over the pLRU memories 2 um clear of their
+       pins. Figures are now in the plan.
+     - runs/11-outline.rst; sign-off's ir check in the whole run
+   * - 30
+     - IR by position. The chip's bumps land on the block's M9 straps at a
+       pitch the block does not know, so the number of feed points per
+       copy changes with its position, and a 10.8 um mesh does not divide
+       the die, so abutting copies' meshes do not line up.
+     - medium
+     - Not fixed. Sign-off feeds each rail over all its M9 straps; the
+       drop from a bump to the strap is the chip's share. Copies are fed
+       by the chip's own grid on M9 and need no alignment between blocks.
+       Listed as a weakness.
+     - none
+   * - 31
+     - Fill. The finishing stage filled with FILLER and FILLERxp5 alone,
+       1.47 million of the 1.63 million components of the final DEF, so
+       fill set the size of sign-off's database and its sessions.
+     - medium
+     - Fixed. Decap cells of each Vt, widest first, and fillers for the
+       remainders: 242,000 fill instances on the same routed database.
+     - runs/11-outline.rst (Fill)
+   * - 32
+     - Clock transition. Five strong SRAM clock buffers on one 140 um leaf
+       net read 120 ps against 80 ps, and capping them at two per net cost
+       the routed setup margin.
+     - high
+     - Fixed. A BUFx8 at the tap, a repeater every 80 um and a BUFx16f
+       10 um from the pin. 79.9 ps at SS on fpB, with setup met, so no
+       setup was traded for the limit.
+     - make check-clock; runs/11-outline.rst
+   * - 33
+     - Cycle 2 gathers the pLRU read (about 20 um west of tag block 0) with
+       the valid bits of way 15 at the east end of tag block 1, about 250
+       um apart.
+     - medium
+     - No change. Placement, the tree and routing meet setup at SS with
+       the pLRU memories where they are; the paths are watched in each
+       run's reports.
+     - runs/11-outline.rst
+   * - 34
+     - Column 2's sub-banks are split between the blocks: the select and
+       each write-data bit span about 171 x 195 um, against the 70 um of
+       the cycle-1 budget.
+     - medium
+     - No change. Routed timing meets with this split. Moving column 2's
+       pair of block 0 to its west end would cut the span to about 77 um
+       in x, and stays open as a change to try if the paths bind.
+     - runs/11-outline.rst
+   * - 35
+     - M6 over the tiers: two beat lanes and two write lanes take 544 of
+       731 tracks, before commands, row-buffer control and via pads, and a
+       256-bit return tree would overfill it.
+     - medium
+     - Holds on the layout: global routing left 3 gcell edges over and the
+       detailed route no violation, with the router free to use M2 and M4
+       in the gaps and the band.
+     - runs/11-outline.rst (fpB)
+   * - 36
+     - The latency table's distances were those of the three-band
+       floorplan (500 um to the farthest row buffer; the farthest tag pin
+       is now about 560 um from the input register).
+     - low
+     - Fixed in the text; the routed timing of the final floorplan is the
+       measure.
+     - runs/11-outline.rst

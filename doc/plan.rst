@@ -552,8 +552,11 @@ Return buffer
 Array beats cannot be held back, so every line bound for rs_rd (a read, a
 dirty victim or INVAL data) issues only against a free return slot, and
 rs_rd_ready acts through the slots. A slot holds a whole line and is held
-from the pick until the ring takes the line's last beat. Its hold time
-comes from the read loop as built:
+from the pick until the line's last beat is in the rs_rd output register
+and its completion has been pushed. The line keeps its same-line order
+under the slot's index until the ring takes that beat, also when the slot
+has been taken again in the meantime. Its hold time comes from the read
+loop as built:
 
 ===========  ==============================================================
 cycle        step (array read picked in cycle P)
@@ -568,7 +571,7 @@ P+7 to P+10  beats 0 to 3 in the tier's beat lane, each written into the
 P+9          the sender starts the line as its third quarter is written
 P+10         ring beat 0 on rs_rd, completion pushed
 P+11         ring beat 1 on rs_rd, the fourth quarter straight from the
-             beat lane. The ring takes it and the slot is released.
+             beat lane. The slot counts as free for the next pick.
 P+12         the slot can be picked again
 ===========  ==============================================================
 
@@ -755,7 +758,7 @@ the register that launches a path to the one that takes it.
 =====  ==================================  ============  ======================
 cycle  path                                longest wire  fixed delays
 =====  ==================================  ============  ======================
-0      input register to the tag and pLRU  500 um        fold and sub-bank XOR,
+0      input register to the tag and pLRU  560 um        fold and sub-bank XOR,
        address pins                                      80 ps at the macro
 1      tag macro through the sub-bank      70 um         188 ps access,
        select and bypass to the stage 2                  (40,33) syndromes
@@ -779,15 +782,14 @@ cycle  path                                longest wire  fixed delays
 7      rs_rd beat on the pins              at the edge   340 ps output budget
 =====  ==================================  ============  ======================
 
-The row buffers of the east groups sit about 500 um from the rs_rd output
-register at the west edge. That distance, together with the macro access
-and the return select, does not fit in one cycle with any margin
-(estimate), so the spine register splits it into cycles 5 and 6.
-
-Placed timing at eight groups still fails by 154 ps (run 03). Run 02
-lists the failing register groups with their paths at 16 groups, and the
-issue loop and the row-buffer events that follow the pick are the worst of
-them.
+The farthest row buffer (group 3, north tier) sits about 400 um from the
+rs_rd output register at the west edge. That distance, together with the
+macro access and the return select, does not fit in one cycle with any
+margin (estimate), so the spine register splits it into cycles 5 and 6. The
+farthest tag address pin, at the east end of tag block 1, is about 560 um
+from the input register. The wire lengths of the table were set for the
+earlier three-band floorplan. On the final floorplan placement, the tree
+and routing meet setup at SS (``runs/11-outline.rst``).
 
 
 Floorplan
@@ -911,12 +913,24 @@ M8, M9   power mesh only
 Power grid
 ----------
 
-The supplies are VDD and VSS. M1 and M2 carry the cell rails. M5 straps
-pick up the rails and the macros' M4 power pins and drop onto the main mesh
-on M8 and M9 through stacked vias. M6 and M7 carry no supply wire, so they
-stay free for the long buses over the tiers and across the tag row. The
-supply is fed at M9 points spaced at the chip's bump pitch, not along whole
-straps.
+The supplies are VDD and VSS. M1 and M2 carry the cell rails (18 nm, on
+every row boundary). M5 straps 0.312 um wide, one pair every 10.8 um, pick
+up the rails and drop onto the main mesh of 1.6 um straps on M8 and M9,
+one pair every 10.8 um on each layer, through stacked vias of at most six
+rows of cuts. Each memory has M5 straps of its own over it, 0.12 um wide
+every 2.16 um, which take up its M4 power pins. The two pLRU memories,
+which draw about 7.5 mW each on 8.4 x 33.6 um, have four pairs of 0.216 um
+straps every 1.08 um, kept 2 um clear of their pin edge. M6 and M7 carry
+no supply wire, so they stay free for the long buses over the tiers and the
+tag blocks. Every grid lies inside the block's outline and is placed from
+the core's origin. The block's M9 straps are its supply pins, and
+sign-off's IR check feeds each rail over all of them. The chip's bumps
+land on them at the chip's own pitch, which this block does not know, so
+the drop from the bump to the M9 strap is the chip's share of its budget.
+
+The keep-out has no row, tap or cell, and none of the grids reaches into
+it below M5: the rows are cut 2 um short of it before taps are placed, and
+the floorplan check counts every shape on M1 to M4 inside it.
 
 Static IR is judged at SS (0.63 V) and each rail is held to 2.5%, or
 15.75 mV. The SRAM power at 8 groups is

@@ -35,6 +35,10 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7*}
 set group_count 8                      ;# the RTL's GROUPS
 set start_utilization 0.62
 set aspect_ratio 2.6                   ;# width over height
+# Fixed at RTL freeze: 17,001.7 um2 of synthesized cells and 44,212.4 um2 of macros at 62% and 2.6:1, in whole rows
+# (0.27 um) and sites (0.054 um).
+set core_width 506.844
+set core_height 194.940
 set die_margin 1.08                    ;# core inset from the die edge, four rows
 set site_name asap7sc7p5t
 set keepout_size 35.0                  ;# fuse bank corner, south-east
@@ -60,10 +64,16 @@ set pin_ver_layers {M5 M7}
 # POWER GRID
 set rail_width 0.018
 set rail_pitch 0.54
-set strap_m5_width 0.12
+set strap_m5_width 0.312
 set strap_m5_pitch 10.8
+set macro_strap_width 0.12             ;# M5 over the memories
+set macro_strap_pitch 2.16
+set register_strap_width 0.216         ;# M5 over the pLRU register files
+set register_strap_pitch 1.08
+set register_strap_offset 2.0          ;# clear of the pin edge of either orientation
+set register_straps 4
 set mesh_width 1.6
-set mesh_pitch 21.6
+set mesh_pitch 10.8
 
 # PLACEMENT
 # The buses that meet at the spine overflow the channels beside the tag row at global routing. A lower density spreads

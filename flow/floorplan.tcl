@@ -29,7 +29,8 @@ proc master_area {inst} {
 }
 
 # OUTLINE
-# The core holds the synthesized cells and the macros at the starting utilization, at the planned aspect ratio.
+# The outline is fixed at RTL freeze (core_width and core_height in flow/config.tcl). The cells and macros of the
+# netlist are counted for the record, so that the floorplan check can hold their starting utilization to its target.
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
@@ -41,9 +42,6 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + [master_area $inst]}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / $start_utilization}]
-set core_height [snap [expr {sqrt($core_area / $aspect_ratio)}] $row_height]
-set core_width [snap [expr {$core_height * $aspect_ratio}] $site_width]
 set die_width [expr {$core_width + 2 * $die_margin}]
 set die_height [expr {$core_height + 2 * $die_margin}]
 set core_x0 $die_margin

@@ -12,7 +12,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # Rails on M1 and M2 along the rows, picked up by M5 straps, which drop onto the main mesh of M8 and M9 through
-# stacked vias. M6 and M7 carry no supply wire, so they stay free for the long buses over the tiers and the tag row.
+# stacked vias. The M5 straps between two M8 straps carry most of the drop, so the mesh stands at 10.8 um and the M5
+# straps are 0.312 um wide: at 21.6 um and 0.12 um the cells dropped 15 to 38 mV against the 15.75 mV limit. M6 and
+# M7 carry no supply wire, so they stay free for the long buses over the tiers and the tag blocks.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
@@ -29,10 +31,23 @@ add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
 # Cuts between M8 and M9 at the default pitch break the deck's rules on the final wires.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# MACRO GRID
-# The memories bring their supplies on M4 along their full width. The core's M5 straps cross them and take them up.
+# MACRO GRIDS
+# The memories bring their supplies on M4 along their full width. M5 straps of their own cross them and take the
+# current up to the mesh. With only the core's straps at 10.8 um, a pLRU memory (8.4 um wide, 7.5 mW) met one strap
+# or none, and its supply pins dropped 57 mV, 9% of VDD. The pLRU memories draw the most power for their size, so
+# their straps are nearly twice as wide and stand twice as close, in the middle of the macro. Their 212 signal pins
+# share 33.6 um of one edge, and straps within 0.54 um of it left 785 router violations at the pin access.
+define_pdn_grid -name registers -macro -cells fakeregfile_128x64 -halo [list $row_halo $row_halo]
+add_pdn_stripe -grid registers -layer M5 -width $register_strap_width -pitch $register_strap_pitch \
+    -offset $register_strap_offset -number_of_straps $register_straps
+add_pdn_connect -grid registers -layers {M4 M5}
+add_pdn_connect -grid registers -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
+
 define_pdn_grid -name memories -macro -default -halo [list $row_halo $row_halo]
+add_pdn_stripe -grid memories -layer M5 -width $macro_strap_width -pitch $macro_strap_pitch \
+    -offset [expr {$macro_strap_pitch / 2}]
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
 
 pdngen
 check_power_grid -net VDD
