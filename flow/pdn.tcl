@@ -35,8 +35,8 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # The memories bring their supplies on M4 along their full width. M5 straps of their own cross them and take the
 # current up to the mesh. With only the core's straps at 10.8 um, a pLRU memory (8.4 um wide, 7.5 mW) met one strap
 # or none, and its supply pins dropped 57 mV, 9% of VDD. The pLRU memories draw the most power for their size, so
-# their straps are nearly twice as wide and stand twice as close, in the middle of the macro. Their 212 signal pins
-# share 33.6 um of one edge, and straps within 0.54 um of it left 785 router violations at the pin access.
+# their straps are nearly twice as wide and stand twice as close, in the middle of the macro, 2 um clear of the
+# edge where their 212 signal pins stand in either orientation.
 define_pdn_grid -name registers -macro -cells fakeregfile_128x64 -halo [list $row_halo $row_halo]
 add_pdn_stripe -grid registers -layer M5 -width $register_strap_width -pitch $register_strap_pitch \
     -offset $register_strap_offset -number_of_straps $register_straps

@@ -29,6 +29,12 @@ run  GROUPS      stage       WNS (ps)   TNS (ps)     hold (ps)   overflow  DRC  
 09   8           sign-off    +19.9      0            +2.0 (FF)   --        13     162,071    09-closing.rst (build d)
 09   8           routed      +17.3      0            +7.1 (FF)   24        13     162,087    09-closing.rst (build e)
 09   8           sign-off    +19.9      0            +2.0 (FF)   --        13     162,087    09-closing.rst (build e)
+10   8           synthesis   --         --           --          --        --     109,073    10-read-return.rst (read lines 0.475)
+11   8           placement   -57.20     -7,816.6     +18.5       192       --     not read   11-outline.rst (arrangement A)
+11   8           placement   -133.51    -26,066.5    +6.9        14,405    --     not read   11-outline.rst (arrangement B)
+11   8           placement   +14.80     0            +18.1       2         --     not read   11-outline.rst (arrangement C)
+11   8           routed      +25.6      0            +25.6       3         0      157,479    11-outline.rst (build fpB)
+11   8           routed      +13.5      0            +19.4       36        0      not read   11-outline.rst (build fpF)
 ===  ==========  ==========  =========  ===========  ==========  ========  =====  =========  ===================================================
 
 Scratch runs of the same scripts, which decided the channel width, the
