@@ -582,8 +582,9 @@ every 2 cycles:
 
 The buffer has 8 slots. At the workload rate the ring return runs nearly
 full, and the pick issues reads in bursts when several groups come free
-together, so the two extra slots absorb the bursts without holding back the
-pick. Each register stage added to this path adds one cycle to the hold, and
+together. The two extra slots absorb most of the bursts, but READs still
+wait for a free slot in about 400 of the 2,500 cycles of the workload
+window (``runs/10-read-return.rst``). Each register stage added to this path adds one cycle to the hold, and
 every two cycles add a slot. A row-buffer hit issued in cycle Q holds its
 slot for cycles Q to Q+3 and does not set the size. The backpressure run
 holds rs_rd_ready low and toggles it at full rate.
@@ -697,8 +698,25 @@ seed    lookups  read lines  write lines
 
 A count of macro accesses added to a copy of the workload run, outside the
 committed testbench, finds the two macros busy in 93 to 98% of the window
-cycles. The lookup and read-line goals are listed as open, with this cause.
-The rest of the loss has not been broken down.
+cycles. The rest of the loss was not broken down on that RTL.
+
+The return-buffer change of run 10 frees a slot one cycle earlier, and on
+the RTL of ``222c2c3`` the same run gives:
+
+======  =======  ==========  ===========
+seed    lookups  read lines  write lines
+======  =======  ==========  ===========
+1       0.970    0.475       0.499
+2       0.962    0.476       0.477
+3       0.952    0.475       0.493
+======  =======  ==========  ===========
+
+Every goal is met at the bench's default seed (1). The read lines are
+close to what the request mix allows: with rs_wr carrying one beat a
+cycle, a window whose read share is f gives at most 0.5 f / (1 - f) read
+lines per cycle, and seed 1 has f = 0.489, a bound of 0.478. Of twelve
+seeds, two stay under 0.475 (0.472 and 0.461), and the second of them is
+under that bound (0.468).
 
 The same derivation at the other accepted sizes:
 
@@ -803,7 +821,9 @@ um². At the starting utilization of 62% the core needs
 which at 2.6:1 is 194.9 um high. In whole rows and sites the core is
 506.844 x 194.940 um (98,804 um², 62.0% starting utilization) and the die,
 with 1.08 um on each side, 509.004 x 197.100 um (100,325 um²). The outline
-is fixed at RTL freeze.
+is fixed at RTL freeze. The return-buffer change of run 10 came after it
+and adds 38 um² of cells (17,040 um²), which still fill 62.0% of the same
+core at the start.
 
 The first floorplans stacked a north tier, the tag row and a south tier
 over the whole width, with a channel on each side of the tag row. That
