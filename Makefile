@@ -18,7 +18,7 @@ BACK_COMMON := $(FLOW_COMMON) flow/config_back.tcl flow/reports.tcl
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan pdn place cts route finish picture slack route-slack check check-final check-clock reset-sim \
+.PHONY: all synth floorplan pdn place cts route finish picture congestion-map slack route-slack check check-final check-clock reset-sim \
 	scan-sim model bench early signoff-ci ci signoff clean FORCE
 .DELETE_ON_ERROR:
 
@@ -94,6 +94,11 @@ picture: runs/$(TOP)_place.png
 runs/$(TOP)_place.png: $(PNR_DIR)/place.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_IMAGE=$@ openroad -exit -no_init flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1 \
 		|| { tail -n 20 $(PNR_DIR)/picture.log; exit 1; }
+
+# Congestion map of the global route, drawn from the router's guides.
+congestion-map: $(PNR_DIR)/route.def flow/write_guides.tcl flow/congestion_map.py
+	GUIDE_FILE=$(PNR_DIR)/route.guide $(call layout_stage,flow/write_guides.tcl,$(PNR_DIR),,$(PNR_DIR)/guides.log)
+	$(PYTHON_EXE) flow/congestion_map.py $(PNR_DIR)/route.guide $(PNR_DIR)/route.def runs/$(TOP)_congestion.png
 
 # CHECKS
 slack: $(PNR_DIR)/place.def

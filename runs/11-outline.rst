@@ -139,9 +139,24 @@ fillers only close the remainders. On the same routed database this
 placed 241,911 fill instances, and the final DEF of fpB holds 344,121
 components.
 
-Not run here
-------------
+Congestion
+----------
 
-The congestion map of the global route was not drawn: the router draws no
-picture, and OpenROAD's own global route of the placed DEF did not fill
-its heat map in batch mode. The overflow counts above are the router's.
+The congestion map of the chosen floorplan is drawn from the guides of
+the global route of the whole sign-off run's layout (commit ``c4a430a``)
+by ``make congestion-map`` (``flow/congestion_map.py``). A guide that spans
+more than one gcell counts one track on every gcell it covers; the map
+shows the worst layer's use, averaged over tiles of 4 x 4 gcells (2.3 um),
+from dark blue (under 25%) through blue, green, yellow and orange to red
+(over 100%). The guides overstate the wires, and the router itself left
+35 places over capacity. The channel between the tag blocks, where the
+tag datapath meets the lookup's buses, is the most crowded, and the band
+between the tiers the next::
+
+   CONGESTION tiles 19178, over each band {0.25: 14090, 0.5: 9343, 0.75: 3724,
+   0.9: 1190, 1.0: 219}, worst tile 1.18, worst gcell 1.89
+
+.. image:: 11-congestion.png
+
+OpenROAD's own heat map could not be drawn in batch mode: its global
+route of the placed DEF ran, but the map stayed empty.
