@@ -13,6 +13,7 @@ BENCH_RUNS := workload latency core_reset ring_reset fill_evict partial_write su
 	refresh_deadline rowbuf_hazard
 BENCH_TOP ?= llc_bank_tb
 FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
 FLOW_COMMON := flow/config.tcl flow/scan.tcl
 BACK_COMMON := $(FLOW_COMMON) flow/config_back.tcl flow/reports.tcl
 
@@ -41,7 +42,8 @@ $(PNR_DIR)/pdn.sha: $(PNR_DIR)/floorplan.def flow/pdn.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
 $(PNR_DIR)/place.sha: $(PNR_DIR)/pdn.def flow/place.tcl $(PLACE_HOOKS) $(FUNC_SDC) $(FLOW_COMMON) FORCE
 	$(stamp)
-$(PNR_DIR)/cts.sha: $(PNR_DIR)/place.def flow/cts.tcl $(CTS_HOOKS) $(FUNC_SDC) $(BACK_COMMON) FORCE
+$(PNR_DIR)/cts.sha: $(PNR_DIR)/place.def flow/cts.tcl flow/shift_hold.tcl $(CTS_HOOKS) $(FUNC_SDC) $(SHIFT_SDC) \
+		$(BACK_COMMON) FORCE
 	$(stamp)
 $(PNR_DIR)/route.sha: $(PNR_DIR)/cts.def flow/route.tcl $(ROUTE_HOOKS) $(FUNC_SDC) $(BACK_COMMON) FORCE
 	$(stamp)
@@ -79,6 +81,7 @@ finish: $(PNR_DIR)/final.def
 
 $(PNR_DIR)/cts.def: $(PNR_DIR)/cts.sha
 	$(call layout_stage,flow/cts.tcl,$(PNR_DIR),,$(PNR_DIR)/cts.log)
+	$(call layout_stage,flow/shift_hold.tcl,$(PNR_DIR),,$(PNR_DIR)/shift_hold.log)
 	@cat $(PNR_DIR)/cts_timing.rpt | head -n 9
 
 $(PNR_DIR)/route.def: $(PNR_DIR)/route.sha

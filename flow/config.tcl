@@ -2,6 +2,7 @@ set top llc_bank
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set build_dir [expr {[info exists ::env(FLOW_BUILD_DIR)] ? $::env(FLOW_BUILD_DIR) : "build/pnr"}]
 set func_sdc constraints/func.sdc
+set shift_sdc constraints/shift.sdc
 set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
 
 # LIBRARIES
@@ -64,8 +65,8 @@ set pin_ver_layers {M5 M7}
 # POWER GRID
 set rail_width 0.018
 set rail_pitch 0.54
-set strap_m5_width 0.312
-set strap_m5_pitch 10.8
+set strap_m5_width 0.216
+set strap_m5_pitch 5.4
 set macro_strap_width 0.12             ;# M5 over the memories
 set macro_strap_pitch 2.16
 set register_strap_width 0.216         ;# M5 over the pLRU register files

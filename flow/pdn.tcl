@@ -37,7 +37,9 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # or none, and its supply pins dropped 57 mV, 9% of VDD. The pLRU memories draw the most power for their size, so
 # their straps are nearly twice as wide and stand twice as close, in the middle of the macro, 2 um clear of the
 # edge where their 212 signal pins stand in either orientation.
-define_pdn_grid -name registers -macro -cells fakeregfile_128x64 -halo [list $row_halo $row_halo]
+# Above and below them the grid keeps less than the rows' halo, so that the core straps reach the first rail.
+define_pdn_grid -name registers -macro -cells fakeregfile_128x64 \
+    -halo [list $row_halo [expr {$row_halo - 0.5}] $row_halo [expr {$row_halo - 0.5}]]
 add_pdn_stripe -grid registers -layer M5 -width $register_strap_width -pitch $register_strap_pitch \
     -offset $register_strap_offset -number_of_straps $register_straps
 add_pdn_connect -grid registers -layers {M4 M5}
