@@ -35,3 +35,13 @@ gate_sim = tools/gate_sim.sh $(1) $(2) $(3) $(4)
 # $(1) database, $(2) netlist file, $(3) log file
 layout_netlist = NETLIST_DB=$(1) NETLIST_FILE=$(2) FLOW_THREADS=$(TOOL_THREADS) $(LAYOUT) -exit flow/write_netlist.tcl \
 	> $(3) 2>&1 || { tail -n 20 $(3); exit 1; }
+
+# ECO
+# $(1) stage script, $(2) build folder, $(3) folder of the start database, $(4) log file
+ECO_HOOKS := tools/signoff_aim.tcl tools/eco_repair.tcl
+eco_stage = FLOW_ECO_START=$(3) FLOW_ECO_HOOK=tools/eco_repair.tcl $(call layout_stage,$(1),$(2),,$(4))
+
+# LAYOUT SCRIPT
+# $(1) script, $(2) log file; the script takes its inputs from variables set in the environment ahead of the call
+layout_script = FLOW_THREADS=$(TOOL_THREADS) $(LAYOUT_HOOKS) $(LAYOUT) -exit $(1) > $(2) 2>&1 \
+	|| { tail -n 20 $(2); exit 1; }
