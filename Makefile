@@ -204,3 +204,42 @@ queue-proof:
 	cp tests/queue_proof.sby tests/queue_proof_invariant.sv $(QUEUE_PROOF_DIR)/
 	cd $(QUEUE_PROOF_DIR) && sby -f queue_proof.sby > sby.log 2>&1 || { grep -v Warning sby.log | tail -n 12; exit 1; }
 	@grep "DONE" $(QUEUE_PROOF_DIR)/sby.log
+
+# B0 ECO
+# B0 is repaired from A0's finished database for its own hold and transition limits, then filled and streamed by the
+# finishing stage, and timed at SS and FF. A0's database is a plain prerequisite, not a stamp, so that a copy of A0's
+# layout is not laid out again.
+.PHONY: eco eco-check eco-equiv
+
+ECO_DIR := $(BUILD)/eco
+ECO_SDC := constraints/b0_func.sdc constraints/b0_shift.sdc constraints/shift.sdc $(FUNC_SDC)
+KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
+ECO_LEF := $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT_LEF)/fakeram_256x128.lef $(KIT_LEF)/fakeram7_64x256.lef \
+	$(KIT_LEF)/fakeregfile_128x64.lef
+
+eco: $(ECO_DIR)/final.def
+
+$(PNR_DIR)/final.odb:
+	$(MAKE) --no-print-directory finish
+
+$(ECO_DIR)/final.def: $(PNR_DIR)/final.odb eco/eco.tcl eco/report.tcl $(ECO_HOOKS) $(ECO_SDC) $(BACK_COMMON) \
+		flow/finish.tcl flow/gds_merge.py
+	@mkdir -p $(ECO_DIR)
+	$(call eco_stage,eco/eco.tcl,$(ECO_DIR),$(PNR_DIR),$(ECO_DIR)/eco.log)
+	@cat $(ECO_DIR)/route_summary.rpt
+	$(call layout_stage,flow/finish.tcl,$(ECO_DIR),,$(ECO_DIR)/finish.log)
+	FLOW_CORNER=slow $(call layout_stage,eco/report.tcl,$(ECO_DIR),,$(ECO_DIR)/report_slow.log)
+	FLOW_CORNER=fast $(call layout_stage,eco/report.tcl,$(ECO_DIR),,$(ECO_DIR)/report_fast.log)
+	@head -n 12 $(ECO_DIR)/b0_slow_timing.rpt $(ECO_DIR)/b0_fast_timing.rpt
+
+# Instances touched and hold-buffer area, against A0's finished layout.
+eco-check: $(ECO_DIR)/final.def
+	@failed=0; \
+	python3 tests/check_eco_touched.py $(PNR_DIR)/final.def $(ECO_DIR)/final.def $(ECO_LEF) || failed=1; \
+	python3 tests/check_eco_hold_area.py $(PNR_DIR)/final.def $(ECO_DIR)/final.def $(ECO_LEF) || failed=1; \
+	test $$failed -eq 0
+
+# B0's netlist against A0's RTL and synthesized netlist.
+eco-equiv: $(ECO_DIR)/final.def
+	$(call equivalence,$(BUILD)/eco_equiv,$(SYNTH_DIR)/$(TOP).v,$(ECO_DIR)/final.odb,$(FUNC_SDC),$(RTL))

@@ -1,0 +1,218 @@
+B0 hold and transition ECO
+==========================
+
+B0 takes A0's finished database (the layout of commit ``0ff6408``) and
+repairs it for the B0 limits: 10 ps of hold uncertainty on every clock and
+100 ps of transition on signal nets, with clock nets left at 80 ps. The
+ECO is ``eco/eco.tcl``, run by ``make eco``. It holds the clock network,
+its registers and the memories with dont-touch, and then, in each round:
+
+- repairs setup on extracted wires where it misses;
+- resizes the driver of every net over 95 ps (5% of the limit kept in
+  hand), trying masters with the same pins first, and buffers the nets
+  that no size mends;
+- repairs hold 6 ps past the uncertainty with the test ports free, so
+  that the scan paths of shift mode are included;
+- places new and resized cells with every other cell held;
+- takes the wires off the nets of changed cells (a threshold swap keeps
+  them), routes them again incrementally, and extracts.
+
+The finishing stage (``flow/finish.tcl``) then fills, streams the GDS and
+extracts in ``build/eco``, and ``eco/report.tcl`` times B0 at SS and at FF
+under B0's constraints. The 6 ps hold margin comes from run 09, where the
+flow read hold at FF 5.1 ps better than sign-off did.
+
+Starting point
+--------------
+
+On A0's database under B0's constraints the flow read, at SS and FF
+together (``eco_start_timing.rpt``):
+
+=====================================  ===================
+figure                                 A0 database
+=====================================  ===================
+setup WNS                              +15.9 ps
+hold WNS                               +3.1 ps
+hold endpoints under 6 ps              197
+nets over 100 ps                       1,723 (4,561 pins)
+nets over 95 ps                        2,576
+hold cell area                         950.1 um2, 3.97%
+SLVT share                             16.35%
+router violations                      13
+=====================================  ===================
+
+Runs
+----
+
+All runs started from the same copy of A0's database with 4 threads.
+
+Run 1 resized each driver against the timer net by net at a 90 ps target
+and repaired setup before routing. Of 3,544 nets over 90 ps, resizing
+mended 2,911, and the router's repair then resized 687 cells and added
+994 buffers. Hold repair added 169 buffers for 186 endpoints. Setup on
+the estimated wires of the changed nets read -176.4 ps (at
+``grp_wr_beat[562]``), and its repair resized 194 cells for nothing, since
+that miss came from the estimates. The detailed route left 77 violations
+after 12 minutes, shorts among them, and extraction refused the layout
+(RCX-0577, 86 faults). The run failed.
+
+Run 2 stepped all drivers up together in four passes, at 95 ps. It needed
+more cells than run 1 (2,561 resized, then 1,005 resized and 1,267
+buffers by the router's repair), about 3.1% of A0's cells before hold,
+because the passes went through the thresholds before the sizes. It was
+stopped before routing, and the net-by-net resizing came back.
+
+Run 3 used 95 ps, left setup repair to extracted wires and kept the wires
+of threshold swaps. Resizing mended 1,995 of 2,576 nets, the router's
+repair resized 639 cells and added 842 buffers, and hold repair added 169.
+Three calls of the detailed route left 39, 27 and 27 violations, 11 of
+them shorts on M6 at the west edge of group 1's row buffer, where its
+read-data pins sit. Extraction refused the layout (21 faults).
+
+Run 4 took the nets named in the violations off between calls of the
+router. The fourth call came back to A0's 13 violations (M4 spacing at the
+abutted tag memories and one stack at 285.8, 91.4 um), and round 1 read:
+
+=====================================  ===================
+figure (run 4, round 1)                value
+=====================================  ===================
+setup WNS, TNS                         -103.8 ps, -4,248 ps
+hold WNS                               +2.6 ps
+nets over 100 ps                       475 (792 pins)
+cells touched                          4,237 of 162,119, 2.61%
+hold cell area                         963.3 um2, 4.01%
+SLVT share                             16.69%
+=====================================  ===================
+
+Routing lost setup on the read path and the group write outputs
+(``u_read_path.north_word[151]``), and 475 nets came out over 100 ps
+where 7 had been left on estimates. Round 2 repaired setup to -2.2 ps
+with 287 resized cells, resized 447 drivers, added 437 buffers and 74 hold
+buffers, but its route did not close: 55, 53, 57 and 21 violations over
+four calls, 6 of them shorts, and extraction refused the layout again.
+
+Run 5 keeps round 1 as in run 4 and restricts round 2 to swaps between
+masters with the same pins (setup repair by threshold swaps only, no
+buffering of slew) besides the hold buffers, so that only the hold buffers
+need new wires. Each routed round is written as a database of its own
+before extraction. Round 2 took setup from -103.8 to -20.9 ps on its own
+reading with 108 threshold swaps, mended 242 of 755 nets over 95 ps by
+swaps, and added 74 hold buffers for 90 endpoints. One call of the router
+came back to A0's 13 violations. This is the B0 database in
+``build/eco``.
+
+Result
+------
+
+Run 5, flow figures. The round columns time SS and FF together on the
+ECO's extraction; the last two are ``eco/report.tcl`` on the finished
+database, one corner a session, under B0's constraints.
+
+==========================  ===========  ==========  ==========  ==========
+figure                      A0 database  round 1     round 2     final
+==========================  ===========  ==========  ==========  ==========
+setup WNS (ps)              +15.9        -103.8      -31.1       -47.8 (SS)
+setup TNS (ps)              0            -4,248      -578        -1,286 (SS)
+hold WNS (ps)               +3.1         +2.6        +6.0        +6.1 (FF)
+nets over 100 ps            1,723        475         388         388 (SS)
+pins over 100 ps            4,561        792         658         658 (SS)
+router violations           13           13          13          13
+==========================  ===========  ==========  ==========  ==========
+
+The project's own checks (``make eco-check``) on A0's and B0's DEF:
+
+.. code-block:: text
+
+   added 1085, removed 0, resized or Vt-swapped 2698, moved 729
+   touched: 4512, 2.78% of A0's cells (limit 3%)
+   macros changed: 0
+   ECO TOUCHED PASS
+   B0: hold buffers 12063, 969.6 um2 of 24053.6 um2 cell area, 4.03%
+   ECO HOLD AREA PASS
+
+The SLVT share is 16.80% (the ECO's own count, with the same rule as
+``make check-clock``).
+
+The worst setup path at SS runs from ``g_group[3].u_edge.write_beat[24]``
+to ``grp_wr_beat[456]`` through a chain of eight buffers and inverters,
+two of them slew buffers that round 1 added (``load_slew358357``, a
+BUFx2 at 92 ps into 23 fF). The slew repair buffers without regard to
+setup, and the group write outputs have 380 ps of output delay, so the
+chains that it lengthens there are the ones that miss.
+
+Both project scripts were run on their bad inputs and failed there
+(``tests/cases/eco_touched_bad``, ``tests/cases/eco_hold_area_bad``):
+
+.. code-block:: text
+
+   ECO TOUCHED FAIL 4.55% touched, 0 macros changed
+   ECO HOLD AREA FAIL B0 hold buffers take 14.62% of the cell area
+
+Sign-off
+--------
+
+``signoff run signoff/llc_bank_b0.toml --only slack,electrical,frozen -j 2``
+on the run 5 database, in its own folder, with ``build`` pointed at the
+copy of A0 and B0's layouts:
+
+.. code-block:: text
+
+   FAIL  frozen       9 of 10 items passed, 384 s
+           fail clock_tree: 2 changes: clkbuf_7_40__f_core_clk (was BUFx8_ASAP7_75t_SL on
+           clkbuf_leaf_39_core_clk.Y at 235.278 204.12 R0, is ... at 235.17 204.12 R0),
+           clkbuf_leaf_319_core_clk (was ... at 230.418 208.44 R0, is ... at 230.31 208.44 R0)
+
+Ports, logic, pins, pin order, outline and the layers of the power mesh
+(V7, M8, V8, M9) are unchanged. Two tree buffers moved by one site
+(0.108 um): dont-touch kept their masters and nets but not their places,
+which a repair gave up to a neighbour. ``eco/eco.tcl`` now also locks
+every cell of the clock network until the database is written. That
+change has not been run yet.
+
+.. code-block:: text
+
+   FAIL  electrical   6 of 13 items passed, 1907 s
+           fail slew/func/SS: 571 pins over; worst rebuffer313466/A 0.3336 ns (at most 0.1)
+           fail slew/func/TT: 219 pins over; fail slew/func/FF: 146 pins over
+           fail slew/shift/SS: 572 pins over (TT 219, FF 146)
+           fail port_buffers: 2 ports meet logic with no buffer or pad between: grp_wr_valid[2], grp_wr_valid[6]
+   FAIL  slack        32 of 36 items passed, 1910 s
+           fail output_setup/func/SS: -0.011373 ns, g_group[3].u_edge.write_beat[24]$_DFF_P_/QN to grp_wr_beat[456];
+                4 of 1644 endpoints miss, by 0.02582 ns in all
+           fail setup/func/SS: -0.012232 ns, u_read_path.line_lane[6][0]$_DFF_P_/QN to
+                u_read_path.lane_data[1][98]$_DFF_P_/D; 11 of 62203 endpoints miss, by 0.05858 ns in all
+           fail hold/func/FF: -1.9e-05 ns, u_tag_pipe.s1_line[5]$_DFF_P_/QN to u_tag_pipe.s2_line[5]$_DFF_P_/D;
+                1 of 62201 endpoints miss (shift/FF the same)
+   SIGNOFF FAIL llc_bank_b0 (not signed off)
+
+Sign-off reads setup 35 ps better than the flow did at SS (-12.2 against
+-47.8 ps), and hold at FF 6.1 ps worse (0.0 against +6.1 ps), so the 6 ps
+margin was just enough but for one endpoint. The 571 slew pins at SS
+agree with the flow's 658 over 100 ps. Among them are nets that met the
+limit in A0 and came out of the reroute far slower: ``rebuffer313466/A``
+read under 95 ps in A0 and 338.7 ps in B0, although its driver
+``load_slew293046`` was sized up (BUFx5 to BUFx6f) and its 74 um net was
+only routed again. The two unbuffered ports are on the pending list for
+A0 (three there); ``grp_cmd_valid[6]`` got a buffer on the way.
+
+What is not met
+---------------
+
+- Setup at SS: -12.2 ps on 11 register endpoints and -11.4 ps on 4 group
+  write outputs at sign-off. Round 2 could only swap thresholds, and the
+  slew buffers of round 1 stay on the group write outputs.
+- Transition: 571 pins over 100 ps at SS (A0 had 4,561 in the flow's
+  reading). Round 2 did not buffer, because a second full round did not
+  route (run 4), and rerouted nets of resized drivers came out slower
+  than before.
+- Hold at FF misses by 0.019 ps on one endpoint.
+- The clock tree moved (two buffers by one site). The lock that should
+  prevent it is written but not run.
+- ``make eco-equiv`` (B0's netlist against the RTL) was not run for want
+  of time, so B0's equivalence is unchecked.
+- A whole sign-off of B0 (routing, DRC, LVS, IR drop and the rest) was not
+  run, only slack, electrical and frozen.
+
+Next we would make the slew buffering setup-aware on the port paths,
+check each rerouted net's slew before accepting a resize, and run round 2
+with full repair but a router call budget that can close it.
