@@ -243,3 +243,111 @@ eco-check: $(ECO_DIR)/final.def
 # B0's netlist against A0's RTL and synthesized netlist.
 eco-equiv: $(ECO_DIR)/final.def
 	$(call equivalence,$(BUILD)/eco_equiv,$(SYNTH_DIR)/$(TOP).v,$(ECO_DIR)/final.odb,$(FUNC_SDC),$(RTL))
+
+# HAND-OFF VIEWS
+# Each revision's views are written from its routed database and read back by the kind of tool that takes them: the
+# LEF by the router, the timing models, netlist, SPEF and constraints by the timer, and the GDS by KLayout. They depend
+# on the database's final files alone, so a hand-off never starts a layout run or the ECO.
+.PHONY: handoff handoff-a0 handoff-b0
+
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_B0_DATABASE := $(BUILD)/eco
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_MODES := func shift
+
+# $(1) log of a read-back; its figures and misses are shown, or its last lines if it printed none
+handoff_shown = grep -E '^(FIGURE|MISS|CHECK)' $(1) || tail -n 20 $(1)
+
+handoff: handoff-a0 handoff-b0
+
+# $(1) target suffix, $(2) revision, $(3) database folder, $(4) path prefix of the mode constraints, $(5) limits,
+# $(6) target that builds the database
+define handoff_revision
+HANDOFF_$(2)_VIEWS := $(addprefix $(HANDOFF_DIR)/$(2)/,$(TOP).gds $(TOP).lef $(TOP).v $(TOP).spef \
+	$(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner).lib) $(foreach mode,$(HANDOFF_MODES),$(TOP)_$(mode).sdc) \
+	$(notdir $(5)))
+HANDOFF_$(2)_CHECKS := $(addprefix $(HANDOFF_DIR)/$(2)/readback/,gds.pass lef.pass spef.pass \
+	$(foreach corner,$(HANDOFF_CORNERS),liberty_$(corner).pass) $(foreach mode,$(HANDOFF_MODES),sdc_$(mode).pass))
+
+handoff-$(1): $$(HANDOFF_$(2)_VIEWS) $$(HANDOFF_$(2)_CHECKS)
+	@echo "handoff $(2): views in $(HANDOFF_DIR)/$(2), every read-back passed"
+
+$(3)/final.%:
+	@echo "handoff $(2): $$@ is missing, and the hand-off does not build it (make $(6) does)"; exit 1
+
+# COPIES
+$(addprefix $(HANDOFF_DIR)/$(2)/$(TOP).,gds v spef): $(HANDOFF_DIR)/$(2)/$(TOP).%: $(3)/final.%
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF_DIR)/$(2)/$(notdir $(5)): $(5)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+# ABSTRACT AND DATABASE FIGURES
+$(HANDOFF_DIR)/$(2)/$(TOP).lef: $(3)/final.odb flow/handoff_lef.tcl flow/config.tcl
+	@mkdir -p $$(@D)/readback
+	HANDOFF_DATABASE=$(3) HANDOFF_LEF=$$@ HANDOFF_FIGURES=$$(@D)/readback/database.txt \
+		$$(call layout_script,flow/handoff_lef.tcl,$$(@D)/readback/lef_write.log)
+
+$(HANDOFF_DIR)/$(2)/readback/database.txt: $(HANDOFF_DIR)/$(2)/$(TOP).lef ;
+
+# CONSTRAINTS
+$(HANDOFF_DIR)/$(2)/$(TOP)_%.sdc: $(4)%.sdc $(wildcard $(dir $(4))*.sdc) $(3)/final.odb $(3)/final.spef \
+		flow/handoff_sdc.tcl flow/config.tcl
+	@mkdir -p $$(@D)/readback
+	HANDOFF_DATABASE=$(3) HANDOFF_SDC=$$< HANDOFF_OUTPUT=$$@ \
+		$$(call layout_script,flow/handoff_sdc.tcl,$$(@D)/readback/sdc_$$*_write.log)
+
+# TIMING MODELS
+# The model writer would count the clock port's driving cell into every arc, so the models take the functional
+# constraints without their set_driving_cell lines.
+$(HANDOFF_DIR)/$(2)/readback/model.sdc: $(HANDOFF_DIR)/$(2)/$(TOP)_func.sdc
+	grep -v '^set_driving_cell' $$< > $$@
+
+$(HANDOFF_DIR)/$(2)/$(TOP)_%.lib: $(HANDOFF_DIR)/$(2)/readback/model.sdc $(3)/final.odb $(3)/final.spef \
+		flow/handoff_model.tcl flow/config.tcl flow/config_back.tcl $(PLACE_HOOKS)
+	HANDOFF_DATABASE=$(3) HANDOFF_CORNER=$$* HANDOFF_SDC=$$< HANDOFF_LIBRARY=$(TOP)_$(1)_$$* HANDOFF_MODEL=$$@ \
+		$$(call layout_script,flow/handoff_model.tcl,$$(@D)/readback/model_$$*_write.log)
+
+# READ-BACKS
+$(HANDOFF_DIR)/$(2)/readback/lef.pass: $(HANDOFF_DIR)/$(2)/$(TOP).lef $(HANDOFF_DIR)/$(2)/readback/database.txt \
+		tests/handoff_lef.tcl tests/handoff_checks.tcl
+	HANDOFF_LEF=$$< HANDOFF_FIGURES=$$(@D)/database.txt $$(call layout_script,tests/handoff_lef.tcl,$$(@D)/lef.log)
+	@$$(call handoff_shown,$$(@D)/lef.log)
+	@touch $$@
+
+$(HANDOFF_DIR)/$(2)/readback/liberty_%.pass: $(HANDOFF_DIR)/$(2)/$(TOP)_%.lib $(HANDOFF_DIR)/$(2)/readback/database.txt \
+		tests/handoff_liberty.tcl tests/handoff_checks.tcl
+	HANDOFF_MODEL=$$< HANDOFF_LIBRARY=$(TOP)_$(1)_$$* HANDOFF_FIGURES=$$(@D)/database.txt \
+		sta -no_init -exit tests/handoff_liberty.tcl > $$(@D)/liberty_$$*.log 2>&1 \
+		|| { $$(call handoff_shown,$$(@D)/liberty_$$*.log); exit 1; }
+	@$$(call handoff_shown,$$(@D)/liberty_$$*.log)
+	@touch $$@
+
+$(HANDOFF_DIR)/$(2)/readback/spef.pass: $(HANDOFF_DIR)/$(2)/$(TOP).v $(HANDOFF_DIR)/$(2)/$(TOP).spef \
+		$(HANDOFF_DIR)/$(2)/readback/database.txt tests/handoff_spef.tcl tests/handoff_checks.tcl
+	HANDOFF_NETLIST=$$< HANDOFF_SPEF=$$(word 2,$$^) HANDOFF_FIGURES=$$(@D)/database.txt \
+		sta -no_init -exit tests/handoff_spef.tcl > $$(@D)/spef.log 2>&1 \
+		|| { $$(call handoff_shown,$$(@D)/spef.log); exit 1; }
+	@$$(call handoff_shown,$$(@D)/spef.log)
+	@touch $$@
+
+$(HANDOFF_DIR)/$(2)/readback/sdc_%.pass: $(HANDOFF_DIR)/$(2)/$(TOP)_%.sdc $(HANDOFF_DIR)/$(2)/$(TOP).v \
+		$(HANDOFF_DIR)/$(2)/readback/database.txt tests/handoff_sdc.tcl tests/handoff_checks.tcl
+	HANDOFF_SDC=$$< HANDOFF_NETLIST=$$(word 2,$$^) HANDOFF_FIGURES=$$(@D)/database.txt \
+		sta -no_init -exit tests/handoff_sdc.tcl > $$(@D)/sdc_$$*.log 2>&1 \
+		|| { $$(call handoff_shown,$$(@D)/sdc_$$*.log); exit 1; }
+	@$$(call handoff_shown,$$(@D)/sdc_$$*.log)
+	@touch $$@
+
+$(HANDOFF_DIR)/$(2)/readback/gds.pass: $(HANDOFF_DIR)/$(2)/$(TOP).gds $(HANDOFF_DIR)/$(2)/readback/database.txt \
+		tests/handoff_gds.py
+	$$(PYTHON_EXE) tests/handoff_gds.py $$< $$(@D)/database.txt > $$(@D)/gds.log 2>&1 \
+		|| { $$(call handoff_shown,$$(@D)/gds.log); exit 1; }
+	@$$(call handoff_shown,$$(@D)/gds.log)
+	@touch $$@
+endef
+
+$(eval $(call handoff_revision,a0,A0,$(PNR_DIR),constraints/,signoff/$(TOP).limits.toml,finish))
+$(eval $(call handoff_revision,b0,B0,$(HANDOFF_B0_DATABASE),constraints/b0_,signoff/$(TOP)_b0.limits.toml,eco))
