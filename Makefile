@@ -162,7 +162,7 @@ early: $(PNR_DIR)/place.def
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
 
-ci: signoff-ci queue-proof reset-sim place slack check early finish route-slack scan-sim equiv
+ci: signoff-ci queue-proof plru-proof reset-sim place slack check early finish route-slack scan-sim equiv
 
 # The whole sign-off on the finished layout, then the project's own checks. Every step runs, and the target fails
 # if any of them failed.
@@ -351,3 +351,29 @@ endef
 
 $(eval $(call handoff_revision,a0,A0,$(PNR_DIR),constraints/,signoff/$(TOP).limits.toml,finish))
 $(eval $(call handoff_revision,b0,B0,$(HANDOFF_B0_DATABASE),constraints/b0_,signoff/$(TOP)_b0.limits.toml,eco))
+
+# PSEUDO-LRU MUTANT PROOF
+# Mutant 24 of the sign-off draw, sweep_row[6] stuck at 0 in the pseudo-LRU write address, is proved to change no
+# output of the tag pipe. PLRU_CHANGE names a file with another change to try in its place. Every task must end in a
+# passed induction step, so that a bounded or undecided answer fails the target.
+.PHONY: plru-proof
+
+PLRU_PROOF_DIR := $(BUILD)/plru_proof
+PLRU_PROOF_TASKS := lemma_pushed lemma_slot lemma_held lemma_macro lemma_kept syndrome_loaded syndrome_kept state sets sets_kept \
+	sets_pushed outputs
+PLRU_CHANGE ?=
+
+plru-proof:
+	@rm -rf $(PLRU_PROOF_DIR)
+	@mkdir -p $(PLRU_PROOF_DIR)
+	python3 tests/plru_proof.py mutant rtl/llc_plru.v $(PLRU_PROOF_DIR)/llc_plru_mutant.v $(PLRU_CHANGE)
+	PROOF_DIR=$(PLRU_PROOF_DIR) yosys -q -l $(PLRU_PROOF_DIR)/steps.log -c tests/plru_proof_steps.tcl
+	python3 tests/plru_proof.py check $(PLRU_PROOF_DIR)/steps.json $(PLRU_PROOF_DIR)/plru_proof_check.sv
+	cp tests/plru_proof.sby tests/plru_proof_invariant.sv rtl/llc_secded40_enc.v $(PLRU_PROOF_DIR)/
+	cd $(PLRU_PROOF_DIR) && sby -j 4 -f plru_proof.sby > sby.log 2>&1 || { grep -E 'DONE|failed assertion' sby.log; exit 1; }
+	@for task in $(PLRU_PROOF_TASKS); do \
+		grep -q "\[plru_proof_$$task\] summary: engine_0 (smtbmc yices) returned pass for induction" $(PLRU_PROOF_DIR)/sby.log \
+			&& grep -q "\[plru_proof_$$task\] DONE (PASS, rc=0)" $(PLRU_PROOF_DIR)/sby.log \
+			|| { echo "PLRU PROOF FAIL task $$task has no passed induction step"; exit 1; }; \
+	done
+	@grep "DONE" $(PLRU_PROOF_DIR)/sby.log

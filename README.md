@@ -103,9 +103,10 @@ Open (the rows of `signoff/pending` carry their figures):
 - The workload's read-line goal, 0.472 against 0.475. The return path runs
   at about 95% of the line rate, and the figure moves by about 0.01 from
   seed to seed.
-- The pLRU sweep-row mutant survives the bench, which cannot see it: every
-  pseudo-LRU node on a way's path is written by the fill that makes the way
-  valid, before any eviction reads it. This is an argument, not a proof.
+- The pLRU sweep-row mutant (24) survives the bench, and sign-off's own
+  analysis leaves it undecided, so it still counts as a survivor.
+  `make plru-proof` proves that it changes no output of the tag pipe for
+  any input once a reset has been applied (`tests/plru_proof.rst`).
 - The size: 162,087 routed cells against the planned 78,000, and 32 macros
   against 40 (`runs/03-eight-groups.rst`); the starting utilization is
   51.4% against 62%, set by the height floor.
