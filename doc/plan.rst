@@ -177,10 +177,13 @@ The bank is built with GROUPS = 8, for these reasons:
 - At 8 groups the bank fits sign-off, and the array has twice the bandwidth
   that the line rate needs.
 
-The built bank has 136,401 placed instances and 32 macros against the
-planned 78,000 and 40. The placed count includes 52,377 buffers and
-inverters (run 03), and stays under the specification's
-ceiling of 156,000 cells.
+The first estimate of about 78,000 placed instances and 40 macros was made
+for 16 groups. At 8 groups the specification's size is what synthesis gave
+at RTL freeze: 107,958 cells (17,002 um²) and 32 macros (44,212 um²), and
+109,073 cells after the return-buffer change of run 10. Buffering, the
+clock tree, repair and the port buffers bring that to 157,942 placed cells
+on the layout of run 13. Sign-off's size check holds the synthesized
+netlist to the limits' ceiling of 156,000 cells.
 
 Placement also adds the clock tree and hold cells. At 8 groups about 5,700
 SRAM input pins need 50 ps of hold (7,800 at 16 groups), and scan adds
@@ -1017,12 +1020,12 @@ of the cell area. RTL, macros, pins, clock tree and power grid are frozen for
 B0, and setup must still show no negative slack with the SLVT share at
 most 28%.
 
-======================  ==============================  =====================
-budget                  arithmetic                      figure (estimate)
-======================  ==============================  =====================
-instances touched       3% of 136,401 placed (run 03)   about 4,100
-hold buffer area        7% of 15,868 um² synthesized    about 1,110 um²
-======================  ==============================  =====================
+======================  ==================================  ==============
+budget                  arithmetic                          figure
+======================  ==================================  ==============
+instances touched       3% of 158,003 cells of A0 (run 13)  4,740
+hold buffer area        7% of 23,686 um² of A0 (run 13)     1,658 um²
+======================  ==================================  ==============
 
 Both are recomputed from the routed A0's placed_cells and cell area. A
 repeater chain built to 120 ps fails B0's 100 ps, and about 1,700 long bus

@@ -4,7 +4,8 @@ Runs
 One row a run that decided something. Timing is at SS (0.63 V, 100 C) with
 5% OCV and 25 ps setup uncertainty, on placement estimates unless the stage
 says otherwise (a routed stage is timed on extracted wires, hold at FF where
-marked; runs 08 and 09's sign-off rows are the sign-off command's timing).
+marked; the sign-off rows are the sign-off command's timing, and B0's rows
+are timed with B0's 10 ps hold uncertainty).
 From run 09 on the flow's figures are read under the layout tool's forecast
 of sign-off timing. Cells
 are placed cells without taps, fill or memories. Overflow
@@ -35,6 +36,10 @@ run  GROUPS      stage       WNS (ps)   TNS (ps)     hold (ps)   overflow  DRC  
 11   8           placement   +14.80     0            +18.1       2         --     not read   11-outline.rst (arrangement C)
 11   8           routed      +25.6      0            +25.6       3         0      157,479    11-outline.rst (build fpB)
 11   8           routed      +13.5      0            +19.4       36        0      not read   11-outline.rst (build fpF)
+12   8           B0 sign-off -12.2      not read     -0.02 (FF)  --        13     162,119    12-b0-eco.rst (on the 09 layout)
+12   8           B0 ECO      +6.6       0            +6.1 (FF)   --        0      158,046    12-b0-eco.rst (on the 13 layout)
+13   8           routed      +30.1      0            +23.7       20        0      157,942    13-signoff.rst (run 2, flow)
+13   8           sign-off    +35.6      0            +6.2 (FF)   --        0      157,942    13-signoff.rst (run 2)
 ===  ==========  ==========  =========  ===========  ==========  ========  =====  =========  ===================================================
 
 Scratch runs of the same scripts, which decided the channel width, the
