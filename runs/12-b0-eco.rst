@@ -216,3 +216,33 @@ What is not met
 Next we would make the slew buffering setup-aware on the port paths,
 check each rerouted net's slew before accepting a resize, and run round 2
 with full repair but a router call budget that can close it.
+
+Run 6: on the layout of run 13
+------------------------------
+
+The same stage, with the clock network locked, on the routed A0 of the
+whole sign-off run (commit ``4f2a6b0``, run 13), in a copy of that build.
+That A0 already repairs hold in both modes and reaches its transition
+limits with far fewer long nets, so the ECO has much less to do:
+
+======================================  ==================  ==================
+figure (flow, B0 constraints)           A0, run 13          B0, run 6
+======================================  ==================  ==================
+setup at SS                             +30.1 ps (A0)       +6.6 ps
+hold at SS, FF                          --                  +20.7, +6.1 ps
+hold ends under 10 ps more at FF        --                  39
+pins, nets over 100 ps at SS            1,579, 214 (A0)     24, 15
+router violations                       0                   0
+======================================  ==================  ==================
+
+``make eco-check``: 407 of A0's 158,003 cells touched (43 added, 328
+resized or swapped in Vt, 36 moved), 0.26% against 3%; hold buffers
+1,257.9 um² of 23,690.2 um², 5.31% against 7% (A0 5.31%, most of it from
+the hold repair of both modes). SLVT share 13.30%. ``make eco-equiv``
+proved B0's netlist equal to the RTL and to the synthesized netlist
+(116 s of proofs). The stage took 7 minutes.
+
+Not met or not run: 24 pins still read over B0's 100 ps at SS in the
+flow's reports, so the slew repair needs another round; the sign-off
+command has not been run on this B0, so slack, transition, the frozen
+check and the rest are not judged.
