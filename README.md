@@ -11,106 +11,125 @@ every two cycles in each direction. A register ring node on its own 100 MHz
 clock holds the refresh settings and error counters. One database serves all
 96 banks of the chip. The bank is built with GROUPS = 8 subarray groups.
 
-![routed layout](runs/09-closing.png)
+![floorplan with placement density](runs/13-signoff.png)
 
-The block is **not signed off**. It is routed and streamed to GDS, and on
-the layout of commit `0ff6408` the sign-off command finds setup and hold
-met in both modes at SS, TT and FF, and no slew or capacitance miss
-(`runs/09-closing.rst`). What is still open is listed below and in
-`signoff/pending`. A whole sign-off run has not been completed: its audit of
-the constraints traces the 3,162 ports one by one on the routed layout, in
-two passes for each mode, one mode after the other. The shift mode's audit
-took 2 hours 9 minutes, so a whole run needs about seven hours
-(`runs/08-signoff.rst`).
+The picture shows the floorplan of the signed-off layout: the memories, the
+placement density of the cells (blue sparse to red dense), and the fuse
+keep-out in the south-east corner, with the routing and the power grid
+hidden.
 
-**RTL freeze** is declared at commit `a30c51a`. From there on an RTL change
-needs a reason from a report, a review or a failing test. The outline fixed
-with it is a core of 556.686 x 214.110 um in a die of 558.846 x 216.270 um.
+The block is **not yet signed off**. The whole sign-off command is running
+on the layout of commit `4f2a6b0` (run 13): every check outside the
+constraint audit has passed (lock, size, design, placement, structure,
+bench, grid, coverage, crossings, equiv, mutants, macros, lvs, rtl,
+gatesim, electrical, parasitics, slack, corners, power, ir, drc and
+routing), with nothing on the pending list. The checks that follow the
+audit (sdc, constrained, exceptions, clocks, goals, record, levels and
+faults) have no verdict yet; the audit traces every port twice in each
+mode on one core and takes hours (`runs/13-signoff.rst`).
+
+**RTL freeze** was declared at commit `a30c51a`, and the outline was fixed
+with it. The return-buffer change of commit `222c2c3`, which the workload's
+read-line goal asked for (`runs/10-read-return.rst`), is the one RTL change
+since. The outline is a core of 506.844 x 194.940 um in a die of
+509.004 x 197.100 um (100,325 um²), at 62.0% starting utilization of the
+cells and memories.
 
 ## Targets and results
 
-Figures come from the layout of commit `0ff6408` (run 09, build e), from the sign-off
-command's `--only` runs where it measures the figure and from the flow's own
-reports otherwise. Timing is at SS (0.63 V, 100 C) with 5% OCV unless a
-corner is named.
+Figures come from the whole sign-off run on the layout of commit `4f2a6b0`
+(run 13), from the sign-off command where it measures the figure and from
+the project's own checks on the same layout otherwise. Commits after
+`4f2a6b0` change no input of the layout. Timing is at SS (0.63 V, 100 C)
+with 5% OCV unless a corner is named.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup slack at 1.18 GHz, 25 ps uncertainty | >= 0 | +19.9 ps at SS, +134.0 at TT, +160.2 at FF (sign-off, functional mode; shift mode +285.9 at SS); +17.3 ps (flow) | runs/09 |
-| hold slack, 6 ps uncertainty (A0) | >= 0 | +11.4 ps at SS, +10.1 at TT, +2.0 at FF (sign-off, both modes) | runs/09 |
-| skew within core_clk | <= 60 ps | 47.8 ps (`make check-clock`) | runs/09 |
-| max transition, signals | <= 150 ps | no pin over it at SS, TT or FF in either mode (sign-off) | runs/09 |
-| max transition, clock nets at SS | <= 80 ps | 120.0 ps at an SRAM clock buffer (`make check-clock`) | runs/09 |
-| SLVT share of cells | <= 28% | 16.36% | runs/09 |
-| static IR drop per rail | <= 2.5% | not measured: the sign-off runs have not reached it | runs/08 |
-| lookups per cycle (workload) | >= 0.95 | 0.967 | bench |
-| read lines per cycle | >= 0.475 | 0.472 | bench |
-| write lines per cycle | >= 0.475 | 0.495 | bench |
+| setup slack at 1.18 GHz, 25 ps uncertainty | >= 0 | +35.6 ps at SS, +173.6 at TT, +231.4 at FF (functional mode); shift mode +238.8 at SS | sign-off, run 13 |
+| hold slack, 6 ps uncertainty (A0) | >= 0 | +23.5 ps at SS, +14.5 at TT, +7.6 at FF (functional); +6.2 at FF (shift) | sign-off, run 13 |
+| skew within core_clk | <= 60 ps | 31.0 ps | `make check-clock`, run 13 |
+| max transition, signals | <= 150 ps | none over, both modes, SS, TT and FF | sign-off, run 13 |
+| max transition, clock nets at SS | <= 80 ps | 73.5 ps | `make check-clock`, run 13 |
+| SLVT share of cells | <= 28% | 13.26% | `make check-clock`, run 13 |
+| static IR drop per rail at SS | <= 2.5% | VDD 1.15% (7.26 mV), VSS 1.16% (7.33 mV) at 242 mW | sign-off, run 13 |
+| die area | <= 100,500 um² | 100,325 um² | sign-off, run 13 |
+| starting utilization | 62% within 1 point | 62.0% | `make check-final`, run 13 |
+| router violations, DRC deck, LVS | 0, pass, pass | 0, pass, pass | sign-off, run 13 |
+| lookups per cycle (workload) | >= 0.95 | 0.970 | bench, run 10 |
+| read lines per cycle | >= 0.475 | 0.475 | bench, run 10 |
+| write lines per cycle | >= 0.475 | 0.499 | bench, run 10 |
 | idle read command (cycles) | <= 6 | 6 | bench |
 | row-buffer first beat (cycles) | <= 7 | 7 | bench |
-| refresh age of every row | <= 47,200 cycles | 45,647 | bench |
-| planned size | about 78,000 placed, 40 macros | 162,087 routed cells, 32 macros | runs/09 |
-| starting utilization | 62% | 51.4% (height floor) | runs/07 |
-| B0 hold buffers | < 7% of cell area | 3.97% in A0 (950.1 um2) | runs/09 |
-| B0 nets over 100 ps, hold ends under 10 ps | counted for B0 | 1,723 nets at SS, 94 at FF; 210 hold ends at FF | runs/09 |
+| cells, macros | at most 156,000 synthesized cells (the ceiling) | 109,073 synthesized cells (157,942 placed), 32 macros | sign-off size check, run 13 |
+| B0 instances touched | <= 3% | 0.26% (407 of 158,003) | `make eco-check` on run 13's layout |
+| B0 hold buffers | < 7% of cell area | 5.31% (1,257.9 um²) | `make eco-check` on run 13's layout |
+
+The plan's first estimate of about 78,000 placed instances and 40 macros
+was made for 16 subarray groups. The bank is built with 8 (see *llc_bank
+plan*, Size), and the specification's size at 8 groups is what synthesis
+gave at RTL freeze: 107,958 cells (17,002 um²) and 32 macros (44,212 um²),
+now 109,073 cells after the return-buffer change. Placement, the tree,
+repair and port buffers bring that to 157,942 placed cells.
 
 ## What is closed and what is open
 
 Closed:
 
 - The specification (`doc/plan.rst`), the port and register contract
-  (`doc/interface.rst`), integration notes and the review table
-  (`doc/design_review.rst`).
+  (`doc/interface.rst`), integration notes (`doc/integration.rst`) and the
+  review table (`doc/design_review.rst`), with rows 27 to 36 for the
+  floorplan of the locked outline.
 - Murphi models of the ring protocol and the tag pipeline (`make model`),
   each seen to fail with its rule switched off (`doc/model_check.rst`).
 - The whole RTL at GROUPS = 8, and a self-checking testbench of twelve runs
-  that passes sign-off's bench, coverage (90% lines and branches) and mutant
-  checks. Of the two mutants that survive, the request-queue one is proved
-  to change no output of the queue (`make queue-proof`,
-  `tests/queue_proof.rst`).
-- The flow from synthesis to GDS in make: floorplan, power grid, scan swap
-  and 32 chains stitched by location, placement, clock tree with the SRAM
-  clock pins on the register tree, global and detailed routing with repair
-  on extracted wires, fill, SPEF and the GDS merge.
-- Setup and hold in both modes at SS, TT and FF, slew and capacitance, the
-  DRC deck on its 247 sampled windows, and skew within core_clk, on the
-  layout of `0ff6408`.
+  that passes sign-off's bench, coverage and mutant checks. Both surviving
+  mutants are proved to change no output: the request-queue one of its
+  queue (`make queue-proof`) and the pLRU sweep-row one of the tag pipe
+  after reset (`make plru-proof`, `tests/plru_proof.rst`). Sign-off still
+  counts them as survivors.
+- The flow from synthesis to GDS in make, on the floorplan of the locked
+  outline (`runs/11-outline.rst`): tiers west and the two tag blocks
+  stacked east, a buffer on every switching port, the SRAM clock pins on
+  the register tree through their own buffers, hold repair in both modes,
+  a grid for the 2.5% drop limit, decap fill.
+- Every check of the sign-off command outside the constraint audit, on the
+  layout of `4f2a6b0`: setup and hold in both modes at SS, TT and FF,
+  slew, capacitance and a buffer at every switching port, static IR drop,
+  DRC deck and LVS on the whole GDS, routing, grid, macros, power,
+  equivalence and the RTL match, gate-level simulation, coverage,
+  mutants and crossings.
 - The project's own checks, each seen to fail on a bad input kept in
-  `tests/cases/`: floorplan and scan targets (utilization, keep-out, pin
-  sides, macro orientation, chains, routing layers), skew, clock transition
-  and SLVT share, a scan shift through every chain of the routed netlist at
-  100 MHz on both clocks, a four-state reset simulation on the RTL and the
-  synthesized netlist, and routed slack and router violations against
-  `signoff/pending`.
+  `tests/cases/`: floorplan and scan targets (starting utilization,
+  keep-out, pin sides, macro orientation, chains, routing layers), skew,
+  clock transition and SLVT share, a scan shift through every chain of the
+  routed netlist at 100 MHz on both clocks, a four-state reset simulation
+  on the RTL and the synthesized netlist, routed slack and router
+  violations against `signoff/pending`, and B0's instances touched and
+  hold-buffer area.
+- Hand-off views (`make handoff`): GDS, LEF abstract, a timing model per
+  corner, netlist, SPEF and an SDC per mode, each read back by the kind of
+  tool that takes it. They are built from the database, never committed.
 - The block is flat, so no flat-timing script across a hierarchy is needed.
 
-Open (the rows of `signoff/pending` carry their figures):
+Open:
 
-- A whole sign-off run. Started on run 07's layout, it gave verdicts for 23
-  checks in 98 minutes and then spent its time in the constraint audit
-  (`runs/08-signoff.rst`); the checks after the audit (sdc, constrained,
-  exceptions, clocks, routing, macros, IR drop, levels, goals, faults) have
-  no result on a routed layout. `runs/signoff.csv` holds the three figures
-  (period, setup and hold slack) that `signoff run --only
-  slack,electrical,drc --record` wrote on the layout of `0ff6408`.
-- Three outputs without a port buffer (grp_cmd_valid[6], grp_wr_valid[2],
-  grp_wr_valid[6]); buffering every port moved the placement and lost
-  setup, so it was not kept.
-- 13 router violations where back-to-back memories abut (the memories are
-  black boxes in the GDS, and the sign-off deck passes).
-- Clock transition 120.0 ps against 80 ps, where five SRAM clock buffers
-  hang on one 140 um leaf net of the tree.
-- The workload's read-line goal, 0.472 against 0.475. The return path runs
-  at about 95% of the line rate, and the figure moves by about 0.01 from
-  seed to seed.
-- The pLRU sweep-row mutant (24) survives the bench, and sign-off's own
-  analysis leaves it undecided, so it still counts as a survivor.
-  `make plru-proof` proves that it changes no output of the tag pipe for
-  any input once a reset has been applied (`tests/plru_proof.rst`).
-- The size: 162,087 routed cells against the planned 78,000, and 32 macros
-  against 40 (`runs/03-eight-groups.rst`); the starting utilization is
-  51.4% against 62%, set by the height floor.
-- The B0 ECO.
+- The whole sign-off run: the constraint audit and the checks after it
+  (sdc, constrained, exceptions, clocks, goals, record, levels, faults)
+  had not ended when this was written (`runs/13-signoff.rst`).
+- The B0 revision is not signed off. On run 13's layout the ECO stage
+  touches 0.26% of the cells and keeps hold buffers at 5.31% of the cell
+  area, with setup +6.6 ps at SS and hold met at FF with B0's 10 ps of
+  uncertainty in the flow's own reports, but 24 pins still read over B0's
+  100 ps transition limit at SS. B0's sign-off runs, its proof of
+  equivalence to the RTL (`make eco-equiv`) and release 1.0 have not been
+  run (`runs/12-b0-eco.rst`).
+- Weaknesses seen and not fixed: the return-buffer hand-over of a slot
+  whose last beat the ring still holds is reached only twice by the
+  committed bench, and was exercised by a scratch stress run only
+  (`runs/10-read-return.rst`); two of twelve bench seeds stay under 0.475
+  read lines per cycle, one of them under the bound of its request mix;
+  the chip's bump pitch is unknown to the block, so its IR figure assumes
+  every M9 strap fed.
 
 ## Building and testing
 
@@ -119,22 +138,26 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs sign-off's lock, design, bench, coverage and mutant checks, the
-reset simulation, synthesis, floorplan, power grid and placement, the
-placed-slack check, the floorplan and scan check, sign-off's early checks
-on the placed DEF, the clock tree, routing and finishing to GDS, the routed
+proofs of both surviving mutants, the reset simulation, synthesis,
+floorplan, power grid and placement, the placed-slack check, the floorplan
+and scan check, sign-off's early checks on the placed DEF, the clock tree
+with hold repair in both modes, routing and finishing to GDS, the routed
 slack and router-violation check against `signoff/pending`, the scan shift
-simulation on the routed netlist, equivalence of the synthesized and
-finished netlists with the RTL, and the proof of the request-queue mutant.
-A clean clone ran it in 32 minutes at `97d037f` on this machine (the head
-after it changes only documents), with two sign-off runs beside it.
+simulation on the routed netlist, and equivalence of the synthesized and
+finished netlists with the RTL. A clean clone ran it in 35 minutes at
+`dbea8f9` on this machine, with the whole sign-off run beside it; the
+commits after it change documents only.
 
 `make signoff` rebuilds the layout to GDS and runs the whole sign-off
 command (`SIGNOFF_JOBS=4` by default), then the project's own checks
 (`route-slack`, `check-final`, `check-clock`, `scan-sim`, `reset-sim`); it
 fails if any of them fails. It runs outside CI.
 
-Other targets: `make bench` (the twelve runs in Verilator), `make queue-proof`, `make model`
-(the Murphi models; needs Debian's `rumur`), `make picture`.
+Other targets: `make bench` (the twelve runs in Verilator),
+`make queue-proof`, `make plru-proof`, `make model` (the Murphi models;
+needs Debian's `rumur`), `make picture`, `make congestion-map`, `make eco`,
+`make eco-check`, `make eco-equiv` and `make handoff` (`handoff-a0`,
+`handoff-b0`).
 
 `build/` holds every result and is never committed. Each stage reruns when
 the content of its inputs changes.
@@ -157,8 +180,9 @@ ASAP7 kit under `$FLOW_HOME/platforms/asap7`.
 | `models/` | simulation models of the three SRAM macros and the clock gate |
 | `tb/` | the testbench, its reference model, array model and ring master |
 | `model/` | the Murphi models |
-| `constraints/` | one SDC per mode (`func`, `shift`) |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing and finishing scripts |
+| `constraints/` | one SDC per mode (`func`, `shift`), and B0's (`b0_func`, `b0_shift`) |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing and finishing scripts, hand-off view scripts, the congestion map |
+| `eco/` | the B0 ECO stage on A0's routed database |
 | `tools/` | the tool layer: make recipes, synthesis, equivalence and simulation scripts, the layout hooks |
 | `tests/` | the project's own checks and their failing cases |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
