@@ -8,3 +8,8 @@ lappend eco_hold_options -hold_missed_only
 # ROUTE MENDING
 # The installed router mends the markers that its last call left, in place, after the ECO's own further calls.
 set eco_route_mend finish_route
+
+# LENGTH HOLD
+# The installed router keeps a net under a length while it routes others, and the hold is dropped after the route.
+set eco_length_hold {set_net_routing -max_length}
+set eco_length_release {set_net_routing -reset}
