@@ -27,7 +27,7 @@ lassign [split $signal_layers -] bottom_layer top_layer
 # sign-off did (+7.1 against +2.0 ps, run 09).
 set eco_hold_margin 6
 set eco_slew_margin 5                  ;# percent of the limit kept in hand for sign-off's extraction
-set eco_rounds 2
+set eco_rounds 4
 set eco_resize_tries 8                 ;# larger cells tried for one driver
 set eco_route_calls 6
 set eco_touch_limit 3.0                ;# percent of A0's instances
@@ -36,6 +36,10 @@ set slvt_share_limit 28.0              ;# percent of cells with a function
 set eco_repair_options {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal}
 set eco_hold_options {}
 set eco_route_mend {}                  ;# a command that mends what the router leaves, where the router has one
+set eco_length_hold {}                 ;# a command that holds a net to a length through routing, where there is one
+set eco_length_release {}
+set eco_length_hold_from 70            ;# percent of the limit over which a net that keeps its wires is held
+set eco_length_growth 5                ;# percent of its length that a held net may grow
 source_hook eco
 
 # FILL OFF
@@ -51,7 +55,6 @@ proc cell_state {} {
     return $state
 }
 set start_cells [cell_state]
-set same_pins_only 0
 set start_functional 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -131,9 +134,6 @@ proc larger_cells {cell db_master} {
             continue
         }
         set moves [expr {![same_pins $db_master [[ord::get_db] findMaster $name]]}]
-        if {$moves && $::same_pins_only} {
-            continue
-        }
         lappend candidates [list $moves [get_property $other area] $name]
     }
     set ordered [lsort -index 1 -real [lsort -index 0 -integer $candidates]]
@@ -313,7 +313,7 @@ report_timing_summary $build_dir/eco_start_timing.rpt $hold_report_floor $b0_max
 
 # ROUNDS
 # Each round repairs on extracted wires, places what changed with every other cell held, and routes the nets of the
-# changed cells again. A second round takes what the new wires left.
+# changed cells again. Later rounds take what the new wires left.
 set slew_target [expr {$b0_max_transition * (1.0 - $eco_slew_margin / 100.0)}]
 for {set round 1} {$round <= $eco_rounds} {incr round} {
     set prefix $build_dir/eco_round$round
@@ -322,25 +322,22 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     # Setup is repaired only on extracted wires, at the start of a round. Changed nets lose their wires and are
     # timed on estimates until routed, and on those estimates the first trial read a setup miss of 176 ps that
     # routing did not keep.
-    # After the first round only swaps to masters with the same pins are made, besides hold buffers, because those
-    # need no new wires: in the fourth trial a second round of full repair (1,100 cells) left shorts at a memory's
-    # edge that four calls of the router did not clear.
-    set same_pins_only [expr {$round > 1}]
-    set setup_options [expr {$same_pins_only ? {-sequence vt_swap} : {}}]
+    # After the first round setup is repaired by threshold swaps only, which keep their wires: in the fourth trial a
+    # second round of full setup repair (1,100 cells) left shorts at a memory's edge that four calls of the router did
+    # not clear.
+    set setup_options [expr {$round > 1 ? {-sequence vt_swap} : {}}]
     global_route -start_incremental
     set setup_slack [worst_slack max]
     if {$setup_slack < 0} {
         repair_timing -setup {*}$eco_repair_options {*}$setup_options
     }
 
-    # Transition, with the test ports free and the tester load on every output as in route repair. Buffering
-    # follows in the first round only.
+    # Transition, with the test ports free and the tester load on every output as in route repair. Later rounds
+    # resize and buffer too, on the nets that the last route left over the target.
     with_test_ports_free {
         set_load $tester_load [all_outputs]
         set resized [resize_for_slew $slew_target ${prefix}_slew_start.rpt]
-        if {!$same_pins_only} {
-            repair_design
-        }
+        repair_design
         set left [llength [nets_over_slew $slew_target ${prefix}_slew_left.rpt]]
     }
 
@@ -392,6 +389,27 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
             odb::dbWire_destroy [$net getWire]
         }
     }
+
+    # Nets that keep their wires and already run near the limit are held to their length while the router makes
+    # room. In run 6 the router moved 852 nets that the ECO had not changed round the congestion at the north edge,
+    # and some of them doubled in length and broke the limit (53 um and 75 ps in A0, 99 um and 137 ps in B0).
+    set held_nets {}
+    if {$eco_length_hold ne ""} {
+        with_test_ports_free {
+            set near [nets_over_slew [expr {$b0_max_transition * $eco_length_hold_from / 100.0}] ${prefix}_near.rpt]
+        }
+        set dbu [$block getDefUnits]
+        foreach name $near {
+            set net [sta::sta_to_db_net [get_nets $name]]
+            if {[dict exists $rerouted [$net getName]] || [$net getWire] eq "NULL"} {
+                continue
+            }
+            set length [expr {[[$net getWire] getLength] / double($dbu)}]
+            {*}$eco_length_hold [expr {$length * (1.0 + $eco_length_growth / 100.0) + 1.0}] [$net getName]
+            lappend held_nets [$net getName]
+        }
+        puts "ECO route: [llength $held_nets] nets near the slew limit held to their length"
+    }
     global_route -end_incremental
 
     # A further call of the router goes on from the wires of the last. Before it, the nets named in the violations
@@ -421,6 +439,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         detailed_route -check_only -output_drc ${prefix}_drc.rpt
         set violations [count_violations ${prefix}_drc.rpt]
         puts "ECO route mended: $violations violations"
+    }
+    if {[llength $held_nets]} {
+        {*}$eco_length_release $held_nets
     }
 
     # ROUND REPORT

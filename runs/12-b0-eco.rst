@@ -246,3 +246,119 @@ Not met or not run: 24 pins still read over B0's 100 ps at SS in the
 flow's reports, so the slew repair needs another round; the sign-off
 command has not been run on this B0, so slack, transition, the frozen
 check and the rest are not judged.
+
+Run 7: transition left by run 6
+-------------------------------
+
+The 24 pins that run 6 left over 100 ps at SS are on 15 nets. None of them
+is a clock net, a net of the ``scan_en`` tree or a port net, and none is
+under dont-touch. Some loads are frozen (output buffers of the group write
+beats and registers), but every driver is free. All but one net
+lie in the north edge band between x = 112 and 230 um, where the group
+write beats leave, and they are two- to six-pin nets of 58 to 150 um
+whose slew is set by the wire rather than by the driver.
+
+Comparing the wires of A0 and run 6 gave two causes:
+
+- Nets that the ECO did not change got new wires. Round 1 rerouted the
+  346 nets of its changed cells, but 852 other nets came back with wires
+  of another length, because the router made room round the congestion
+  at the north edge. Six of the 15 nets are of this kind, for example
+  ``net178847`` (``load_slew178847`` into the port buffer
+  ``output171855``), 52.7 um and 74.7 ps in A0, 98.9 um and 136.5 ps in
+  B0.
+- Nets that round 1 repaired on estimates came out of the route longer.
+  ``net171837`` went from 75.8 to 126.8 um after its driver was resized
+  (110.4 ps), and ``net230205`` between two new slew buffers was routed
+  at 140.8 um (122.4 ps).
+
+Round 2 could then only swap thresholds. That mended 24 of 46 nets over
+95 ps, but a stronger driver does little for a net whose wire sets the
+slew, and nothing buffered the rest.
+
+Change
+~~~~~~
+
+``eco/eco.tcl`` now resizes and buffers for slew in every round, on the
+nets that the last route left over 95 ps, and runs up to four rounds.
+Setup repair after round 1 is still by threshold swaps only. Before each
+route, the nets that keep their wires and read over 70 ps are held to
+105% of their length plus 1 um, and released after the route. The hold
+uses the router's own length limit, which ``tools/eco_repair.tcl`` names.
+Without that hook the ECO runs without the hold.
+
+Results
+~~~~~~~
+
+Flow figures under B0's constraints. Runs 6 and 7 start from the same copy
+of A0's database. The TT row comes from ``eco/report.tcl`` run in a
+separate session with the TT libraries, since ``make eco`` reports SS and
+FF only.
+
+===================================  ===============  ===============
+figure                               run 6            run 7
+===================================  ===============  ===============
+cells touched                        407, 0.26%       465, 0.29%
+hold-buffer share                    5.31%            5.31%
+SLVT share                           13.30%           13.30%
+setup at SS                          +6.6 ps          +15.0 ps
+hold at SS, FF                       +20.7, +6.1 ps   +20.7, +6.1 ps
+pins, nets over 100 ps at SS         24, 15           8, 7
+pins over 100 ps at TT, FF           2, 0             0, 0
+router violations                    0                0
+===================================  ===============  ===============
+
+``make eco-check`` passed (added 50, resized or swapped 363, moved 52,
+no macro changed), and ``make eco-equiv`` proved B0's netlist equal to
+the RTL and to the synthesized netlist (``EQUIV PASS``, 65 s of proofs).
+
+Each round, on the ECO's own extraction (SS and FF together):
+
+=====  =====================  ===========================
+round  nets over 95 ps start  pins, nets over 100 ps after
+=====  =====================  ===========================
+1      327                    22, 16
+2      42                     21, 8
+3      21                     10, 3
+4      12                     8, 7
+=====  =====================  ===========================
+
+The limit is not met. What is left at SS:
+
+.. code-block:: text
+
+   output171648/A                        100.00  132.90  -32.90 (VIOLATED)
+   _146587_/C1                           100.00  123.03  -23.03 (VIOLATED)
+   load_slew178692/Y                     100.00  121.42  -21.42 (VIOLATED)
+   load_slew178872/A                     100.00  105.44   -5.44 (VIOLATED)
+   g_group[2].u_edge.write_beat[113]$_DFF_P_/D  100.00  104.77   -4.77 (VIOLATED)
+
+``output171648/A`` read 77 ps and ``load_slew178692/Y`` 75 ps before
+round 4 moved their wires. ``_146587_/C1`` was repaired in round 4 to
+81 ps on estimates and was routed at 123 ps. Every route at the north
+edge pushes a few nets that met the limit over it, so the rounds do not
+converge to zero.
+
+Two trials did not go in. Both start from the same database and are
+identical to run 7 up to the first route:
+
+- Slew repair in every round without the length hold: 37, 24, 17 pins
+  after rounds 1 to 3, and the fourth route needed many iterations. It
+  was stopped there.
+- The same with six rounds, the last one by swaps only so that it moves
+  no wire: 37, 24, 17, 47, 50 and 32 pins after the six rounds. It was
+  stopped before the finishing stage.
+
+The hold is not proved to work. Held nets still grew (``net193953`` went
+from 61.5 to 85.4 um in round 2 against a limit of 65.6 um), and about as
+many nets grew by over 5% with it as without (73 against 59 in round 1).
+The only like-for-like comparison is round 1, with 22 pins against 37.
+
+Not run: the sign-off command (not at all on this B0, so slack, transition
+at its extraction, the frozen check and the rest are not judged). The TT
+figure is from a session outside ``make``.
+
+Next we would keep the router out of the north edge band instead of
+repairing after it, for example by buffering the long port nets there in
+one round with every other net's wire fixed, or by giving the congested
+gcells more room before the ECO.
