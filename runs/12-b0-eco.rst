@@ -362,3 +362,26 @@ Next we would keep the router out of the north edge band instead of
 repairing after it, for example by buffering the long port nets there in
 one round with every other net's wire fixed, or by giving the congested
 gcells more room before the ECO.
+
+Sign-off of run 6
+-----------------
+
+``signoff run signoff/llc_bank_b0.toml --only slack,electrical,frozen -j 2``
+on run 6's database, in its own folder, beside the A0 whole run (26
+minutes)::
+
+   PASS  frozen       10 of 10 items passed, 353 s
+   FAIL  electrical   7 of 13 items passed, 1567 s
+           fail slew/func/SS: 24 pins over; worst load_slew230611/A 0.1394 ns (at most 0.1),
+                output171855/A 0.1294 ns (at most 0.1)
+           fail slew/func/TT: 1 pins over; worst load_slew230611/A 0.1127 ns (at most 0.1)
+           fail slew/func/FF: 1 pins over; worst load_slew230611/A 0.1008 ns (at most 0.1)
+           (shift mode the same)
+   PASS  slack        36 of 36 items passed, 1571 s
+   figures: period_ns=0.847 setup_slack_ns=0.033676 hold_slack_ns=0.002276
+
+The frozen check passes with the clock network locked: no macro, pin,
+tree cell or mesh shape moved. Slack passes in both modes at every corner
+with B0's 10 ps of hold uncertainty (+33.7 ps setup, +2.3 ps hold). The
+24 pins over 100 ps at SS are the flow's 24. Run 7's database, with 8
+pins left in the flow's reading, has not been through sign-off.
