@@ -109,35 +109,50 @@ power         PASS      4 of 4          1126
 ir            PASS      2 of 2          1541
 drc           PASS      3 of 3          1842
 routing       PASS      5 of 5          1895
+exceptions    PASS      3 of 3          9570
+clocks        PASS      16 of 16        9572
+constrained   PASS      19 of 19        9572
+sdc           PASS      23 of 23        9576
+levels        N/A       --              --
+goals         PASS      6 of 6          --
+faults        N/A       --              --
+record        N/A       --              --
 ============  ========  ==============  ==========
+
+The last line of the run::
+
+   SIGNOFF PASS llc_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Record was not applicable because the run wrote its 25 figures to
+``runs/signoff.csv`` (``--record``), which is committed with this record.
+Frozen, rebuilt, levels and faults have nothing to judge in A0 (no frozen
+table, no rebuilt view, no hardened block, no listed fault), and the kit
+has no antenna rules.
 
 Worst slack by mode and corner (ps):
 
-=======  ======  =====  =============  =====  ============
-mode     corner  setup  output setup   hold   output hold
-=======  ======  =====  =============  =====  ============
-func     SS      +35.6  +88.6          +23.5  +102.8
-func     TT      +173.6 +197.3         +14.5  +66.8
-func     FF      +231.4 +252.1         +7.6   +46.5
-shift    SS      +238.8 +4,320.4       +23.1  +108.7
-shift    TT      +434.8 +4,501.5       +12.8  +71.2
-shift    FF      +545.7 +4,609.9       +6.2   +49.9
-=======  ======  =====  =============  =====  ============
+=======  ======  ======  =============  =====  ============
+mode     corner  setup   output setup   hold   output hold
+=======  ======  ======  =============  =====  ============
+func     SS      +35.6   +88.6          +23.5  +102.8
+func     TT      +173.6  +197.3         +14.5  +66.8
+func     FF      +231.4  +252.1         +7.6   +46.5
+shift    SS      +238.8  +4,320.4       +23.1  +108.7
+shift    TT      +434.8  +4,501.5       +12.8  +71.2
+shift    FF      +545.7  +4,609.9       +6.2   +49.9
+=======  ======  ======  =============  =====  ============
 
 Static drop at SS with 242 mW, both rails fed over their 47 M9 straps:
 VDD 7.26 mV (1.15%), VSS 7.33 mV (1.16%).
 
-The project's own checks on the same layout: skew 31.0 ps over 27,980
-flops, clock transition 73.5 ps at SS, SLVT share 13.26%
-(``make check-clock``); starting utilization 62.0%, placed 68.7%, no cell
-or low wire in the keep-out, every pin on its edge and every macro in its
-orientation (``make check-final``).
-
-The constraint audit started at about 1,100 s for both modes side by side, on
-one core each. It traces every port twice, before and after the
-exceptions are replayed, and bits that the constraints treat alike are
-traced together. In the functional mode the first pass took 66 minutes;
-in the shift mode, whose ports share one budget, 3,091 of 3,194 entries
-were traced in 60 minutes. The checks that follow it (sdc, constrained,
-exceptions, clocks, goals, record, levels, faults) had no verdict when
-this record was written.
+The project's own checks that ``make signoff`` runs after the command, on
+the same layout: routed slack and router violations against
+``signoff/pending`` (+30.1 ps setup, +23.7 ps hold at SS in the flow, no
+violation), the floorplan and scan check (starting utilization 62.0%,
+placed 68.7%, no cell or low wire in the keep-out, every pin on its edge
+and every macro in its orientation, 32 chains of 902 or 903 flops and one
+of 162), skew 31.0 ps over 27,980 flops, clock transition 73.5 ps at SS
+and SLVT share 13.26% (``make check-clock``), a scan shift through all 32
+chains of the routed netlist at 100 MHz (``SCAN SHIFT PASS``), and the
+four-state reset simulation on the RTL and the synthesized netlist
+(``RESET X PASS``). ``make signoff`` ended with status 0 after 10,529 s.

@@ -13,20 +13,19 @@ clock holds the refresh settings and error counters. One database serves all
 
 ![floorplan with placement density](runs/13-signoff.png)
 
-The picture shows the floorplan of the signed-off layout: the memories, the
-placement density of the cells (blue sparse to red dense), and the fuse
-keep-out in the south-east corner, with the routing and the power grid
-hidden.
+The picture shows the floorplan of the signed-off layout (run 13): the
+memories, the placement density of the cells (blue sparse to red dense),
+and the fuse keep-out in the south-east corner, with the routing and the
+power grid hidden.
 
-The block is **not yet signed off**. The whole sign-off command is running
-on the layout of commit `4f2a6b0` (run 13): every check outside the
-constraint audit has passed (lock, size, design, placement, structure,
-bench, grid, coverage, crossings, equiv, mutants, macros, lvs, rtl,
-gatesim, electrical, parasitics, slack, corners, power, ir, drc and
-routing), with nothing on the pending list. The checks that follow the
-audit (sdc, constrained, exceptions, clocks, goals, record, levels and
-faults) have no verdict yet; the audit traces every port twice in each
-mode on one core and takes hours (`runs/13-signoff.rst`).
+The block is **signed off**. One `make signoff` from a clean clone of
+commit `4f2a6b0` built the layout and ran the whole sign-off command, which
+ended with `SIGNOFF PASS llc_bank: 28 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults, record`, and the project's own checks
+after it passed (`runs/13-signoff.rst`). The sign-off command took 2 hours
+40 minutes, most of it in its audit of the constraints, and the whole
+target 2 hours 55 minutes. `signoff/pending` is empty. The B0 revision is
+not signed off (see Open).
 
 **RTL freeze** was declared at commit `a30c51a`, and the outline was fixed
 with it. The return-buffer change of commit `222c2c3`, which the workload's
@@ -52,17 +51,17 @@ with 5% OCV unless a corner is named.
 | max transition, clock nets at SS | <= 80 ps | 73.5 ps | `make check-clock`, run 13 |
 | SLVT share of cells | <= 28% | 13.26% | `make check-clock`, run 13 |
 | static IR drop per rail at SS | <= 2.5% | VDD 1.15% (7.26 mV), VSS 1.16% (7.33 mV) at 242 mW | sign-off, run 13 |
-| die area | <= 100,500 um² | 100,325 um² | sign-off, run 13 |
+| die area | <= 100,500 um² | 100,325 um² | sign-off goals, run 13 |
 | starting utilization | 62% within 1 point | 62.0% | `make check-final`, run 13 |
 | router violations, DRC deck, LVS | 0, pass, pass | 0, pass, pass | sign-off, run 13 |
-| lookups per cycle (workload) | >= 0.95 | 0.970 | bench, run 10 |
-| read lines per cycle | >= 0.475 | 0.475 | bench, run 10 |
-| write lines per cycle | >= 0.475 | 0.499 | bench, run 10 |
-| idle read command (cycles) | <= 6 | 6 | bench |
-| row-buffer first beat (cycles) | <= 7 | 7 | bench |
+| lookups per cycle (workload) | >= 0.95 | 0.970 | sign-off goals, run 13 |
+| read lines per cycle | >= 0.475 | 0.475 | sign-off goals, run 13 |
+| write lines per cycle | >= 0.475 | 0.499 | sign-off goals, run 13 |
+| idle read command (cycles) | <= 6 | 6 | sign-off goals, run 13 |
+| row-buffer first beat (cycles) | <= 7 | 7 | sign-off goals, run 13 |
 | cells, macros | at most 156,000 synthesized cells (the ceiling) | 109,073 synthesized cells (157,942 placed), 32 macros | sign-off size check, run 13 |
-| B0 instances touched | <= 3% | 0.26% (407 of 158,003) | `make eco-check` on run 13's layout |
-| B0 hold buffers | < 7% of cell area | 5.31% (1,257.9 um²) | `make eco-check` on run 13's layout |
+| B0 instances touched | <= 3% | 0.29% (465 of 158,003) | `make eco-check`, run 12 (run 7, on run 13's A0) |
+| B0 hold buffers | < 7% of cell area | 5.31% | `make eco-check`, run 12 (run 7, on run 13's A0) |
 
 The plan's first estimate of about 78,000 placed instances and 40 macros
 was made for 16 subarray groups. The bank is built with 8 (see *llc_bank
@@ -92,12 +91,9 @@ Closed:
   stacked east, a buffer on every switching port, the SRAM clock pins on
   the register tree through their own buffers, hold repair in both modes,
   a grid for the 2.5% drop limit, decap fill.
-- Every check of the sign-off command outside the constraint audit, on the
-  layout of `4f2a6b0`: setup and hold in both modes at SS, TT and FF,
-  slew, capacitance and a buffer at every switching port, static IR drop,
-  DRC deck and LVS on the whole GDS, routing, grid, macros, power,
-  equivalence and the RTL match, gate-level simulation, coverage,
-  mutants and crossings.
+- The whole sign-off of A0 on the layout of `4f2a6b0` (run 13): every check
+  of the command passes, the constraint audit's checks (sdc, constrained,
+  exceptions, clocks) included, and `runs/signoff.csv` holds its figures.
 - The project's own checks, each seen to fail on a bad input kept in
   `tests/cases/`: floorplan and scan targets (starting utilization,
   keep-out, pin sides, macro orientation, chains, routing layers), skew,
@@ -113,16 +109,15 @@ Closed:
 
 Open:
 
-- The whole sign-off run: the constraint audit and the checks after it
-  (sdc, constrained, exceptions, clocks, goals, record, levels, faults)
-  had not ended when this was written (`runs/13-signoff.rst`).
-- The B0 revision is not signed off. On run 13's layout the ECO stage
-  touches 0.26% of the cells and keeps hold buffers at 5.31% of the cell
-  area, with setup +6.6 ps at SS and hold met at FF with B0's 10 ps of
-  uncertainty in the flow's own reports, but 24 pins still read over B0's
-  100 ps transition limit at SS. B0's sign-off runs, its proof of
-  equivalence to the RTL (`make eco-equiv`) and release 1.0 have not been
-  run (`runs/12-b0-eco.rst`).
+- The B0 revision is not signed off. On run 13's A0 the ECO stage touches
+  0.29% of the cells, keeps hold buffers at 5.31% of the cell area and is
+  proved equal to the RTL (`make eco-equiv`). Sign-off of the previous ECO
+  run passed slack (10 ps hold uncertainty) and the frozen check, and
+  failed on 24 pins over B0's 100 ps transition limit; the current stage
+  leaves 8 in the flow's reading and has not been through sign-off
+  (`runs/12-b0-eco.rst`). A whole B0 run, B0's hand-off views and release
+  1.0 are not done. The A0 hand-off views were built and read back only on
+  a copy of the run 09 layout.
 - Weaknesses seen and not fixed: the return-buffer hand-over of a slot
   whose last beat the ring still holds is reached only twice by the
   committed bench, and was exercised by a scratch stress run only
