@@ -7,7 +7,9 @@ then running the sign-off command with every check. The first, on commit
 ``c4a430a``, was stopped once its non-audit checks had all given a verdict,
 because two of them failed. Their fixes went into commit ``4f2a6b0``, and
 the second run is on that commit (``SIGNOFF_JOBS=12``). The commits after
-it change no input of the layout.
+it change no input of the layout. The run did not have the machine to
+itself: a clean CI run (35 minutes), the B0 ECO runs of run 12 and one B0
+sign-off of slack, electrical and frozen ran beside it.
 
 .. image:: 13-signoff.png
 
@@ -25,6 +27,21 @@ router violations                      0               0
 routed setup, hold (flow, SS)          +22.4, +18.6    +30.1, +23.7
 signal wire length                     1,960,263 um    1,947,014 um
 =====================================  ==============  ==============
+
+Checks first run on a routed layout
+-----------------------------------
+
+Before the floorplan work, the checks that had never judged a routed
+layout and do not start the constraint audit were run on the layout of
+``0ff6408`` (``--only routing,macros,grid,power,ir,goals,record,levels,
+faults,placement,antenna -j 4``, in its own folder). Placement, grid,
+power, macros and routing passed (305 to 3,637 s on the old database). IR
+failed at 9.06% on VDD and 7.87% on VSS (``runs/11-outline.rst``). Goals
+gave an error on the bench figures, which an ``--only`` run without the
+bench does not measure, and failed on the die area (120,861 um²), which
+was pending then. Record failed on five figures that ``runs/signoff.csv``
+did not yet hold. Levels and faults had nothing to judge, and the kit has
+no antenna rules.
 
 Database
 --------
