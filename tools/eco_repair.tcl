@@ -13,3 +13,23 @@ set eco_route_mend finish_route
 # The installed router keeps a net under a length while it routes others, and the hold is dropped after the route.
 set eco_length_hold {set_net_routing -max_length}
 set eco_length_release {set_net_routing -reset}
+
+# INCREMENTAL ROUTE
+# The installed router's edit follower opens the session of each round and routes the changed nets with congestion
+# allowed before the session closes. It still moves some nets round the congested gcells, but fewer than the plain
+# incremental route (eco run 8 against run 7 in the run record).
+set eco_route_open follow_edits
+set eco_route_changed follow_edits
+
+# CLOSING REPAIR
+# The installed router's routed repair, with the ECO's sizing-only options, its hold margin and its slew margin. It
+# does not route late nets again on other layers, which would move wires that the ECO did not change.
+proc eco_close_repair {} {
+    repair_routed_timing -rounds 6 -more_rounds -skip_layers -hold_margin $::eco_hold_margin \
+        -repair_args $::eco_repair_options \
+        -hold_args [concat $::eco_repair_options $::eco_hold_options] \
+        -design_args [list -slew_margin $::eco_slew_margin] \
+        -extract_args [list -ext_model_file $::extraction_rules] \
+        -route_args [list -bottom_routing_layer $::bottom_layer -top_routing_layer $::top_layer]
+}
+set eco_routed_close eco_close_repair
