@@ -162,7 +162,7 @@ early: $(PNR_DIR)/place.def
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
 
-ci: signoff-ci queue-proof plru-proof reset-sim place slack check early finish route-slack scan-sim equiv
+ci: signoff-ci queue-proof plru-proof reset-sim place slack check early finish route-slack scan-sim equiv eco-check eco-equiv
 
 # The whole sign-off on the finished layout, then the project's own checks. Every step runs, and the target fails
 # if any of them failed.
@@ -232,6 +232,19 @@ $(ECO_DIR)/final.def: $(PNR_DIR)/final.odb eco/eco.tcl eco/report.tcl $(ECO_HOOK
 	FLOW_CORNER=slow $(call layout_stage,eco/report.tcl,$(ECO_DIR),,$(ECO_DIR)/report_slow.log)
 	FLOW_CORNER=fast $(call layout_stage,eco/report.tcl,$(ECO_DIR),,$(ECO_DIR)/report_fast.log)
 	@head -n 12 $(ECO_DIR)/b0_slow_timing.rpt $(ECO_DIR)/b0_fast_timing.rpt
+
+# The whole sign-off of B0 on its finished layout, then the ECO's own checks and B0's equivalence with A0's RTL. Every
+# step runs, and the target fails if any of them failed.
+.PHONY: signoff-b0
+SIGNOFF_B0_CONFIG := signoff/$(TOP)_b0.toml
+
+signoff-b0: $(ECO_DIR)/final.def
+	@failed=0; \
+	signoff run $(SIGNOFF_B0_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff_b0 || failed=1; \
+	for target in eco-check eco-equiv; do \
+		$(MAKE) --no-print-directory $$target || failed=1; \
+	done; \
+	test $$failed -eq 0
 
 # Instances touched and hold-buffer area, against A0's finished layout.
 eco-check: $(ECO_DIR)/final.def

@@ -27,7 +27,7 @@ lassign [split $signal_layers -] bottom_layer top_layer
 # sign-off did (+7.1 against +2.0 ps, run 09).
 set eco_hold_margin 6
 set eco_slew_margin 5                  ;# percent of the limit kept in hand for sign-off's extraction
-set eco_rounds 4
+set eco_rounds 6
 set eco_resize_tries 8                 ;# larger cells tried for one driver
 set eco_route_calls 6
 set eco_touch_limit 3.0                ;# percent of A0's instances
@@ -38,6 +38,9 @@ set eco_hold_options {}
 set eco_route_mend {}                  ;# a command that mends what the router leaves, where the router has one
 set eco_length_hold {}                 ;# a command that holds a net to a length through routing, where there is one
 set eco_length_release {}
+set eco_route_open {global_route -start_incremental}
+set eco_route_changed {}               ;# a command that routes the changed nets alone, congestion allowed, where there is one
+set eco_routed_close {}                ;# a command that repairs and routes on extracted wires until a round loses
 set eco_length_hold_from 70            ;# percent of the limit over which a net that keeps its wires is held
 set eco_length_growth 5                ;# percent of its length that a held net may grow
 source_hook eco
@@ -192,20 +195,26 @@ proc resize_for_slew {limit report} {
 proc nets_over_slew {limit file} {
     set_max_transition $limit [current_design]
     report_check_types -max_slew -violators > $file
+    nets_over_slew_file $file
+}
+
+proc nets_over_slew_file {file} {
     set in [open $file]
     set nets [dict create]
     foreach line [split [read $in] "\n"] {
+        # The database finds a pin by name far faster than the timer does, which counts at hundreds of thousands of
+        # pins near the limit.
         if {[regexp {^(\S+)\s.*VIOLATED} $line -> pin_name]} {
-            set pin [get_pins -quiet $pin_name]
-            if {$pin eq ""} {
-                set pin [get_ports -quiet $pin_name]
+            set term [$::block findITerm $pin_name]
+            if {$term eq "NULL"} {
+                set term [$::block findBTerm $pin_name]
             }
-            if {$pin eq ""} {
+            if {$term eq "NULL"} {
                 error "pin $pin_name of the slew report is not found"
             }
-            set net [get_nets -of_objects $pin]
-            if {![[sta::sta_to_db_net $net] isDoNotTouch]} {
-                dict set nets [get_full_name $net] 1
+            set net [$term getNet]
+            if {$net ne "NULL" && ![$net isDoNotTouch]} {
+                dict set nets [$net getName] 1
             }
         }
     }
@@ -326,7 +335,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     # second round of full setup repair (1,100 cells) left shorts at a memory's edge that four calls of the router did
     # not clear.
     set setup_options [expr {$round > 1 ? {-sequence vt_swap} : {}}]
-    global_route -start_incremental
+    {*}$eco_route_open
     set setup_slack [worst_slack max]
     if {$setup_slack < 0} {
         repair_timing -setup {*}$eco_repair_options {*}$setup_options
@@ -398,17 +407,29 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         with_test_ports_free {
             set near [nets_over_slew [expr {$b0_max_transition * $eco_length_hold_from / 100.0}] ${prefix}_near.rpt]
         }
+        # The nets go to the router in one call for each whole micron of length: one call a net took time that grew
+        # with the square of the nets held (20,000 nets in 56 s, against 28 ms in one call).
         set dbu [$block getDefUnits]
+        set by_length [dict create]
         foreach name $near {
-            set net [sta::sta_to_db_net [get_nets $name]]
+            set net [$block findNet $name]
             if {[dict exists $rerouted [$net getName]] || [$net getWire] eq "NULL"} {
                 continue
             }
             set length [expr {[[$net getWire] getLength] / double($dbu)}]
-            {*}$eco_length_hold [expr {$length * (1.0 + $eco_length_growth / 100.0) + 1.0}] [$net getName]
+            dict lappend by_length [expr {int(ceil($length * (1.0 + $eco_length_growth / 100.0) + 1.0))}] [$net getName]
             lappend held_nets [$net getName]
         }
+        dict for {length names} $by_length {
+            {*}$eco_length_hold $length $names
+        }
         puts "ECO route: [llength $held_nets] nets near the slew limit held to their length"
+    }
+    # The incremental route of the whole design reroutes nets that the ECO did not change round the gcells that its
+    # changes fill (GRT-0752), and those come out longer: in run 7, 397 such nets in round 1, some of them 40 um longer
+    # and over the limit. Where the router can route the changed nets alone with congestion allowed, it does so first.
+    if {$eco_route_changed ne ""} {
+        puts "ECO route of the changed nets: [{*}$eco_route_changed]"
     }
     global_route -end_incremental
 
@@ -471,6 +492,41 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     if {$hold_slack >= $eco_hold_margin && $setup_slack >= 0 && $left_now == 0} {
         break
     }
+}
+
+# CLOSING REPAIR
+# Each route of the rounds pushes a few nets that met the limit over it, most of them long nets in the north edge
+# band whose neighbours the router moved (run 7: 22, 21, 10 and 8 pins after rounds 1 to 4). Where nets are still
+# over the limit, the router's own routed repair takes them: it repairs on extracted wires with the ECO's options,
+# routes its changes, and takes back a round that loses. It runs with the test ports free and the tester load on the
+# outputs, as the rounds' slew repair does. Without such a repair the ECO ends with what the rounds left.
+with_test_ports_free {
+    set left_now [llength [nets_over_slew $b0_max_transition $build_dir/eco_close_start.rpt]]
+}
+if {$left_now > 0 && $eco_routed_close ne ""} {
+    set prefix $build_dir/eco_close
+    set close_start $left_now
+    set close_cells [cell_state]
+    with_test_ports_free {
+        set_load $tester_load [all_outputs]
+        set_max_transition $b0_max_transition [current_design]
+        {*}$eco_routed_close
+    }
+    detailed_route -check_only -output_drc ${prefix}_drc.rpt
+    extract_wires ${prefix}.spef
+    report_timing_summary ${prefix}_timing.rpt $hold_report_floor $b0_max_transition
+    with_test_ports_free {
+        set left_now [llength [nets_over_slew $b0_max_transition ${prefix}_slew_end.rpt]]
+    }
+    lassign [changed_cells $close_cells] changed counts
+    set out [open ${prefix}_changes.rpt w]
+    puts $out "nets over $b0_max_transition ps before: $close_start, after: $left_now"
+    puts $out "router violations: [count_violations ${prefix}_drc.rpt]"
+    dict for {kind count} $counts {
+        puts $out "cells $kind in the closing repair: $count"
+    }
+    close $out
+    puts [exec cat ${prefix}_changes.rpt]
 }
 
 # ROUTER VIOLATIONS AND OPENS
