@@ -253,6 +253,11 @@ eco-check: $(ECO_DIR)/final.def
 	python3 tests/check_eco_hold_area.py $(PNR_DIR)/final.def $(ECO_DIR)/final.def $(ECO_LEF) || failed=1; \
 	test $$failed -eq 0
 
+# Where the ECO changed cells, drawn over the outline and the memories.
+.PHONY: eco-picture
+eco-picture: $(ECO_DIR)/final.def flow/eco_picture.py tests/eco_layout.py
+	$(PYTHON_EXE) flow/eco_picture.py $(PNR_DIR)/final.def $(ECO_DIR)/final.def runs/$(TOP)_b0_eco.png $(ECO_LEF)
+
 # B0's netlist against A0's RTL and synthesized netlist.
 eco-equiv: $(ECO_DIR)/final.def
 	$(call equivalence,$(BUILD)/eco_equiv,$(SYNTH_DIR)/$(TOP).v,$(ECO_DIR)/final.odb,$(FUNC_SDC),$(RTL))
