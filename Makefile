@@ -241,7 +241,7 @@ SIGNOFF_B0_CONFIG := signoff/$(TOP)_b0.toml
 signoff-b0: $(ECO_DIR)/final.def
 	@failed=0; \
 	signoff run $(SIGNOFF_B0_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff_b0 || failed=1; \
-	for target in eco-check eco-equiv; do \
+	for target in eco-check eco-check-clock eco-equiv; do \
 		$(MAKE) --no-print-directory $$target || failed=1; \
 	done; \
 	test $$failed -eq 0
@@ -252,6 +252,12 @@ eco-check: $(ECO_DIR)/final.def
 	python3 tests/check_eco_touched.py $(PNR_DIR)/final.def $(ECO_DIR)/final.def $(ECO_LEF) || failed=1; \
 	python3 tests/check_eco_hold_area.py $(PNR_DIR)/final.def $(ECO_DIR)/final.def $(ECO_LEF) || failed=1; \
 	test $$failed -eq 0
+
+# Skew, clock transition and SLVT share of B0, under B0's functional constraints.
+.PHONY: eco-check-clock
+eco-check-clock: $(ECO_DIR)/final.def
+	CHECK_DEF=$(ECO_DIR)/final.def CHECK_SPEF=$(ECO_DIR)/final.spef CHECK_SDC=constraints/b0_func.sdc \
+		openroad -exit -no_init -no_splash tests/check_clock.tcl
 
 # Where the ECO changed cells, drawn over the outline and the memories.
 .PHONY: eco-picture
