@@ -309,20 +309,27 @@ estimates at SS and FF.
   it.
 
 The clock-tree arcs give the shortest and longest insertion delay from the
-clock pin, without derates. ``make handoff-a0`` on the run 09 layout read
-them back at zero input transition (rising edge):
+clock pin, without derates. ``make handoff`` in the release build of commit
+``2348c59`` (``runs/14-release.rst``) read them back at zero input
+transition (rising edge):
 
-=========  ==================  ==================  ==================
-clock      SS                  TT                  FF
-=========  ==================  ==================  ==================
-core_clk   257.7 to 359.6 ps   208.8 to 288.9 ps   184.0 to 252.1 ps
-ring_clk   169.1 to 180.9 ps   132.5 to 141.8 ps   113.1 to 120.7 ps
-=========  ==================  ==================  ==================
+=========  ========  ==================  ==================  ==================
+clock      revision  SS                  TT                  FF
+=========  ========  ==================  ==================  ==================
+core_clk   A0        266.0 to 342.7 ps   211.6 to 273.2 ps   182.9 to 237.4 ps
+core_clk   B0        266.0 to 342.3 ps   211.6 to 272.9 ps   182.9 to 237.2 ps
+ring_clk   A0        106.1 to 114.7 ps   82.7 to 89.9 ps     70.7 to 78.0 ps
+ring_clk   B0        106.0 to 114.6 ps   82.7 to 89.9 ps     70.7 to 78.0 ps
+=========  ========  ==================  ==================  ==================
 
-The port budgets count from the register nearest the mean arrival. In the
-same run that arrival was 332.7 ps for core_clk and 185.8 ps for ring_clk at
-SS, counted with the BUFx4 driving cell that the constraints put on the
-clock pin, which the models leave out.
+B0's tree is A0's (the frozen check holds its cells, places and sinks); the
+small differences come from the loads that the ECO resized next to it.
+
+The port budgets count from the register nearest the mean arrival,
+counted with the BUFx4 driving cell that the constraints put on the clock
+pin, which the models leave out. On the run 09 layout that arrival was
+332.7 ps for core_clk and 185.8 ps for ring_clk at SS; it was not read
+again on the released layout.
 
 We found the effect of derates and uncertainty by writing the SS model of
 the run 09 layout again without those lines: the setup checks moved, the
@@ -341,8 +348,9 @@ in fF, the units of the kit's Liberty, which must be read first.
 The netlist holds the tap cells, which have no Liberty view, so a timer
 links them as empty black boxes. The SPEF is one extraction with the kit's
 rules, used at every corner. A driver with no load has no wire and no SPEF
-entry: on the run 09 layout these are 1,217 drivers, the unused carry
-outputs of 1,209 full adders and four unused outputs of each pLRU memory.
+entry: on the released layout these are 468 drivers in both revisions
+(1,217 on the run 09 layout, most of them unused carry outputs of full
+adders, and four unused outputs of each pLRU memory).
 
 
 A0 and B0

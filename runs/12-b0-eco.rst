@@ -385,3 +385,165 @@ tree cell or mesh shape moved. Slack passes in both modes at every corner
 with B0's 10 ps of hold uncertainty (+33.7 ps setup, +2.3 ps hold). The
 24 pins over 100 ps at SS are the flow's 24. Run 7's database, with 8
 pins left in the flow's reading, has not been through sign-off.
+
+Runs 8 to 13: what moves the nets
+---------------------------------
+
+All six start from the same copy of run 13's A0 database and are identical
+to run 7 up to the first route. Each was stopped once its trend was clear;
+none went through the finishing stage. Pins over 100 ps at SS after each
+round, on the ECO's own extraction:
+
+===  ===============================================  ==================  ============
+run  change against run 7                             pins after rounds   touched
+===  ===============================================  ==================  ============
+7    (as committed before)                            22, 21, 10, 8       0.29%
+8    length hold from 40% of the limit (70,000 nets)  25, 37              0.28%
+10   8, and no layer adjustment in the ECO's routes   26, 17, (shorts)    0.28%
+11   slew target 85 ps (15% margin), hold from 70%    29, 13, 12, 11, 15  1.55%
+12   the router's edit follower for each route         16, 13, 11, 4       0.30%
+13   12 with the 85 ps target                          35, 7               1.54%
+===  ===============================================  ==================  ============
+
+- Run 8 first spent 15 minutes in its first round. Held one call a net,
+  the router's length limit took time that grew with the square of the
+  nets held: 1,000 nets in 56 ms, 20,000 in 56 s, and 20,000 in one call
+  in 28 ms. The stage now reads the slew reports through the database and
+  holds the nets in one call for each whole micron of length. Holding
+  70,000 nets instead of 16,000 did not help. Run 9 held every net that
+  kept its wires and was stopped in its first round for the same slowness.
+- Run 10 took the flow's layer adjustments out of the ECO's routes, since
+  the incremental route of run 7 read 249 gcell edges over the adjusted
+  capacity, all with free tracks, and rerouted 397 unchanged nets round
+  them. It still read overflow on 32 to 57 edges, and its third detailed
+  route stalled with over a hundred shorts on M6. Stopped.
+- Run 11 repaired every net over 85 ps. It touched five times the cells,
+  and each route then moved more nets: the rounds went down to 11 pins and
+  up again to 15.
+- Run 12 opens each round's routing with the router's edit follower, which
+  routes the changed nets with congestion allowed before the session
+  closes. It still reroutes some nets round the congestion (60 nets in
+  round 2), but fewer unchanged nets grew, and the rounds went down to 4
+  pins.
+
+In run 12's violators (round 4 of run 11 gave the same picture) every net
+had grown in its last route by 30 to 60% (``net178795`` 63.9 to 100.8 um,
+``net208859`` 84.9 to 117.2 um), all in the north edge band between
+x = 112 and 230 um, driven by a BUFx3 or INVx3 into a port buffer or a
+group write register. Each round mends the nets over the target and its
+route throws a few neighbours over the limit.
+
+Closing repair
+~~~~~~~~~~~~~~
+
+The router's routed repair is made for that last step: each of its rounds
+repairs on its own extraction, routes the changes, places new repeaters
+where their wires went, and takes back a round that loses. A trial on run
+12's round 2 database (8 nets over 100 ps), with the ECO's sizing-only
+options, the 6 ps hold margin, the 5% slew margin, no rerouting on other
+layers, the test ports free and the tester load on the outputs, in two
+rounds:
+
+.. code-block:: text
+
+   Round 1 kept: setup slack 15.747, total 0.000, hold slack 6.131, pins at or over limits 8.
+   Round 2 kept: setup slack 15.747, total 0.000, hold slack 6.131, pins at or over limits 5.
+   nets over 100 ps before: 8, after: 2
+   router violations: 0
+   cells touched in the closing repair: 130 (36 added, 31 resized, 63 moved)
+
+``eco/eco.tcl`` now ends with this repair, up to six rounds and the extra
+rounds of the router's ``-more_rounds``, whenever the rounds leave a net over
+100 ps, and keeps the edit follower of run 12 for the rounds' routes. Both
+are named in ``tools/eco_repair.tcl``; without them the stage routes as in
+run 7 and ends with what the rounds leave.
+
+Run 14: the committed stage
+---------------------------
+
+``make eco`` at commit ``2348c59`` on a copy of run 13's A0 (7 threads),
+and again inside the release build of the same commit (8 threads,
+``runs/14-release.rst``). Both gave the same rounds and the same closing
+repair. Pins over 100 ps at SS after each round, on the ECO's
+extraction:
+
+=====  ============  ===============  =========================
+round  pins after    setup at SS      touched since A0
+=====  ============  ===============  =========================
+1      16            +15.8 ps         394
+2      13            +15.8 ps         427
+3      11            +15.8 ps         448
+4      4             +15.8 ps         477
+5      29            +15.8 ps         493
+6      14            +15.8 ps         522
+close  0             +3.6 ps          844
+=====  ============  ===============  =========================
+
+The closing repair took the 6 nets left after round 6 to none in four of
+its rounds (17, 4, 3 and 0 pins at or over the limits on its own
+extraction) and touched 384 cells (93 added, 56 resized, 235 moved by its
+placement), with no router violation. It cost 12 ps of setup at SS in the
+flow's reading.
+
+Rounds 5 and 6 undid the progress of round 4 (4 pins, then 29 and 14).
+Ending the rounds after round 4 and closing from there was not tried.
+
+Finished B0 under B0's constraints, one corner a session
+(``eco/report.tcl``):
+
+==================================  ===============  ===============
+figure (flow)                       SS               FF
+==================================  ===============  ===============
+setup WNS                           +3.6 ps          +224.5 ps
+hold WNS (10 ps uncertainty)        +20.7 ps         +6.1 ps
+pins over 100 ps                    0                0
+router violations                   0
+==================================  ===============  ===============
+
+``make eco-check``:
+
+.. code-block:: text
+
+   added 160, removed 0, resized or Vt-swapped 427, moved 257
+   touched: 844, 0.53% of A0's cells (limit 3%)
+   macros changed: 0
+   ECO TOUCHED PASS
+   A0: hold buffers 15795, 1257.8 um2 of 23685.6 um2 cell area, 5.31%
+   B0: hold buffers 15798, 1258.0 um2 of 23701.8 um2 cell area, 5.31%
+   B0 hold-buffer share 5.31% (limit under 7%)
+   ECO HOLD AREA PASS
+
+The SLVT share is 13.30%. The sign-off of this database is in
+``runs/14-release.rst``.
+
+Run 15: a 10% slew margin
+-------------------------
+
+The release's B0 (run 14's database) failed sign-off's transition check on
+one pin, ``rebuffer198677/A``, at 100.9 ps at SS in both modes, where the
+flow had read 94.4 ps in every round (``runs/14-release.rst``). Sign-off
+and the flow disagree by up to 7% on a pin (run 6: ``load_slew230611/A``
+136.5 ps in the flow, 139.4 in sign-off; ``output171855/A`` 136.6 and
+129.4), so run 15 kept 10% of the limit in hand (a 90 ps target in the
+rounds and a 10% margin in the closing repair), on the same copy of run
+13's A0 at 4 threads. Pins over 100 ps and setup at SS from each round's
+timing report:
+
+=====  ============  ===============
+round  pins after    setup at SS
+=====  ============  ===============
+1      22            -17.3 ps
+2      2             -32.3 ps
+3      2             +14.5 ps
+4      18            +12.1 ps
+5      16            +14.5 ps
+6      13            -49.3 ps
+close  12 (8 nets)   +5.6 ps
+=====  ============  ===============
+
+Its first round repaired 3,111 pins over 90 ps, against 1,969 over 95,
+and the later rounds threw more nets over the limit than run 14's. The
+closing repair mended nothing in two rounds (15, then 14 pins at or over
+its own limits) and touched 637 cells; the stage touched 0.95% of A0's
+cells in all. It ended with 8 nets over 100 ps in the flow's reading,
+against none in run 14, so it was not kept, and the stage stays at 5%.
