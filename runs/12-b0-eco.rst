@@ -547,3 +547,39 @@ closing repair mended nothing in two rounds (15, then 14 pins at or over
 its own limits) and touched 637 cells; the stage touched 0.95% of A0's
 cells in all. It ended with 8 nets over 100 ps in the flow's reading,
 against none in run 14, so it was not kept, and the stage stays at 5%.
+
+Run 16: the wider margin in the closing repair alone
+----------------------------------------------------
+
+Run 16 keeps run 14's rounds (5%, the same six rounds to the byte) and
+gives only the closing repair a 10% margin: it starts when a net reads over
+90 ps and repairs to 90 ps. The change, on top of commit ``9a638cd``, is
+not committed:
+
+.. code-block:: text
+
+   eco/eco.tcl:           set eco_close_margin 10
+                          the closing repair starts on nets over 100 * (1 - eco_close_margin / 100) ps
+   tools/eco_repair.tcl:  -design_args [list -slew_margin $::eco_close_margin]
+
+On a copy of run 13's A0 at 6 threads, the closing repair took 431 nets
+over 90 ps to none over 90 in five of its rounds (9, 4, 3 and 0 pins at
+or over its limits in the rounds it kept), touched 1,405 cells and left no
+router violation. The flow then read setup +7.7 ps at SS, hold +6.1 ps at
+FF and no pin over 100 ps at SS or FF; ``make eco-check`` gave 1,791 cells
+touched (1.13%, ``ECO TOUCHED PASS``) and hold buffers at 5.30% of the cell
+area (``ECO HOLD AREA PASS``).
+
+``signoff run signoff/llc_bank_b0.toml -D build=<run 16> --only
+electrical,slack,frozen -j 2``, in its own folder, beside the release runs::
+
+   PASS  frozen       10 of 10 items passed, 398 s
+   PASS  electrical   13 of 13 items passed, 1764 s
+   PASS  slack        36 of 36 items passed, 1768 s
+   figures: period_ns=0.847 setup_slack_ns=0.022305 hold_slack_ns=0.002276
+   SIGNOFF PARTIAL llc_bank_b0 (not signed off): 3 passed
+
+``rebuffer198677/A``, the release's one pin over the limit, was read at
+94.4 ps by the flow, inside the 90 to 100 ps band that this repair takes.
+Run 16 had no whole sign-off run, no equivalence proof and no hand-off
+views; it is the candidate for B0's next whole run.

@@ -40,6 +40,11 @@ run  GROUPS      stage       WNS (ps)   TNS (ps)     hold (ps)   overflow  DRC  
 12   8           B0 ECO      +6.6       0            +6.1 (FF)   --        0      158,046    12-b0-eco.rst (on the 13 layout)
 13   8           routed      +30.1      0            +23.7       20        0      157,942    13-signoff.rst (run 2, flow)
 13   8           sign-off    +35.6      0            +6.2 (FF)   --        0      157,942    13-signoff.rst (run 2)
+12   8           B0 ECO      +15.8      0            +6.1 (FF)   --        0      not read   12-b0-eco.rst (run 12, round 4, stopped)
+12   8           B0 ECO      +3.6       0            +6.1 (FF)   --        0      158,102    12-b0-eco.rst (run 14, closing repair)
+12   8           B0 ECO      +5.6       0            +6.1 (FF)   --        0      not read   12-b0-eco.rst (run 15, 10% margin)
+14   8           sign-off    +35.6      0            +6.2 (FF)   --        0      157,942    14-release.rst (A0)
+14   8           B0 sign-off +19.3      0            +2.3 (FF)   --        0      158,102    14-release.rst (B0)
 ===  ==========  ==========  =========  ===========  ==========  ========  =====  =========  ===================================================
 
 Scratch runs of the same scripts, which decided the channel width, the
