@@ -426,7 +426,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         puts "ECO route: [llength $held_nets] nets near the slew limit held to their length"
     }
     # The incremental route of the whole design reroutes nets that the ECO did not change round the gcells that its
-    # changes fill (GRT-0752), and those come out longer: in run 7, 397 such nets in round 1, some of them 40 um longer
+    # changes fill, and those come out longer: in run 7, 397 such nets in round 1, some of them 40 um longer
     # and over the limit. Where the router can route the changed nets alone with congestion allowed, it does so first.
     if {$eco_route_changed ne ""} {
         puts "ECO route of the changed nets: [{*}$eco_route_changed]"

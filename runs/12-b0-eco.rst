@@ -54,7 +54,7 @@ the estimated wires of the changed nets read -176.4 ps (at
 ``grp_wr_beat[562]``), and its repair resized 194 cells for nothing, since
 that miss came from the estimates. The detailed route left 77 violations
 after 12 minutes, shorts among them, and extraction refused the layout
-(RCX-0577, 86 faults). The run failed.
+(86 faults). The run failed.
 
 Run 2 stepped all drivers up together in four passes, at 95 ps. It needed
 more cells than run 1 (2,561 resized, then 1,005 resized and 1,267
@@ -442,18 +442,18 @@ where their wires went, and takes back a round that loses. A trial on run
 12's round 2 database (8 nets over 100 ps), with the ECO's sizing-only
 options, the 6 ps hold margin, the 5% slew margin, no rerouting on other
 layers, the test ports free and the tester load on the outputs, in two
-rounds:
+rounds. The repair kept both rounds, at setup +15.7 ps and hold +6.1 ps
+on its own reading, with 8 and then 5 pins at or over the limits; the
+stage's own report then read:
 
 .. code-block:: text
 
-   Round 1 kept: setup slack 15.747, total 0.000, hold slack 6.131, pins at or over limits 8.
-   Round 2 kept: setup slack 15.747, total 0.000, hold slack 6.131, pins at or over limits 5.
    nets over 100 ps before: 8, after: 2
    router violations: 0
    cells touched in the closing repair: 130 (36 added, 31 resized, 63 moved)
 
 ``eco/eco.tcl`` now ends with this repair, up to six rounds and the extra
-rounds of the router's ``-more_rounds``, whenever the rounds leave a net over
+rounds that the router adds for nets near the limit, whenever the rounds leave a net over
 100 ps, and keeps the edit follower of run 12 for the rounds' routes. Both
 are named in ``tools/eco_repair.tcl``; without them the stage routes as in
 run 7 and ends with what the rounds leave.

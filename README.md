@@ -39,7 +39,7 @@ Both whole runs ran side by side from one clean clone of `2348c59`
 (`runs/14-release.rst`). The commits after `2348c59` change documents, the
 run records, `signoff/pending` and two make targets (`eco-picture`, and
 `eco-check-clock`, which `make signoff-b0` now also runs), and no input of
-either layout.
+either layout but one comment in `eco/eco.tcl`.
 
 **RTL freeze** was declared at commit `a30c51a`, and the outline was fixed
 with it. The return-buffer change of commit `222c2c3`, which the workload's
@@ -71,7 +71,7 @@ comes from the project's own checks on the same layout. Timing is at SS
 | die area | <= 100,500 um² | 100,325 um² | <= 100,500 um² | 100,325 um² (A0's outline, frozen) | sign-off goals |
 | starting utilization | 62% within 1 point | 62.0% | -- | A0's placement | `make check-final` |
 | router violations, DRC deck, LVS | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | sign-off |
-| equivalence with the RTL | proved | pass | proved | pass (sign-off, and `make eco-equiv` in CI) | sign-off, eqcheck |
+| equivalence with the RTL | proved | pass | proved | pass (sign-off, and `make eco-equiv` in CI) | sign-off; equivalence in make |
 | frozen against A0 | -- | -- | ports, logic, tree, pins, outline, M8/M9 mesh | pass | sign-off |
 | instances touched by the ECO | -- | -- | <= 3% | 0.53% (844 of 158,003) | `make eco-check` |
 | hold buffers, share of cell area | -- | 5.31% | < 7% | 5.31% | `make eco-check` |
