@@ -560,7 +560,7 @@ not committed:
 
    eco/eco.tcl:           set eco_close_margin 10
                           the closing repair starts on nets over 100 * (1 - eco_close_margin / 100) ps
-   tools/eco_repair.tcl:  -design_args [list -slew_margin $::eco_close_margin]
+   tools/eco_repair.tcl:  the closing repair's slew margin takes eco_close_margin in place of eco_slew_margin
 
 On a copy of run 13's A0 at 6 threads, the closing repair took 431 nets
 over 90 ps to none over 90 in five of its rounds (9, 4, 3 and 0 pins at
