@@ -188,7 +188,9 @@ The commits after it do not change what `make ci` runs.
 `signoff/llc_bank_b0.toml`, then `eco-check` and `eco-equiv`. Each fails if
 any of its steps fails, and both run outside CI. A whole run takes about
 three hours on this machine, most of it in the sign-off command's audit of
-the constraints; two side by side need about 40 GB of memory.
+the constraints. Two side by side overran the machine's 47 GB of memory
+once (the kernel stopped the first A0 start); with 32 GB of swap added they
+both finished.
 
 Other targets: `make bench` (the twelve runs in Verilator),
 `make queue-proof`, `make plru-proof`, `make model` (the Murphi models;
