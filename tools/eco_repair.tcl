@@ -28,7 +28,7 @@ proc eco_close_repair {} {
     repair_routed_timing -rounds 6 -more_rounds -skip_layers -hold_margin $::eco_hold_margin \
         -repair_args $::eco_repair_options \
         -hold_args [concat $::eco_repair_options $::eco_hold_options] \
-        -design_args [list -slew_margin $::eco_slew_margin] \
+        -design_args [list -slew_margin $::eco_close_margin] \
         -extract_args [list -ext_model_file $::extraction_rules] \
         -route_args [list -bottom_routing_layer $::bottom_layer -top_routing_layer $::top_layer]
 }
