@@ -27,6 +27,7 @@ lassign [split $signal_layers -] bottom_layer top_layer
 # sign-off did (+7.1 against +2.0 ps, run 09).
 set eco_hold_margin 6
 set eco_slew_margin 5                  ;# percent of the limit kept in hand for sign-off's extraction
+set eco_close_margin 10                ;# percent kept in hand by the closing repair (run 16: sign-off read 94.4 ps as 100.9)
 set eco_rounds 6
 set eco_resize_tries 8                 ;# larger cells tried for one driver
 set eco_route_calls 6
@@ -500,8 +501,11 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 # over the limit, the router's own routed repair takes them: it repairs on extracted wires with the ECO's options,
 # routes its changes, and takes back a round that loses. It runs with the test ports free and the tester load on the
 # outputs, as the rounds' slew repair does. Without such a repair the ECO ends with what the rounds left.
+# The closing repair keeps eco_close_margin in hand: sign-off's extraction read a pin that the flow put at 94.4 ps at
+# 100.9 ps (release 1.0), so nets over 90 ps are taken, not only those over the limit.
+set close_target [expr {$b0_max_transition * (1.0 - $eco_close_margin / 100.0)}]
 with_test_ports_free {
-    set left_now [llength [nets_over_slew $b0_max_transition $build_dir/eco_close_start.rpt]]
+    set left_now [llength [nets_over_slew $close_target $build_dir/eco_close_start.rpt]]
 }
 if {$left_now > 0 && $eco_routed_close ne ""} {
     set prefix $build_dir/eco_close
@@ -516,11 +520,13 @@ if {$left_now > 0 && $eco_routed_close ne ""} {
     extract_wires ${prefix}.spef
     report_timing_summary ${prefix}_timing.rpt $hold_report_floor $b0_max_transition
     with_test_ports_free {
+        set close_left [llength [nets_over_slew $close_target ${prefix}_close_end.rpt]]
         set left_now [llength [nets_over_slew $b0_max_transition ${prefix}_slew_end.rpt]]
     }
     lassign [changed_cells $close_cells] changed counts
     set out [open ${prefix}_changes.rpt w]
-    puts $out "nets over $b0_max_transition ps before: $close_start, after: $left_now"
+    puts $out [format "nets over %.1f ps before: %d, after: %d; over %s ps after: %d" \
+        $close_target $close_start $close_left $b0_max_transition $left_now]
     puts $out "router violations: [count_violations ${prefix}_drc.rpt]"
     dict for {kind count} $counts {
         puts $out "cells $kind in the closing repair: $count"
