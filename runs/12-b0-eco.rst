@@ -583,3 +583,30 @@ electrical,slack,frozen -j 2``, in its own folder, beside the release runs::
 94.4 ps by the flow, inside the 90 to 100 ps band that this repair takes.
 Run 16 had no whole sign-off run, no equivalence proof and no hand-off
 views; it is the candidate for B0's next whole run.
+
+Run 16 committed (commit ``009d9c5``)
+------------------------------------
+
+The change of run 16 was committed in ``7a856b2`` (the repair hook) and
+``009d9c5`` (``eco/eco.tcl``), with one addition: the closing repair's
+report now counts the nets over its 90 ps target after the last routing,
+in ``eco_close_close_end.rpt``. ``make eco`` of ``009d9c5`` at 8 threads
+ran three times on A0 databases rebuilt from an empty build, in a clean
+clone for the release, in a clean clone for CI, and once before on a
+machine that was replaced before its sign-off ended. All three wrote the
+same B0 (``cmp`` of the final DEF of the first two; the cell counts and
+the report lines of all three):
+
+.. code-block:: text
+
+   nets over 90.0 ps before: 431, after: 19; over 100 ps after: 0
+   router violations: 0
+   cells touched in the closing repair: 1405
+
+The 19 nets read between 90.0 and 92.0 ps after the closing repair's last
+routing; the repair's own count reached 3 at its target in its last pass.
+The rounds before it touched 522 cells (0.33% of A0's 158,003); the whole
+ECO touched 1,791 (1.13%): 478 added, 663 resized or Vt-swapped, 650
+moved. The flow then read setup +7.7 ps at SS and hold +6.1 ps at FF
+(+20.7 at SS), no pin over 100 ps at SS or FF, hold cells 1,258.2 um² of
+23,724.8 um² (5.30%). Its whole sign-off run is in ``15-release.rst``.

@@ -45,6 +45,9 @@ run  GROUPS      stage       WNS (ps)   TNS (ps)     hold (ps)   overflow  DRC  
 12   8           B0 ECO      +5.6       0            +6.1 (FF)   --        0      not read   12-b0-eco.rst (run 15, 10% margin)
 14   8           sign-off    +35.6      0            +6.2 (FF)   --        0      157,942    14-release.rst (A0)
 14   8           B0 sign-off +19.3      0            +2.3 (FF)   --        0      158,102    14-release.rst (B0)
+12   8           B0 ECO      +7.7       0            +6.1 (FF)   --        0      158,420    12-b0-eco.rst (run 16, committed in 009d9c5)
+15   8           sign-off    +35.6      0            +6.2 (FF)   --        0      157,942    15-release.rst (A0)
+15   8           B0 sign-off +22.3      0            +2.3 (FF)   --        0      158,420    15-release.rst (B0)
 ===  ==========  ==========  =========  ===========  ==========  ========  =====  =========  ===================================================
 
 Scratch runs of the same scripts, which decided the channel width, the

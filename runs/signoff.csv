@@ -36,7 +36,7 @@ llc_bank_b0,bench_subbank_lookups_per_cycle,0.692
 llc_bank_b0,bench_workload_end_ns,4512.4
 llc_bank_b0,bench_workload_start_ns,2394.9
 llc_bank_b0,bench_write_lines_per_cycle,0.499
-llc_bank_b0,cell_area_um2,23701.8
+llc_bank_b0,cell_area_um2,23724.8
 llc_bank_b0,core_area_um2,98804.2
 llc_bank_b0,die_area_um2,100325
 llc_bank_b0,excepted_endpoints,457
@@ -44,8 +44,8 @@ llc_bank_b0,exceptions,15
 llc_bank_b0,hold_slack_ns,0.002276
 llc_bank_b0,max_delays_ns,6.694
 llc_bank_b0,period_ns,0.847
-llc_bank_b0,power_mw,242.506
-llc_bank_b0,setup_slack_ns,0.019289
+llc_bank_b0,power_mw,242.551
+llc_bank_b0,setup_slack_ns,0.022305
 llc_bank_b0,synth_cells,109041
 llc_bank_b0,timed_endpoints,127899
-llc_bank_b0,wire_length_um,1.94656e+06
+llc_bank_b0,wire_length_um,1.94757e+06
