@@ -310,8 +310,8 @@ estimates at SS and FF.
 
 The clock-tree arcs give the shortest and longest insertion delay from the
 clock pin, without derates. ``make handoff`` in the release build of commit
-``2348c59`` (``runs/14-release.rst``) read them back at zero input
-transition (rising edge):
+``3eb61fa`` (release 1.1, ``runs/15-release.rst``) read them back at zero
+input transition (rising edge):
 
 =========  ========  ==================  ==================  ==================
 clock      revision  SS                  TT                  FF
@@ -324,6 +324,9 @@ ring_clk   B0        106.0 to 114.6 ps   82.7 to 89.9 ps     70.7 to 78.0 ps
 
 B0's tree is A0's (the frozen check holds its cells, places and sinks); the
 small differences come from the loads that the ECO resized next to it.
+Release 1.0's build (commit ``2348c59``) read the same figures to 0.1 ps
+for both revisions, although release 1.1's ECO changes 1,791 cells where
+release 1.0's changed 844.
 
 The port budgets count from the register nearest the mean arrival,
 counted with the BUFx4 driving cell that the constraints put on the clock

@@ -18,28 +18,31 @@ layout as the release): the memories, the placement density of the cells
 (blue sparse to red dense), and the fuse keep-out in the south-east corner,
 with the routing and the power grid hidden.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit `2348c59` (tag `v1.0`). Two revisions are delivered
+Release 1.1 is commit `3eb61fa` (tag `v1.1`). Two revisions are delivered
 from it, both built by `make` from committed files:
 
 - **A0** is the routed layout of the flow. It is **signed off**: its whole
   run ended with `SIGNOFF PASS llc_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, and the project's own checks after it passed.
 - **B0** is an ECO on A0's routed database for the B0 stepping's aging
   margins (10 ps hold uncertainty, 100 ps signal transition), made by
-  `make eco`. It is **not signed off**: its whole run ended with
-  `SIGNOFF FAIL llc_bank_b0 (not signed off): 28 passed; failed: electrical; not applicable: antenna, rebuilt, levels, faults, record`. The one miss is a single pin over the transition limit,
-  `rebuffer198677/A` at 100.9 ps against 100 ps at SS in both modes, which
-  the ECO's own timing read at 94.4 ps. It stands in `signoff/pending`. Every
-  other check passed, slack with B0's 10 ps hold uncertainty, the frozen
-  check against A0 and the constraint audit among them. B0 ships from this
-  database with that one pin open.
+  `make eco`. It is **signed off**: its whole run ended with
+  `SIGNOFF PASS llc_bank_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`, and the project's own checks after it (`eco-check`,
+  `eco-check-clock`, `eco-equiv`) passed.
 
-Both whole runs ran side by side from one clean clone of `2348c59`
-(`runs/14-release.rst`). The commits after `2348c59` change documents, the
-run records, `signoff/pending` and two make targets (`eco-picture`, and
-`eco-check-clock`, which `make signoff-b0` now also runs), and no input of
-either layout but one comment in `eco/eco.tcl`.
+Both whole runs ran side by side in one clean clone, on the databases
+that `make` built there from an empty `build/` at `009d9c5`, which differs
+from `3eb61fa` only in `signoff/pending` (`runs/15-release.rst`, with a
+picture of where B0 differs from A0). `signoff/pending` is
+empty. The commits after `3eb61fa` change documents and run records only.
+
+Release 1.0 (commit `2348c59`, tag `v1.0`) delivered the same A0 layout,
+signed off, and a B0 whose whole run failed on one pin at 100.9 ps against
+the 100 ps limit (`runs/14-release.rst`). Release 1.1's B0 comes from the
+ECO's closing repair with 10% of the limit in hand (run 16 of
+`runs/12-b0-eco.rst`); it touches 1,791 of A0's cells where release 1.0's
+touched 844.
 
 **RTL freeze** was declared at commit `a30c51a`, and the outline was fixed
 with it. The return-buffer change of commit `222c2c3`, which the workload's
@@ -51,36 +54,36 @@ power grid.
 
 ## Targets and results
 
-A0 and B0 side by side against their limits. A0's figures come from the
-whole sign-off run of commit `2348c59` (run 14), which read the same layout
-as run 13 (commit `4f2a6b0`), B0's from the whole run of the same commit;
-B0's clock figures come from `make eco-check-clock` on the release's B0
-database. Where the sign-off command does not measure a figure it
-comes from the project's own checks on the same layout. Timing is at SS
+A0 and B0 side by side against their limits, from the whole sign-off runs
+of commit `3eb61fa` (run 15, release 1.1). A0's layout is the one that runs
+13 (commit `4f2a6b0`) and 14 (`2348c59`) signed off, and every A0 figure
+below equals theirs. Where the sign-off command does not measure a figure
+it comes from the project's own checks on the same layout, run by `make
+signoff` and `make signoff-b0`. Timing is at SS
 (0.63 V, 100 C) with 5% OCV unless a corner is named.
 
-| target | A0 limit | A0: run 14, `2348c59` | B0 limit | B0: run 14, `2348c59` | source |
+| target | A0 limit | A0: run 15, `3eb61fa` | B0 limit | B0: run 15, `3eb61fa` | source |
 |---|---|---|---|---|---|
-| setup slack at 1.18 GHz, 25 ps uncertainty | >= 0 | +35.6 ps at SS, +173.6 at TT, +231.4 at FF (func); outputs +88.6 at SS; shift +238.8 at SS | >= 0 | +19.3 ps at SS, +172.3 at TT, +231.2 at FF (func); outputs +55.9 at SS; shift +238.2 at SS | sign-off |
-| hold slack | >= 0 with 6 ps uncertainty | +23.5 ps at SS, +14.5 at TT, +7.6 at FF (func); +6.2 at FF (shift) | >= 0 with 10 ps uncertainty | +20.5 ps at SS, +10.9 at TT, +3.2 at FF (func); +2.3 at FF (shift) | sign-off |
-| max transition, signal nets | <= 150 ps | none over, both modes, SS, TT and FF | <= 100 ps | **one pin over at SS in both modes: `rebuffer198677/A` 100.9 ps**; none at TT and FF | sign-off |
-| max transition, clock nets at SS | <= 80 ps | 73.5 ps | <= 80 ps | 73.5 ps | `make check-clock`; `make eco-check-clock` (`df1122a`) |
+| setup slack at 1.18 GHz, 25 ps uncertainty | >= 0 | +35.6 ps at SS, +173.6 at TT, +231.4 at FF (func); outputs +88.6 at SS; shift +238.8 at SS | >= 0 | +22.3 ps at SS, +173.1 at TT, +231.6 at FF (func); outputs +55.2 at SS; shift +238.3 at SS | sign-off |
+| hold slack | >= 0 with 6 ps uncertainty | +23.5 ps at SS, +14.5 at TT, +7.6 at FF (func); +6.2 at FF (shift) | >= 0 with 10 ps uncertainty | +20.5 ps at SS, +10.9 at TT, +3.7 at FF (func); +2.3 at FF (shift) | sign-off |
+| max transition, signal nets | <= 150 ps | none over, both modes, SS, TT and FF | <= 100 ps | none over, both modes, SS, TT and FF (worst 94.2 ps at SS) | sign-off |
+| max transition, clock nets at SS | <= 80 ps | 73.5 ps | <= 80 ps | 73.7 ps | `make check-clock`; `make eco-check-clock` |
 | skew within core_clk | <= 60 ps | 31.0 ps | <= 60 ps | 30.6 ps | as above |
-| SLVT share of cells | <= 28% | 13.26% | <= 28% | 13.30% | as above |
-| static IR drop per rail at SS | <= 2.5% | VDD 1.15% (7.26 mV), VSS 1.16% (7.33 mV) at 242 mW | <= 2.5% | VDD 1.15% (7.26 mV), VSS 1.17% (7.35 mV) at 243 mW | sign-off |
+| SLVT share of cells | <= 28% | 13.26% | <= 28% | 13.36% | as above |
+| static IR drop per rail at SS | <= 2.5% | VDD 1.15% (7.26 mV), VSS 1.16% (7.33 mV) at 242 mW | <= 2.5% | VDD 1.15% (7.26 mV), VSS 1.16% (7.32 mV) at 243 mW | sign-off |
 | die area | <= 100,500 um² | 100,325 um² | <= 100,500 um² | 100,325 um² (A0's outline, frozen) | sign-off goals |
 | starting utilization | 62% within 1 point | 62.0% | -- | A0's placement | `make check-final` |
 | router violations, DRC deck, LVS | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | sign-off |
 | equivalence with the RTL | proved | pass | proved | pass (sign-off, and `make eco-equiv` in CI) | sign-off; equivalence in make |
 | frozen against A0 | -- | -- | ports, logic, tree, pins, outline, M8/M9 mesh | pass | sign-off |
-| instances touched by the ECO | -- | -- | <= 3% | 0.53% (844 of 158,003) | `make eco-check` |
-| hold buffers, share of cell area | -- | 5.31% | < 7% | 5.31% | `make eco-check` |
+| instances touched by the ECO | -- | -- | <= 3% | 1.13% (1,791 of 158,003) | `make eco-check` |
+| hold buffers, share of cell area | -- | 5.31% | < 7% | 5.30% | `make eco-check` |
 | lookups per cycle (workload) | >= 0.95 | 0.970 | same RTL | 0.970 | sign-off goals |
 | read lines per cycle | >= 0.475 | 0.475 | same RTL | 0.475 | sign-off goals |
 | write lines per cycle | >= 0.475 | 0.499 | same RTL | 0.499 | sign-off goals |
 | idle read command (cycles) | <= 6 | 6 | same RTL | 6 | sign-off goals |
 | row-buffer first beat (cycles) | <= 7 | 7 | same RTL | 7 | sign-off goals |
-| cells, macros | at most 156,000 synthesized cells | 109,073 synthesized (157,942 placed), 32 macros | same | 109,073 synthesized (158,102 placed), 32 macros | sign-off size check |
+| cells, macros | at most 156,000 synthesized cells | 109,073 synthesized (157,942 placed), 32 macros | same | 109,073 synthesized (158,420 placed), 32 macros | sign-off size check |
 
 The plan's first estimate of about 78,000 placed instances and 40 macros
 was made for 16 subarray groups. The bank is built with 8 (see *llc_bank
@@ -88,7 +91,7 @@ plan*, Size), and the specification's size at 8 groups is what synthesis
 gave at RTL freeze: 107,958 cells (17,002 um²) and 32 macros (44,212 um²),
 now 109,073 cells after the return-buffer change. Placement, the tree,
 repair and port buffers bring that to 157,942 placed cells in A0, and the
-ECO adds 160 in B0.
+ECO adds 478 in B0.
 
 ## What is closed and what is open
 
@@ -111,16 +114,21 @@ Closed:
   stacked east, a buffer on every switching port, the SRAM clock pins on
   the register tree through their own buffers, hold repair in both modes,
   a grid for the 2.5% drop limit, decap fill.
-- The whole sign-off of A0: run 13 on the layout of `4f2a6b0` and run 14
-  on the same layout rebuilt from `2348c59`: every check of the command
-  passes, the constraint audit's checks (sdc, constrained, exceptions,
-  clocks) included, and `runs/signoff.csv` holds its figures.
+- The whole sign-off of A0: run 13 on the layout of `4f2a6b0`, and runs
+  14 and 15 on the same layout rebuilt from `2348c59` and `3eb61fa`: every
+  check of the command passes, the constraint audit's checks (sdc,
+  constrained, exceptions, clocks) included, and `runs/signoff.csv` holds
+  its figures.
+- The whole sign-off of B0: run 15 on the ECO of `3eb61fa` gives SIGNOFF
+  PASS with B0's limits, its frozen check against A0 included, and
+  `runs/signoff.csv` holds its figures.
 - The B0 ECO stage (`make eco`, `eco/`): resizing and Vt swaps first,
   buffers where no size mends a net, hold repair at the endpoints that miss,
-  in up to six rounds that route only the changed nets, then the router's
-  routed repair for what the rounds leave (`runs/12-b0-eco.rst`). It
-  touches 0.53% of A0's cells (limit 3%), its hold buffers are 5.31% of the
-  cell area (limit under 7%), the SLVT share is 13.30%, and B0's netlist is
+  in up to six rounds that route only the changed nets, then a routed
+  closing repair that keeps 10% of the transition limit in hand
+  (`runs/12-b0-eco.rst`). It touches 1.13% of A0's cells (limit 3%), its
+  hold buffers are 5.30% of the cell area (limit under 7%), the SLVT share
+  is 13.36%, and B0's netlist is
   proved equal to the RTL and to the synthesized netlist (`make eco-equiv`,
   in CI). Sign-off's frozen check passes: the ports, logic, pins, clock
   tree, outline and the M8/M9 mesh are A0's.
@@ -135,23 +143,14 @@ Closed:
 - Hand-off views of both revisions (`make handoff`): GDS, LEF abstract, a
   timing model per corner (each written in a session of its own), netlist,
   SPEF and an SDC per mode, each read back by the kind of tool that takes
-  it. All read-backs passed in the release build (`runs/14-release.rst`).
+  it. All read-backs passed in the release builds of `2348c59` and
+  `3eb61fa` (`runs/14-release.rst`, `runs/15-release.rst`).
   They are built from the databases, never committed.
 - The block is flat, so no flat-timing script across a hierarchy is needed.
 
 Open:
 
-- B0 is not signed off: one pin over 100 ps at SS (100.9 ps) in the
-  release's whole run (`signoff/pending`, `runs/14-release.rst`). The ECO
-  keeps 5% of the limit in hand, and sign-off reads single pins up to 7%
-  above the ECO's timing. A closing repair with 10% in hand (run 16 of
-  `runs/12-b0-eco.rst`, not committed) passed sign-off's electrical, slack
-  and frozen checks in an `--only` run and touched 1.13% of A0's cells; it
-  has had no whole run, no equivalence proof and no hand-off views, and is
-  the candidate for B0's next release.
-- B0's whole run did not end in SIGNOFF PASS or with only listed misses:
-  its one miss was not on the pending list of the released commit, and is
-  listed after it.
+- Nothing in `signoff/pending`: both revisions are signed off.
 - Weaknesses seen and not fixed: the return-buffer hand-over of a slot
   whose last beat the ring still holds is reached only twice by the
   committed bench, and was exercised by a scratch stress run only
@@ -159,8 +158,15 @@ Open:
   read lines per cycle, one of them under the bound of its request mix;
   the chip's bump pitch is unknown to the block, so its IR figure assumes
   every M9 strap fed; the ECO's rounds 5 and 6 undo the progress of round
-  4 (4 pins over the limit, then 29 and 14), and the closing repair then
-  costs setup (12 ps at SS in the flow).
+  4 (4 pins over the limit, then 29 and 14); the closing repair costs setup
+  (B0 +22.3 ps at SS in sign-off against A0's +35.6, +7.7 ps in the flow)
+  and leaves 19 nets between 90 and 92 ps in the flow's reading, under the
+  limit but inside the 10% it aims to keep; sign-off reads single pins up
+  to 7% above the flow's timing (release 1.0's pin: 94.4 against 100.9 ps);
+  B0's hold at FF in shift mode is +2.3 ps with 10 ps of uncertainty; the
+  ECO's result depends on where the router reroutes unchanged nets at the
+  north edge, and is repeatable at a fixed thread count (three identical
+  runs at 8 threads) but not shown stable under other changes.
 
 ## Building and testing
 
@@ -177,15 +183,17 @@ slack and router-violation check against `signoff/pending`, the scan shift
 simulation on the routed netlist, equivalence of the synthesized and
 finished netlists with the RTL, and then the B0 ECO with its touched and
 hold-area checks and B0's equivalence with the RTL. A clean clone of
-`2348c59` ran `.ci/run` in 65 minutes on this machine, with both whole
-sign-off runs beside it; its B0 database was byte for byte the release's.
-The commits after it do not change what `make ci` runs.
+`3eb61fa` ran `.ci/run` in 59 minutes on this machine, beside both whole
+sign-off runs of release 1.1; its A0 and B0 databases were byte for byte
+the release's. The commits after it change documents and run records
+only.
 
 `make signoff` rebuilds A0 to GDS and runs the whole sign-off command
 (`SIGNOFF_JOBS=4` by default), then the project's own checks
 (`route-slack`, `check-final`, `check-clock`, `scan-sim`, `reset-sim`).
 `make signoff-b0` builds B0 by the ECO and runs the whole sign-off of
-`signoff/llc_bank_b0.toml`, then `eco-check` and `eco-equiv`. Each fails if
+`signoff/llc_bank_b0.toml`, then `eco-check`, `eco-check-clock` and
+`eco-equiv`. Each fails if
 any of its steps fails, and both run outside CI. A whole run takes about
 three hours on this machine, most of it in the sign-off command's audit of
 the constraints. Two side by side overran the machine's 47 GB of memory
