@@ -585,7 +585,7 @@ Run 16 had no whole sign-off run, no equivalence proof and no hand-off
 views; it is the candidate for B0's next whole run.
 
 Run 16 committed (commit ``009d9c5``)
-------------------------------------
+-------------------------------------
 
 The change of run 16 was committed in ``7a856b2`` (the repair hook) and
 ``009d9c5`` (``eco/eco.tcl``), with one addition: the closing repair's

@@ -125,16 +125,16 @@ Figures
 
 Worst slack by mode and corner (ps), sign-off's timing:
 
-=======  ======  ==============  ==============  ==============  ==============
-mode     corner  A0 setup        A0 hold         B0 setup        B0 hold
-=======  ======  ==============  ==============  ==============  ==============
-func     SS      +35.6 (+88.6)   +23.5 (+102.8)  +19.3 (+55.9)   +20.5 (+101.0)
-func     TT      +173.6 (+197.3) +14.5 (+66.8)   +172.3 (+181.2) +10.9 (+64.2)
-func     FF      +231.4 (+252.1) +7.6 (+46.5)    +231.2 (+246.4) +3.2 (+42.7)
-shift    SS      +238.8          +23.1 (+108.7)  +238.2          +17.8 (+107.0)
-shift    TT      +434.8          +12.8 (+71.2)   +434.1          +8.8 (+68.6)
-shift    FF      +545.7          +6.2 (+49.9)    +545.0          +2.3 (+46.2)
-=======  ======  ==============  ==============  ==============  ==============
+=======  ======  ================  ================  ================  ================
+mode     corner  A0 setup          A0 hold           B0 setup          B0 hold
+=======  ======  ================  ================  ================  ================
+func     SS      +35.6 (+88.6)     +23.5 (+102.8)    +19.3 (+55.9)     +20.5 (+101.0)
+func     TT      +173.6 (+197.3)   +14.5 (+66.8)     +172.3 (+181.2)   +10.9 (+64.2)
+func     FF      +231.4 (+252.1)   +7.6 (+46.5)      +231.2 (+246.4)   +3.2 (+42.7)
+shift    SS      +238.8            +23.1 (+108.7)    +238.2            +17.8 (+107.0)
+shift    TT      +434.8            +12.8 (+71.2)     +434.1            +8.8 (+68.6)
+shift    FF      +545.7            +6.2 (+49.9)      +545.0            +2.3 (+46.2)
+=======  ======  ================  ================  ================  ================
 
 In brackets the worst output (setup) and output (hold) slack; shift's
 output setup is over 4 ns in both. A0's hold includes 6 ps of uncertainty,

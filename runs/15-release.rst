@@ -135,16 +135,16 @@ Figures
 Worst slack by mode and corner (ps), read from the sign-off command's
 timing tables (``sta.tsv`` of each mode and corner):
 
-=======  ======  ==============  ==============  ==============  ==============
-mode     corner  A0 setup        A0 hold         B0 setup        B0 hold
-=======  ======  ==============  ==============  ==============  ==============
-func     SS      +35.6 (+88.6)   +23.5 (+102.8)  +22.3 (+55.2)   +20.5 (+101.1)
-func     TT      +173.6 (+197.3) +14.5 (+66.8)   +173.1 (+175.8) +10.9 (+63.4)
-func     FF      +231.4 (+252.1) +7.6 (+46.5)    +231.6 (+241.5) +3.7 (+42.2)
-shift    SS      +238.8          +23.1 (+108.7)  +238.3          +17.8 (+107.0)
-shift    TT      +434.8          +12.8 (+71.2)   +434.2          +8.8 (+67.7)
-shift    FF      +545.7          +6.2 (+49.9)    +545.1          +2.3 (+45.7)
-=======  ======  ==============  ==============  ==============  ==============
+=======  ======  ================  ================  ================  ================
+mode     corner  A0 setup          A0 hold           B0 setup          B0 hold
+=======  ======  ================  ================  ================  ================
+func     SS      +35.6 (+88.6)     +23.5 (+102.8)    +22.3 (+55.2)     +20.5 (+101.1)
+func     TT      +173.6 (+197.3)   +14.5 (+66.8)     +173.1 (+175.8)   +10.9 (+63.4)
+func     FF      +231.4 (+252.1)   +7.6 (+46.5)      +231.6 (+241.5)   +3.7 (+42.2)
+shift    SS      +238.8            +23.1 (+108.7)    +238.3            +17.8 (+107.0)
+shift    TT      +434.8            +12.8 (+71.2)     +434.2            +8.8 (+67.7)
+shift    FF      +545.7            +6.2 (+49.9)      +545.1            +2.3 (+45.7)
+=======  ======  ================  ================  ================  ================
 
 In brackets the worst output (setup) and output (hold) slack; shift's
 output setup is over 4 ns in both. A0's hold includes 6 ps of uncertainty,
@@ -167,8 +167,7 @@ router violations, DRC, LVS       0, pass, pass           0, pass, pass
 skew, clock transition, SLVT      31.0 ps, 73.5 ps,       30.6 ps, 73.7 ps,
                                   13.26%                  13.36%
 instances touched, hold buffers   --, 5.31%               1.13%, 5.30%
-placed cells (no taps, fill,      157,942                 158,420
-memories)
+placed cells without taps, fill   157,942                 158,420
 ================================  ======================  ======================
 
 A0's skew, clock transition and SLVT share are from ``make check-clock``

@@ -11,44 +11,44 @@ of sign-off timing. Cells
 are placed cells without taps, fill or memories. Overflow
 counts overflowing gcell edges from run 07 on, and tracks before it.
 
-===  ==========  ==========  =========  ===========  ==========  ========  =====  =========  ===================================================
-run  GROUPS      stage       WNS (ps)   TNS (ps)     hold (ps)   overflow  DRC    cells      record
-===  ==========  ==========  =========  ===========  ==========  ========  =====  =========  ===================================================
-01   16          placement   -880.55    -3,846,836   +11.7       not run   --     155,805    01-first-placement.rst
-02   16          placement   -137.2     -71,521      not read    395,076   --     170,448    02-placement-timing.rst
-02   16          global rt.  -683       not read     not read    395,076   --     170,448    02-placement-timing.rst
-03   8           placement   -153.89    -60,484      +18.79      not run   --     136,401    03-eight-groups.rst
-04   8           placement   -40.19     -334.23      +16.73      not run   --     134,032    04-core-timing.rst
-04   8           placement   -36.49     -947.38      +18.39      not run   --     not read   04-core-timing.rst (two-bus tag drain)
-05   8           placement   -30.71     -380.60      +15.00      not run   --     144,568    05-line-order.rst
-06   8           clock tree  -16.2      -40.2        +12.0       not run   --     not read   06-clock-tree.rst
-06   8           global rt.  -523.3     -280,476     -40.8       59,772    --     not read   06-clock-tree.rst
-07   8           routed      -114.8     -11,155      +7.0 (FF)   195       13     157,941    07-routing.rst
-08   8           sign-off    -89.0      -6,423       met         --        13     157,941    08-signoff.rst
-09   8           sign-off    -164.0     not read     not read    --        13     not read   09-closing.rst (build a)
-09   8           routed      +15.0      0            +7.1 (FF)   24        13     162,071    09-closing.rst (build d)
-09   8           sign-off    +19.9      0            +2.0 (FF)   --        13     162,071    09-closing.rst (build d)
-09   8           routed      +17.3      0            +7.1 (FF)   24        13     162,087    09-closing.rst (build e)
-09   8           sign-off    +19.9      0            +2.0 (FF)   --        13     162,087    09-closing.rst (build e)
-10   8           synthesis   --         --           --          --        --     109,073    10-read-return.rst (read lines 0.475)
-11   8           placement   -57.20     -7,816.6     +18.5       192       --     not read   11-outline.rst (arrangement A)
-11   8           placement   -133.51    -26,066.5    +6.9        14,405    --     not read   11-outline.rst (arrangement B)
-11   8           placement   +14.80     0            +18.1       2         --     not read   11-outline.rst (arrangement C)
-11   8           routed      +25.6      0            +25.6       3         0      157,479    11-outline.rst (build fpB)
-11   8           routed      +13.5      0            +19.4       36        0      not read   11-outline.rst (build fpF)
-12   8           B0 sign-off -12.2      not read     -0.02 (FF)  --        13     162,119    12-b0-eco.rst (on the 09 layout)
-12   8           B0 ECO      +6.6       0            +6.1 (FF)   --        0      158,046    12-b0-eco.rst (on the 13 layout)
-13   8           routed      +30.1      0            +23.7       20        0      157,942    13-signoff.rst (run 2, flow)
-13   8           sign-off    +35.6      0            +6.2 (FF)   --        0      157,942    13-signoff.rst (run 2)
-12   8           B0 ECO      +15.8      0            +6.1 (FF)   --        0      not read   12-b0-eco.rst (run 12, round 4, stopped)
-12   8           B0 ECO      +3.6       0            +6.1 (FF)   --        0      158,102    12-b0-eco.rst (run 14, closing repair)
-12   8           B0 ECO      +5.6       0            +6.1 (FF)   --        0      not read   12-b0-eco.rst (run 15, 10% margin)
-14   8           sign-off    +35.6      0            +6.2 (FF)   --        0      157,942    14-release.rst (A0)
-14   8           B0 sign-off +19.3      0            +2.3 (FF)   --        0      158,102    14-release.rst (B0)
-12   8           B0 ECO      +7.7       0            +6.1 (FF)   --        0      158,420    12-b0-eco.rst (run 16, committed in 009d9c5)
-15   8           sign-off    +35.6      0            +6.2 (FF)   --        0      157,942    15-release.rst (A0)
-15   8           B0 sign-off +22.3      0            +2.3 (FF)   --        0      158,420    15-release.rst (B0)
-===  ==========  ==========  =========  ===========  ==========  ========  =====  =========  ===================================================
+===  ==========  ===========  =========  ===========  ==========  ========  =====  =========  ===================================================
+run  GROUPS      stage        WNS (ps)   TNS (ps)     hold (ps)   overflow  DRC    cells      record
+===  ==========  ===========  =========  ===========  ==========  ========  =====  =========  ===================================================
+01   16          placement    -880.55    -3,846,836   +11.7       not run   --     155,805    01-first-placement.rst
+02   16          placement    -137.2     -71,521      not read    395,076   --     170,448    02-placement-timing.rst
+02   16          global rt.   -683       not read     not read    395,076   --     170,448    02-placement-timing.rst
+03   8           placement    -153.89    -60,484      +18.79      not run   --     136,401    03-eight-groups.rst
+04   8           placement    -40.19     -334.23      +16.73      not run   --     134,032    04-core-timing.rst
+04   8           placement    -36.49     -947.38      +18.39      not run   --     not read   04-core-timing.rst (two-bus tag drain)
+05   8           placement    -30.71     -380.60      +15.00      not run   --     144,568    05-line-order.rst
+06   8           clock tree   -16.2      -40.2        +12.0       not run   --     not read   06-clock-tree.rst
+06   8           global rt.   -523.3     -280,476     -40.8       59,772    --     not read   06-clock-tree.rst
+07   8           routed       -114.8     -11,155      +7.0 (FF)   195       13     157,941    07-routing.rst
+08   8           sign-off     -89.0      -6,423       met         --        13     157,941    08-signoff.rst
+09   8           sign-off     -164.0     not read     not read    --        13     not read   09-closing.rst (build a)
+09   8           routed       +15.0      0            +7.1 (FF)   24        13     162,071    09-closing.rst (build d)
+09   8           sign-off     +19.9      0            +2.0 (FF)   --        13     162,071    09-closing.rst (build d)
+09   8           routed       +17.3      0            +7.1 (FF)   24        13     162,087    09-closing.rst (build e)
+09   8           sign-off     +19.9      0            +2.0 (FF)   --        13     162,087    09-closing.rst (build e)
+10   8           synthesis    --         --           --          --        --     109,073    10-read-return.rst (read lines 0.475)
+11   8           placement    -57.20     -7,816.6     +18.5       192       --     not read   11-outline.rst (arrangement A)
+11   8           placement    -133.51    -26,066.5    +6.9        14,405    --     not read   11-outline.rst (arrangement B)
+11   8           placement    +14.80     0            +18.1       2         --     not read   11-outline.rst (arrangement C)
+11   8           routed       +25.6      0            +25.6       3         0      157,479    11-outline.rst (build fpB)
+11   8           routed       +13.5      0            +19.4       36        0      not read   11-outline.rst (build fpF)
+12   8           B0 sign-off  -12.2      not read     -0.02 (FF)  --        13     162,119    12-b0-eco.rst (on the 09 layout)
+12   8           B0 ECO       +6.6       0            +6.1 (FF)   --        0      158,046    12-b0-eco.rst (on the 13 layout)
+13   8           routed       +30.1      0            +23.7       20        0      157,942    13-signoff.rst (run 2, flow)
+13   8           sign-off     +35.6      0            +6.2 (FF)   --        0      157,942    13-signoff.rst (run 2)
+12   8           B0 ECO       +15.8      0            +6.1 (FF)   --        0      not read   12-b0-eco.rst (run 12, round 4, stopped)
+12   8           B0 ECO       +3.6       0            +6.1 (FF)   --        0      158,102    12-b0-eco.rst (run 14, closing repair)
+12   8           B0 ECO       +5.6       0            +6.1 (FF)   --        0      not read   12-b0-eco.rst (run 15, 10% margin)
+14   8           sign-off     +35.6      0            +6.2 (FF)   --        0      157,942    14-release.rst (A0)
+14   8           B0 sign-off  +19.3      0            +2.3 (FF)   --        0      158,102    14-release.rst (B0)
+12   8           B0 ECO       +7.7       0            +6.1 (FF)   --        0      158,420    12-b0-eco.rst (run 16, committed in 009d9c5)
+15   8           sign-off     +35.6      0            +6.2 (FF)   --        0      157,942    15-release.rst (A0)
+15   8           B0 sign-off  +22.3      0            +2.3 (FF)   --        0      158,420    15-release.rst (B0)
+===  ==========  ===========  =========  ===========  ==========  ========  =====  =========  ===================================================
 
 Scratch runs of the same scripts, which decided the channel width, the
 tree's skew bound and the hold margin of run 07, are described in its
