@@ -1,5 +1,8 @@
 # CLOCKS
-set core_period 847
+# A speed grade sets its own core period before it sources this file (constraints/g1250_func.sdc).
+if {![info exists core_period]} {
+    set core_period 847
+}
 set ring_period 10000
 
 create_clock -name core_clk -period $core_period [get_ports core_clk]

@@ -1,7 +1,10 @@
 # CLOCKS
 # Both clocks shift at 100 MHz. The crossing bound below stays at the functional core period.
 set shift_period 10000
-set core_period 847
+# A speed grade sets its own core period before it sources this file (constraints/g1250_shift.sdc).
+if {![info exists core_period]} {
+    set core_period 847
+}
 
 create_clock -name core_clk -period $shift_period [get_ports core_clk]
 create_clock -name ring_clk -period $shift_period [get_ports ring_clk]
