@@ -14,7 +14,15 @@ BENCH_RUNS := workload latency core_reset ring_reset fill_evict partial_write su
 BENCH_TOP ?= llc_bank_tb
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
-FLOW_COMMON := flow/config.tcl flow/scan.tcl
+# Constraints that a grade's constraints source, for the stamps; empty for A0.
+SDC_BASE ?=
+# A speed grade's settings file (flow/g1250.tcl); empty for A0. The layout scripts read it from the environment.
+FLOW_SETTINGS ?=
+export FLOW_SETTINGS
+FLOW_COMMON := flow/config.tcl flow/scan.tcl $(FLOW_SETTINGS)
+# A layout whose signal pins the floorplan copies (A0's floorplan, for a grade); empty for A0.
+PIN_REFERENCE ?=
+export FLOW_PIN_REFERENCE = $(PIN_REFERENCE)
 BACK_COMMON := $(FLOW_COMMON) flow/config_back.tcl flow/reports.tcl
 
 include tools/tools.mk
@@ -34,20 +42,20 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-$(SYNTH_DIR)/inputs.sha: $(RTL) $(FUNC_SDC) tools/synth.tcl FORCE
+$(SYNTH_DIR)/inputs.sha: $(RTL) $(FUNC_SDC) $(SDC_BASE) tools/synth.tcl FORCE
 	$(stamp)
-$(PNR_DIR)/floorplan.sha: $(SYNTH_DIR)/$(TOP).v flow/floorplan.tcl $(FLOW_COMMON) FORCE
+$(PNR_DIR)/floorplan.sha: $(SYNTH_DIR)/$(TOP).v flow/floorplan.tcl $(FLOW_COMMON) $(PIN_REFERENCE) FORCE
 	$(stamp)
 $(PNR_DIR)/pdn.sha: $(PNR_DIR)/floorplan.def flow/pdn.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
-$(PNR_DIR)/place.sha: $(PNR_DIR)/pdn.def flow/place.tcl $(PLACE_HOOKS) $(FUNC_SDC) $(FLOW_COMMON) FORCE
+$(PNR_DIR)/place.sha: $(PNR_DIR)/pdn.def flow/place.tcl $(PLACE_HOOKS) $(FUNC_SDC) $(SDC_BASE) $(FLOW_COMMON) FORCE
 	$(stamp)
-$(PNR_DIR)/cts.sha: $(PNR_DIR)/place.def flow/cts.tcl flow/shift_hold.tcl $(CTS_HOOKS) $(FUNC_SDC) $(SHIFT_SDC) \
+$(PNR_DIR)/cts.sha: $(PNR_DIR)/place.def flow/cts.tcl flow/shift_hold.tcl $(CTS_HOOKS) $(FUNC_SDC) $(SHIFT_SDC) $(SDC_BASE) \
 		$(BACK_COMMON) FORCE
 	$(stamp)
-$(PNR_DIR)/route.sha: $(PNR_DIR)/cts.def flow/route.tcl $(ROUTE_HOOKS) $(FUNC_SDC) $(BACK_COMMON) FORCE
+$(PNR_DIR)/route.sha: $(PNR_DIR)/cts.def flow/route.tcl $(ROUTE_HOOKS) $(FUNC_SDC) $(SDC_BASE) $(BACK_COMMON) FORCE
 	$(stamp)
-$(PNR_DIR)/final.sha: $(PNR_DIR)/route.def flow/finish.tcl flow/gds_merge.py $(FUNC_SDC) $(BACK_COMMON) FORCE
+$(PNR_DIR)/final.sha: $(PNR_DIR)/route.def flow/finish.tcl flow/gds_merge.py $(FUNC_SDC) $(SDC_BASE) $(BACK_COMMON) FORCE
 	$(stamp)
 
 FORCE:
@@ -105,11 +113,12 @@ congestion-map: $(PNR_DIR)/route.def flow/write_guides.tcl flow/congestion_map.p
 
 # CHECKS
 slack: $(PNR_DIR)/place.def
-	python3 tests/check_slack.py $(PNR_DIR)/place_timing.rpt signoff/pending
+	SLACK_PREFIX=$(SLACK_PREFIX) python3 tests/check_slack.py $(PNR_DIR)/place_timing.rpt signoff/pending
 
 # Routed slack at SS on extracted wires and the router's violations, against the pending list.
 route-slack: $(PNR_DIR)/final.def
-	python3 tests/check_slack.py $(PNR_DIR)/final_timing.rpt signoff/pending routed $(PNR_DIR)/route_summary.rpt
+	SLACK_PREFIX=$(SLACK_PREFIX) python3 tests/check_slack.py $(PNR_DIR)/final_timing.rpt signoff/pending routed \
+		$(PNR_DIR)/route_summary.rpt
 
 # Floorplan and scan targets, on the placed design in CI and on the finished one at sign-off.
 CHECK_STAGE ?= place
@@ -162,7 +171,8 @@ early: $(PNR_DIR)/place.def
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
 
-ci: signoff-ci queue-proof plru-proof reset-sim place slack check early finish route-slack scan-sim equiv eco-check eco-equiv
+ci: signoff-ci queue-proof plru-proof reset-sim place slack check early finish route-slack scan-sim equiv eco-check eco-equiv \
+	release-check g1250-ci
 
 # The whole sign-off on the finished layout, then the project's own checks. Every step runs, and the target fails
 # if any of them failed.
@@ -264,6 +274,13 @@ eco-check-clock: $(ECO_DIR)/final.def
 eco-picture: $(ECO_DIR)/final.def flow/eco_picture.py tests/eco_layout.py
 	$(PYTHON_EXE) flow/eco_picture.py $(PNR_DIR)/final.def $(ECO_DIR)/final.def runs/$(TOP)_b0_eco.png $(ECO_LEF)
 
+# A0's and B0's finished layouts against release 1.1's digests (runs/release-1.1-digests.txt): the DEFs byte for
+# byte, the GDS files but for their write dates.
+.PHONY: release-check
+release-check: $(PNR_DIR)/final.def $(ECO_DIR)/final.def
+	python3 tests/layout_digest.py check runs/release-1.1-digests.txt a0_def=$(PNR_DIR)/final.def \
+		a0_gds=$(PNR_DIR)/final.gds b0_def=$(ECO_DIR)/final.def b0_gds=$(ECO_DIR)/final.gds
+
 # B0's netlist against A0's RTL and synthesized netlist.
 eco-equiv: $(ECO_DIR)/final.def
 	$(call equivalence,$(BUILD)/eco_equiv,$(SYNTH_DIR)/$(TOP).v,$(ECO_DIR)/final.odb,$(FUNC_SDC),$(RTL))
@@ -272,7 +289,7 @@ eco-equiv: $(ECO_DIR)/final.def
 # Each revision's views are written from its routed database and read back by the kind of tool that takes them: the
 # LEF by the router, the timing models, netlist, SPEF and constraints by the timer, and the GDS by KLayout. They depend
 # on the database's final files alone, so a hand-off never starts a layout run or the ECO.
-.PHONY: handoff handoff-a0 handoff-b0
+.PHONY: handoff handoff-a0 handoff-b0 handoff-g1250
 
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_B0_DATABASE := $(BUILD)/eco
@@ -282,7 +299,7 @@ HANDOFF_MODES := func shift
 # $(1) log of a read-back; its figures and misses are shown, or its last lines if it printed none
 handoff_shown = grep -E '^(FIGURE|MISS|CHECK)' $(1) || tail -n 20 $(1)
 
-handoff: handoff-a0 handoff-b0
+handoff: handoff-a0 handoff-b0 handoff-g1250
 
 # $(1) target suffix, $(2) revision, $(3) database folder, $(4) path prefix of the mode constraints, $(5) limits,
 # $(6) target that builds the database
@@ -375,6 +392,16 @@ endef
 
 $(eval $(call handoff_revision,a0,A0,$(PNR_DIR),constraints/,signoff/$(TOP).limits.toml,finish))
 $(eval $(call handoff_revision,b0,B0,$(HANDOFF_B0_DATABASE),constraints/b0_,signoff/$(TOP)_b0.limits.toml,eco))
+$(eval $(call handoff_revision,g1250,G1250,$(BUILD)/g1250/pnr,constraints/g1250_,signoff/$(TOP)_1250.limits.toml,g1250-finish))
+
+# The grade drops into A0's sites: its abstract has A0's size, pins and keep-out obstructions.
+handoff-g1250: $(HANDOFF_DIR)/G1250/readback/lef_compare.pass
+
+$(HANDOFF_DIR)/G1250/readback/lef_compare.pass: $(HANDOFF_DIR)/A0/$(TOP).lef $(HANDOFF_DIR)/G1250/$(TOP).lef tests/compare_lef.py
+	python3 tests/compare_lef.py $(HANDOFF_DIR)/A0/$(TOP).lef $(HANDOFF_DIR)/G1250/$(TOP).lef > $(@D)/lef_compare.log 2>&1 \
+		|| { $(call handoff_shown,$(@D)/lef_compare.log); exit 1; }
+	@$(call handoff_shown,$(@D)/lef_compare.log)
+	@touch $@
 
 # PSEUDO-LRU MUTANT PROOF
 # Mutant 24 of the sign-off draw, sweep_row[6] stuck at 0 in the pseudo-LRU write address, is proved to change no
@@ -401,3 +428,34 @@ plru-proof:
 			|| { echo "PLRU PROOF FAIL task $$task has no passed induction step"; exit 1; }; \
 	done
 	@grep "DONE" $(PLRU_PROOF_DIR)/sby.log
+
+# 1.25 GHZ GRADE
+# llc_bank_1250 is A0's RTL built for an 800 ps core clock on A0's outline, pins, memories and M8/M9 mesh. Every A0
+# target runs for it as g1250-TARGET, in a build folder of its own, with the grade's constraints and settings
+# (flow/g1250.tcl). Own pending rows for the grade start with g1250_.
+.PHONY: g1250-ci signoff-1250
+
+G1250_BUILD := $(BUILD)/g1250
+G1250_MAKE = $(MAKE) --no-print-directory BUILD=$(G1250_BUILD) FUNC_SDC=constraints/g1250_func.sdc \
+	SHIFT_SDC=constraints/g1250_shift.sdc SDC_BASE="constraints/func.sdc constraints/shift.sdc" \
+	FLOW_SETTINGS=flow/g1250.tcl PIN_REFERENCE=$(PNR_DIR)/floorplan.def SLACK_PREFIX=g1250_
+
+g1250-%: $(PNR_DIR)/floorplan.def FORCE
+	$(G1250_MAKE) $*
+
+# In CI: the grade to a routed database, its routed slack, and its netlist proved equal to the RTL.
+g1250-ci: $(PNR_DIR)/floorplan.def
+	$(G1250_MAKE) finish route-slack equiv
+
+# The whole sign-off of the grade, against A0's finished layout for its frozen outline, pins and mesh, then the
+# project's own checks on the grade. Every step runs, and the target fails if any of them failed.
+SIGNOFF_1250_CONFIG := signoff/$(TOP)_1250.toml
+
+signoff-1250: $(PNR_DIR)/final.def g1250-finish
+	@failed=0; \
+	signoff run $(SIGNOFF_1250_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --record --out $(G1250_BUILD)/signoff \
+		|| failed=1; \
+	for target in route-slack check-final check-clock scan-sim reset-sim; do \
+		$(G1250_MAKE) $$target || failed=1; \
+	done; \
+	test $$failed -eq 0

@@ -119,3 +119,13 @@ proc read_libraries {} {
         read_liberty $lib
     }
 }
+
+# SPEED GRADES
+# A grade's settings file, named by FLOW_SETTINGS, sets its constraints and every setting in which it differs from
+# A0. It is read at the end of this file and again at the end of config_back.tcl, so that it wins over both.
+proc source_grade_settings {} {
+    if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+        uplevel #0 [list source $::env(FLOW_SETTINGS)]
+    }
+}
+source_grade_settings

@@ -68,6 +68,8 @@ set route_threads 8                    ;# fixed, so that the route does not foll
 set route_layer_adjustment {M2 0.2 M3 0.2 M4 0.1 M5 0.05 M6 0.05 M7 0.05}
 set route_overflow_limit 5000         ;# gcell edges over capacity that detailed routing is still started with
 set route_repair_rounds 3              ;# of repair on extracted wires, each followed by a route of the changes
+set route_mend_calls 3                 ;# router calls on the nets of violations that the repair's routes left
+set test_net_rounds 1                  ;# of repair on the nets behind the test ports, after the rounds above
 
 # FINISHING
 # Every Vt needs fill of its own implant beside its cells. The free rows take decap cells, widest first, and the
@@ -86,3 +88,6 @@ set klayout_tech $platform_dir/KLayout/asap7.lyt
 set cell_gds [lmap vt {R L SL} {string cat $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds}]
 # The kit has no layout for the memories. They are streamed as empty cells and stay black boxes at sign-off.
 set empty_gds_cells {fake.*}
+
+# A grade's settings win over the ones above (see flow/config.tcl).
+source_grade_settings

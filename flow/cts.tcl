@@ -15,6 +15,10 @@ set block [ord::get_db_block]
 # Options that only the installed tree builder takes come from a hook.
 set clock_tree_options {}
 source_hook cts
+# A grade may bound the length of the tree's wires between two of its cells (clock_buffer_distance, um).
+if {[info exists clock_buffer_distance]} {
+    lappend clock_tree_options -distance_between_buffers $clock_buffer_distance
+}
 
 # SRAM CLOCK PINS
 # The tree builder would give the memories a macro tree of their own, clocked well apart from the flops. Their

@@ -51,6 +51,7 @@ report_timing_summary $build_dir/final_timing.rpt $hold_report_floor $b0_max_tra
 report_clock_tree $build_dir/final_clock.rpt
 report_scan_enable $build_dir/final_scan_enable.rpt
 report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} > $build_dir/final_paths.rpt
+report_checks -path_delay max -group_path_count 200 -format end > $build_dir/final_endpoints.rpt
 report_checks -path_delay min -group_path_count 5 -fields {fanout capacitance slew} > $build_dir/final_hold_paths.rpt
 set out [open $build_dir/final_summary.rpt w]
 puts $out [format "signal wire length: %.0f um" [routed_wire_length]]

@@ -268,6 +268,53 @@ place_pin -pin_name ring_clk -layer M4 -location [list [expr {$die_width - 0.1}]
 place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers -corner_avoidance 2.0 \
     -min_distance 1 -min_distance_in_tracks
 
+# PINS OF A REFERENCE LAYOUT
+# A grade that drops into A0's sites takes every signal pin's shape, layer and place from A0's floorplan, named by
+# FLOW_PIN_REFERENCE, in place of the pins placed above: the placer spreads pins by the netlist, which differs.
+proc copy_pins {def_file} {
+    set block [ord::get_db_block]
+    set tech [[ord::get_db] getTech]
+    set in [open $def_file]
+    set text [read $in]
+    close $in
+    if {![regexp {UNITS DISTANCE MICRONS (\d+) ;} $text -> units] || $units != [$block getDefUnits]} {
+        error "$def_file has no DEF units of [$block getDefUnits] to the micron"
+    }
+    if {![regexp {\nPINS (\d+) ;(.*?)\nEND PINS} $text -> count section]} {
+        error "$def_file has no PINS section"
+    }
+    set pattern {- (\S+) \+ NET \S+ \+ DIRECTION \S+ \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;}
+    set copied 0
+    foreach {all name layer_name x0 y0 x1 y1 status x y} [regexp -all -inline -- $pattern $section] {
+        set bterm [$block findBTerm $name]
+        set layer [$tech findLayer $layer_name]
+        if {$bterm eq "NULL" || $layer eq "NULL"} {
+            error "pin $name on $layer_name of $def_file is not in this design"
+        }
+        foreach bpin [$bterm getBPins] {
+            odb::dbBPin_destroy $bpin
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]
+        # The database calls DEF's FIXED status FIRM.
+        $bpin setPlacementStatus [expr {$status eq "FIXED" ? "FIRM" : $status}]
+        incr copied
+    }
+    set signal_pins 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND}} {
+            incr signal_pins
+        }
+    }
+    if {$copied != $count || $copied != $signal_pins} {
+        error "copied $copied pins of the $count in $def_file, for $signal_pins signal pins in this design"
+    }
+    puts "pins copied from $def_file: $copied"
+}
+if {[info exists ::env(FLOW_PIN_REFERENCE)] && $::env(FLOW_PIN_REFERENCE) ne ""} {
+    copy_pins $::env(FLOW_PIN_REFERENCE)
+}
+
 # SCAN FLOPS
 swap_scan_flops
 

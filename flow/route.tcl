@@ -62,6 +62,44 @@ detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 # The router's own repair runs from a hook, which also writes the router's violations again once it has routed its
 # changes.
 source_hook route
+
+# ROUTER VIOLATIONS LEFT BY THE REPAIR
+# The repair's routes of its changes can leave shorts and spacing faults among the nets that they rerouted (the
+# grade's run G2: 28 faults and four shorts in one spot, which the extraction then refused). The signal nets named in
+# the faults lose their wires, and the router goes on from the rest; clock and supply nets keep theirs. A layout left
+# clean by the repair never enters the loop.
+proc router_violations {file} {
+    set in [open $file]
+    set text [read $in]
+    close $in
+    set nets [dict create]
+    foreach {all names} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+        foreach word $names {
+            if {[string match net:* $word]} {
+                dict set nets [string range $word 4 end] 1
+            }
+        }
+    }
+    list [regexp -all -line {^violation type} $text] [dict keys $nets]
+}
+set mend_call 0
+lassign [router_violations $build_dir/route_drc.rpt] violations violation_nets
+while {$violations > 0 && $mend_call < $route_mend_calls} {
+    incr mend_call
+    set ripped 0
+    foreach name $violation_nets {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr ripped
+        }
+    }
+    puts "router violations after the repair: $violations; wires of $ripped nets taken off (call $mend_call)"
+    set_thread_count $route_threads
+    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+        -output_drc $build_dir/route_drc.rpt -verbose 1
+    lassign [router_violations $build_dir/route_drc.rpt] violations violation_nets
+}
 set_thread_count $threads
 
 # REPORTS

@@ -13,6 +13,18 @@ set ::clock_tree_built 1
 # shift constraints alone and repairs hold once more.
 read_sdc $shift_sdc
 source_hook constraints
+# A grade may ask more hold margin of the paths from the scan inputs (shift_port_hold_margin, ps): their budgets count
+# from the mean clock arrival, and the chain heads behind deep clock gates are clocked later on routed wires than the
+# estimates here foretell (the grade's run G2 missed by 2.5 ps at FF at sign-off on scan_in[30], with 3 ps repaired).
+# The scan inputs' hold budgets are moved earlier by the margin for this repair only.
+if {[info exists shift_port_hold_margin]} {
+    set core_scan_inputs {}
+    for {set chain 0} {$chain < 31} {incr chain} {
+        lappend core_scan_inputs [get_ports "scan_in\[$chain\]"]
+    }
+    set_input_delay {*}[at_mean_arrival core_clk] -min [expr {-$shift_port_hold_margin}] $core_scan_inputs
+    set_input_delay {*}[at_mean_arrival ring_clk] -min [expr {-$shift_port_hold_margin}] [get_ports {scan_in[31]}]
+}
 source $platform_dir/setRC.tcl
 source_hook estimates
 set_dont_use $dont_use_cells

@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import os
 import re
 import sys
 
@@ -7,6 +8,8 @@ if len(sys.argv) not in (3, 4, 5):
 report_path, pending_path = sys.argv[1], sys.argv[2]
 stage = sys.argv[3] if len(sys.argv) > 3 else "placed"
 summary_path = sys.argv[4] if len(sys.argv) > 4 else None
+# A speed grade's own pending rows carry its prefix (g1250_), so that A0's rows never cover the grade's misses.
+prefix = os.environ.get("SLACK_PREFIX", "")
 
 
 def read_text(path):
@@ -43,10 +46,10 @@ except FileNotFoundError:
     listed = set()
 
 misses = 0
-figures = [(f"{stage}_setup_slack", slack["max"], slack["max"] < 0, "ps"),
-           (f"{stage}_hold_slack", slack["min"], slack["min"] < 0, "ps")]
+figures = [(f"{prefix}{stage}_setup_slack", slack["max"], slack["max"] < 0, "ps"),
+           (f"{prefix}{stage}_hold_slack", slack["min"], slack["min"] < 0, "ps")]
 if drc is not None:
-    figures.append(("router_drc_violations", drc, drc > 0, ""))
+    figures.append((f"{prefix}router_drc_violations", drc, drc > 0, ""))
 for key, value, missed, unit in figures:
     verdict = "met"
     if missed:
