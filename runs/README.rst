@@ -10,6 +10,10 @@ From run 09 on the flow's figures are read under the layout tool's forecast
 of sign-off timing. Cells
 are placed cells without taps, fill or memories. Overflow
 counts overflowing gcell edges from run 07 on, and tracks before it.
+Run 16's rows are the 1.25 GHz grade at an 800 ps core clock, timed with
+its 10 ps hold uncertainty; their cells are counted in the final DEF without
+taps, fill, decaps and memories, and their overflow is the places over
+capacity after global routing.
 
 ===  ==========  ===========  =========  ===========  ==========  ========  =====  =========  ===================================================
 run  GROUPS      stage        WNS (ps)   TNS (ps)     hold (ps)   overflow  DRC    cells      record
@@ -48,6 +52,13 @@ run  GROUPS      stage        WNS (ps)   TNS (ps)     hold (ps)   overflow  DRC 
 12   8           B0 ECO       +7.7       0            +6.1 (FF)   --        0      158,420    12-b0-eco.rst (run 16, committed in 009d9c5)
 15   8           sign-off     +35.6      0            +6.2 (FF)   --        0      157,942    15-release.rst (A0)
 15   8           B0 sign-off  +22.3      0            +2.3 (FF)   --        0      158,420    15-release.rst (B0)
+16   8           routed       +3.5       0            +18.9       31        0      179,522    16-grade-1250.rst (grade G1, 800 ps)
+16   8           sign-off     +12.7      0            -12.4 (FF)  --        0      179,522    16-grade-1250.rst (grade G1, slack)
+16   8           routed       +16.3      0            +20.4       17        0      184,588    16-grade-1250.rst (grade G2)
+16   8           sign-off     +19.5      0            -2.5 (FF)   --        0      184,588    16-grade-1250.rst (grade G2, slack)
+16   8           routed       +6.1       0            +22.6       21        0      183,509    16-grade-1250.rst (grade G3)
+16   8           sign-off     +12.4      0            +1.4 (FF)   --        0      183,509    16-grade-1250.rst (grade G3, slack)
+16   8           routed       +2.1       0            +21.5       18        0      181,682    16-grade-1250.rst (grade G4)
 ===  ==========  ===========  =========  ===========  ==========  ========  =====  =========  ===================================================
 
 Scratch runs of the same scripts, which decided the channel width, the
