@@ -237,11 +237,12 @@ stitched netlist. Only shift is a timed test mode.
 Hand-off views
 --------------
 
-``make handoff`` builds the views of both revisions under
-``build/handoff/A0`` and ``build/handoff/B0``, from each revision's routed
-database alone (``make handoff-a0`` and ``make handoff-b0`` build one). It
-never starts a layout run or the ECO. A revision whose database is missing
-fails and names the missing file.
+``make handoff`` builds the views of both revisions and of the 1.25 GHz
+grade under ``build/handoff/A0``, ``build/handoff/B0`` and
+``build/handoff/G1250``, from each database alone (``make handoff-a0``,
+``make handoff-b0`` and ``make handoff-g1250`` build one). It never starts a
+layout run or the ECO. A database that is missing fails and names the
+missing file.
 
 =================================  ============================================
 file                               contents
@@ -278,7 +279,12 @@ figures queried from the database (``readback/database.txt``):
 - the GDS in KLayout: one top cell, an extent equal to the die, and no empty
   cell but the memories.
 
-The bad views of ``tests/cases/handoff_bad`` show each read-back failing.
+The grade's LEF abstract is also compared with A0's by
+``tests/compare_lef.py``: the same size, class and origin, every pin with
+A0's direction, use and shapes, and A0's obstructions on every layer, the
+fuse keep-out included. The bad views of ``tests/cases/handoff_bad`` show
+each read-back failing, and ``tests/cases/lef_compare_bad`` the
+comparison.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -381,3 +387,55 @@ supply hookup are the same and a chip floorplan serves both. The netlist,
 SPEF, GDS and timing models differ where the ECO changed cells, and the
 chip must time each revision with its own views and its own hold
 uncertainty.
+
+
+The 1.25 GHz grade
+------------------
+
+``llc_bank_1250`` is a third database for the chip's 1.25 GHz uncore. It is
+A0's RTL and memories laid out for an 800 ps core clock, and drops into the
+same 96 sites as A0: its outline, pin shapes and order, ports and the M8/M9
+mesh with its V7 and V8 vias are A0's (sign-off's frozen check against A0's
+routed layout). Synthesis, the cells' placement, the clock tree, the grid
+below M8 and the repairs are its own, so its netlist, SPEF, GDS and timing
+models are its own too.
+
+=====================  ===================================  ====================================
+item                   A0                                   grade
+=====================  ===================================  ====================================
+core clock             847 ps (1.18 GHz)                    800 ps (1.25 GHz)
+ring clock, shift      10 ns, 10 ns                         10 ns, 10 ns
+hold uncertainty       6 ps                                 10 ps, as B0 (aging)
+setup uncertainty      25 ps                                25 ps
+signal transition      150 ps                               100 ps, as B0 (aging)
+port budgets           as in the table above                the same, in ns
+constraints            ``func.sdc``, ``shift.sdc``          ``g1250_func.sdc``, ``g1250_shift.sdc``
+                                                            (A0's with the period and both margins)
+limits                 ``signoff/llc_bank.limits.toml``     ``signoff/llc_bank_1250.limits.toml``
+database               ``build/pnr``                        ``build/g1250/pnr``
+timing models          ``llc_bank_a0_ss`` and so on         ``llc_bank_g1250_ss`` and so on
+=====================  ===================================  ====================================
+
+The chip times the grade with its own views and at least its own margins:
+25 ps of setup and 10 ps of hold uncertainty on top of the models' checks.
+The port budgets (340 ps at the ring stop, 380 ps at the groups) are A0's
+in nanoseconds, so they leave the neighbours 47 ps less of the cycle than at
+847 ps. The reset and crossing bounds of the constraints follow the period.
+
+``make handoff-g1250`` on the grade's layout of run 16 (G3, commit
+``bc8669a``) read these insertion delays of core_clk back from the models,
+at zero input transition (rising edge): 305.8 to 381.2 ps at SS, 239.7 to
+301.3 ps at TT and 203.8 to 260.6 ps at FF. They are 40 ps longer at SS than
+A0's (266.0 to 342.7 ps), because the grade's tree bounds the length of its
+wires at 60 um (``runs/16-grade-1250.rst``). A chip that balances its clock
+to the grade must use these figures, not A0's.
+
+Power: the limits take the memories at 1.25/1.18 of A0's power (2.65, 2.12
+and 1.06 mW for the three macros). Sign-off's power check read 260.9 mW on
+the workload at 800 ps and SS for the grade, against A0's 242.4 mW at
+847 ps, and its static IR drop 1.19% on VDD and 1.21% on VSS (A0: 1.15% and
+1.16%), both with every M9 strap fed (run 16, release 1.2). The grade has
+16% more cells than A0 (183,509 placed, as sign-off counts them, against
+157,971): 2,583 more from synthesis at 800 ps, the rest added by placement,
+the tree and the repairs, which were not counted by kind.
+

@@ -171,3 +171,83 @@ in both modes, is a scan link inside the tag write queue
 (``g_slot[2].codeword_q[181]`` to ``g_slot[0].codeword_q[199]``/SI); the
 next four are links of the same queue, +4.4 to +5.8 ps. No pin is over
 100 ps (worst 89.8 ps at SS).
+
+Whole sign-off run of the grade (release 1.2)
+---------------------------------------------
+
+A clean clone of commit ``bc8669a`` ran ``make signoff-1250
+SIGNOFF_JOBS=12 TOOL_THREADS=8`` from an empty ``build/``, starting at
+22:43 UTC: synthesis and layout of A0 (for the frozen check's start
+layout), synthesis and layout of the grade, the whole sign-off command,
+then the project's own checks. The target exited 0 after 171 minutes; the
+sign-off command took 8,977 s of it. A CI run of the same commit
+(``.ci/run``, empty HOME) ran beside it for its first 51 minutes.
+
+The grade's finished DEF in that clone is byte for byte G3's of the working
+build, and so are A0's DEF (``33da035c...``, as release 1.1) and, in the CI
+clone, B0's (``3dd3d89c...``); ``make release-check`` passed in CI.
+
+Excerpt of the sign-off command's output (the ``note:`` lines left out)::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  size         2 of 2 items passed, 57 s
+    PASS  placement    4 of 4 items passed, 109 s
+    PASS  structure    7 of 7 items passed, 115 s
+    PASS  bench        16 of 16 items passed, 125 s
+    PASS  grid         7 of 7 items passed, 158 s
+    PASS  design       14 of 14 items passed, 188 s
+    PASS  crossings    6 of 6 items passed, 280 s
+    PASS  coverage     3 of 3 items passed, 331 s
+    PASS  equiv        6 of 6 items passed, 351 s
+    PASS  mutants      2 of 2 items passed, 450 s
+    PASS  frozen       8 of 8 items passed, 505 s
+    PASS  macros       15 of 15 items passed, 759 s
+    PASS  lvs          7 of 7 items passed, 786 s
+    PASS  gatesim      24 of 24 items passed, 797 s
+    PASS  electrical   13 of 13 items passed, 862 s
+    PASS  parasitics   3 of 3 items passed, 868 s
+    PASS  slack        36 of 36 items passed, 874 s
+    PASS  corners      11 of 11 items passed, 875 s
+    PASS  rtl          7 of 7 items passed, 1060 s
+    PASS  power        4 of 4 items passed, 1074 s
+    PASS  ir           2 of 2 items passed, 1430 s
+    PASS  drc          3 of 3 items passed, 1442 s
+    PASS  routing      5 of 5 items passed, 1790 s
+    PASS  exceptions   3 of 3 items passed, 8974 s
+    PASS  clocks       16 of 16 items passed, 8975 s
+    PASS  constrained  19 of 19 items passed, 8975 s
+    PASS  sdc          23 of 23 items passed, 8977 s
+    PASS  goals        6 of 6 items passed, 0 s
+    SIGNOFF PASS llc_bank_1250: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The project's own checks after it, as ``make signoff-1250`` runs them::
+
+    g1250_routed_setup_slack 6.1 ps met
+    g1250_routed_hold_slack 22.6 ps met
+    g1250_router_drc_violations 0 met
+    SLACK PASS
+    FIGURE start_utilization_pct        62.2
+    FIGURE placed_utilization_pct       71.1
+    CHECK PASS                                   (floorplan and scan, 28,142 scan flops on 32 chains)
+    FIGURE core_clk_skew_ps             30.2 over 27980 flops, late arrival 380.8 to 411.0 (extracted)
+    FIGURE clock_transition_ps          69.7 at clkbuf_leaf_0_ring_clk/A, over 34326 clock pins (extracted)
+    FIGURE slvt_share_pct               16.00, 29369 of 183509 cells with a function
+    CHECK PASS
+    SCAN SHIFT PASS
+    RESET X PASS                                 (RTL and synthesized netlist)
+
+Figures of the whole run, all equal to those of G3's slack and electrical
+check above: setup +12.4 ps at SS (func), outputs +47.8 ps, hold +1.4 ps at
+FF in both modes, worst signal transition 89.8 ps at SS; static IR drop
+1.19% on VDD (7.53 mV) and 1.21% on VSS (7.61 mV) at 260.9 mW on the
+workload at 800 ps (A0: 242.4 mW at 847 ps); frozen against A0: 0 changes
+to ports, pins, pin order, outline, V7, M8, V8 and M9; 111,624 synthesized
+and 183,509 placed cells as sign-off counts them, 32 macros; goals as A0
+(0.970 lookups, 0.475 read lines and 0.499 write lines per cycle, 6 and 7
+cycles idle); equivalence with the synthesized netlist proved in full, and
+with the RTL for every output, clock, reset and macro input, with 799 of
+28,142 registers' next states resting on 64 random runs of 20,000 cycles
+(930 in A0's run 15). ``runs/signoff.csv`` holds the grade's
+figures from this run (``--record``).
+
+The layout is G3's (picture: ``16-g3-congestion.png`` above).
