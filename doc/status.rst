@@ -114,3 +114,6 @@ The grade:
   cleared them in two calls there, and was not needed in G3.
 - Its hold buffers are 5.94% of the cell area (A0's 5.31%), and it has 16%
   more cells than A0 in the final layout.
+- ``make g1250-picture`` and ``make g1250-congestion-map`` write the same
+  file names under ``runs/`` as A0's targets, so a run of one overwrites the
+  other's picture; the run records name their pictures by hand.

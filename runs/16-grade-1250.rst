@@ -251,3 +251,32 @@ with the RTL for every output, clock, reset and macro input, with 799 of
 figures from this run (``--record``).
 
 The layout is G3's (picture: ``16-g3-congestion.png`` above).
+
+A0 and B0 before and after, and the hand-off at the release commit
+------------------------------------------------------------------
+
+After the whole run, the same clone ran ``make eco release-check handoff
+TOOL_THREADS=8`` (18 minutes). Checksums (MD5) of the finished layouts:
+
+===============  ======================================  ======================================
+file             release 1.1 run's build (``009d9c5``)   release 1.2 build (``bc8669a``)
+===============  ======================================  ======================================
+A0 final.def     ``33da035cc7b46cbf5cd9c5f4c246df80``    ``33da035cc7b46cbf5cd9c5f4c246df80``
+A0 final.gds     ``02878edc816f53a962373f13166d6c00``    ``a39f08d1304c02681318f8442b45e854``
+B0 final.def     ``3dd3d89ca2e4a5052c616ff0968ab9a5``    ``3dd3d89ca2e4a5052c616ff0968ab9a5``
+B0 final.gds     ``52ba4b349aed61b12b38ac30ffd3680c``    ``39620ec6a819fd34f23aa9c299c730b9``
+===============  ======================================  ======================================
+
+The GDS files differ only in the write dates of their library and structure
+headers (1,950 bytes in A0's when a rebuild of this session was compared with
+``cmp``); ``make release-check`` digests them without those dates and
+passed, as it did in CI (digests in ``release-1.1-digests.txt``). The
+grade's final DEF is ``85d3241a736f52e5ee5b15bb602e9eb9``.
+
+``make handoff`` wrote and read back every view of the three databases, and
+compared the grade's LEF abstract with A0's: same size (509.004 x
+197.1 um), the same 3,206 pins with the same shapes, the same 25
+obstruction shapes. The insertion delays of core_clk read back from the
+models (rising, zero input transition) are A0's and B0's of release 1.1 to
+0.01 ps, and the grade's 305.8 to 381.2 ps at SS, 239.7 to 301.3 ps at TT
+and 203.8 to 260.6 ps at FF.
