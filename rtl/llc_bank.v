@@ -289,6 +289,7 @@ module llc_bank #(
   wire                   alloc_new;
   wire [4:0]             alloc_slot;
   wire                   clear_event;
+  wire                   replace_event;
   wire                   resolve_event;
   wire [GROUPS-1:0]      resolve_group;
   wire [4:0]             resolve_slot;
@@ -304,6 +305,7 @@ module llc_bank #(
   assign alloc_new = ~late_present;
   assign alloc_slot = late_present ? late_slot : next_slot;
   assign clear_event = late_write & late_present;
+  assign replace_event = (alloc_event & alloc_new) | clear_event;
 
   // REQUEST QUEUE
   wire [GROUPS-1:0]     lookup_group;
@@ -642,6 +644,9 @@ module llc_bank #(
     .pick_beat_lane    (pick_beat_lane),
     .pick_fill         (pick_read_request),
     .late_fill_slot    (alloc_slot),
+    .replace           (replace_event),
+    .replace_group     (late_group),
+    .replace_slot      (alloc_slot),
     .quarter_valid     (quarter_valid),
     .quarter_slot      (quarter_slot),
     .quarter_data      (quarter_data),

@@ -37,7 +37,7 @@ module llc_buffer_track #(
   assign alloc_mine = alloc_here & (line == alloc_line);
   assign alloc_taken = alloc_here & ~alloc_mine & present & (slot == alloc_slot);
   assign clear_mine = clear & (|(group & clear_group)) & present & (slot == clear_slot);
-  assign resolve_mine = resolve & (|(group & resolve_group)) & present & (slot == resolve_slot);
+  assign resolve_mine = resolve & (|(group & resolve_group)) & present & (slot == resolve_slot) & ~alloc_taken & ~clear_mine;
 
   // A reused slot keeps its data, a new one starts empty
   assign present_next = alloc_mine | (present & ~alloc_taken);

@@ -21,6 +21,11 @@ module llc_read_path #(
   input                   pick_fill,         // the line fills the group's row buffer
   input  [4:0]            late_fill_slot,    // its row-buffer slot, one cycle after the pick
 
+  // row-buffer slot taken by a new line, or its line written
+  input                   replace,
+  input  [GROUPS-1:0]     replace_group,
+  input  [4:0]            replace_slot,
+
   // quarters of a line for the return buffer
   output [3:0]            quarter_valid,
   output [11:0]           quarter_slot,
@@ -169,6 +174,18 @@ module llc_read_path #(
   assign drop8 = |(fill_dropped & stage8_group);
   assign drop10 = |(fill_dropped & stage10_group);
 
+  // A fill resolves only for the allocation it was picked for. Once its
+  // slot goes to another line, or a WRITE to its line is picked, the fill
+  // resolves as lost. The new line's own fill overwrites both words before
+  // it resolves.
+  reg [9:1] replaced;
+
+  always @(*) begin
+    replaced = 9'd0;
+    for (stage = 2; stage <= 9; stage = stage + 1)
+      replaced[stage] = replace & replace_group[line_group[stage]] & (replace_slot == line_fill_slot[stage]);
+  end
+
   always @(posedge clk) begin
     if (!rst_n)
       line_valid <= 10'd0;
@@ -191,12 +208,12 @@ module llc_read_path #(
       line_slot[stage] <= line_slot[stage-1];
       line_fill[stage] <= line_fill[stage-1];
       line_double[stage] <= line_double[stage-1] | ((stage > 7) ? (|lane_double[line_lane[stage-1]]) : 1'b0);
-      line_dropped[stage] <= line_dropped[stage-1];
+      line_dropped[stage] <= line_dropped[stage-1] | replaced[stage-1];
     end
     line_fill_slot[2] <= late_fill_slot;
     for (stage = 3; stage <= 10; stage = stage + 1)
       line_fill_slot[stage] <= line_fill_slot[stage-1];
-    line_dropped[9] <= line_dropped[8] | drop8;
+    line_dropped[9] <= line_dropped[8] | replaced[8] | drop8;
   end
 
   // QUARTERS

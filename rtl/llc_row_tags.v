@@ -60,6 +60,10 @@ module llc_row_tags #(
           pointer <= 5'd0;
           wrapped <= 1'b0;
         end else begin
+          // A slot taken by a new line or written in this cycle stays
+          // invalid, whatever an older fill of it resolves to.
+          if (resolve & resolve_group[group])
+            valid[resolve_slot] <= resolve_ok;
           if (alloc_here & alloc_new) begin
             valid[alloc_slot] <= 1'b0;
             pointer <= pointer + 5'd1;
@@ -67,8 +71,6 @@ module llc_row_tags #(
           end
           if (clear & clear_group[group])
             valid[clear_slot] <= 1'b0;
-          if (resolve & resolve_group[group])
-            valid[resolve_slot] <= resolve_ok;
         end
       end
 
