@@ -123,11 +123,10 @@ module llc_return_buffer #(
           double[slot] <= 8'd0;
         end else begin
           for (quarter = 0; quarter < 4; quarter = quarter + 1) begin
-            if (write_now[quarter][slot]) begin
+            if (write_now[quarter][slot])
               written[slot][quarter] <= 1'b1;
-              if (quarter_valid[quarter])
-                double[slot][quarter*2 +: 2] <= quarter_double[quarter*2 +: 2];
-            end
+            if (quarter_valid[quarter] & (quarter_slot[quarter*3 +: 3] == slot[2:0]))
+              double[slot][quarter*2 +: 2] <= quarter_double[quarter*2 +: 2];
           end
         end
       end
