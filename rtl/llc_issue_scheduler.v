@@ -55,6 +55,7 @@ module llc_issue_scheduler #(
 );
 
   localparam HALF = GROUPS / 2;
+  localparam [1:0] PASS_LIMIT = 2'd3;
 
   localparam [1:0] ROUTE_READ = 2'd0;
   localparam [1:0] ROUTE_WRITE = 2'd2;
@@ -70,8 +71,16 @@ module llc_issue_scheduler #(
   // lane for the next line, which the write-buffer macros need to stay
   // busy. Ready bits and routes are registered, so the pick is a masked
   // AND-OR over the age matrix.
+  //
+  // An entry that is ready when a WRITE to its group goes first is
+  // counted. After the third time, WRITEs to its group wait whenever the
+  // rest of what its READ needs is free, so that a stream of WRITEs to one
+  // group cannot hold it back. The count is kept only while it is a READ
+  // candidate, and it never stalls WRITEs on a full return buffer.
   reg  [15:0] ready_q;
   reg  [31:0] route_q;
+  reg  [1:0]  passes_q [0:15];
+  wire [15:0] passed_q;
   reg  [1:0]  route_or;
   wire [15:0] write_ready;
   integer     index;
@@ -214,6 +223,23 @@ module llc_issue_scheduler #(
   // READY BITS
   wire [15:0] ready_next;
   wire [31:0] route_next;
+  reg  [GROUPS-1:0] write_hold;
+  wire [GROUPS-1:0] read_lanes_free;
+
+  generate
+    for (slice = 0; slice < GROUPS; slice = slice + 1) begin : g_hold
+      assign read_lanes_free[slice] = tier_free_next[slice >= HALF] & ~block_next[slice];
+    end
+  endgenerate
+
+  always @(*) begin
+    write_hold = {GROUPS{1'b0}};
+    for (index = 0; index < 16; index = index + 1) begin
+      if (passed_q[index] & cand_read[index] & (~cand_ring[index] | return_avail)
+          & (|(cand_group[index*GROUPS +: GROUPS] & read_lanes_free)))
+        write_hold = write_hold | cand_group[index*GROUPS +: GROUPS];
+    end
+  end
 
   generate
     for (entry = 0; entry < 16; entry = entry + 1) begin : g_ready
@@ -224,11 +250,22 @@ module llc_issue_scheduler #(
 
       assign group_onehot = cand_group[entry*GROUPS +: GROUPS];
       assign array_read = cand_read[entry] & (|(group_onehot & read_free)) & (~cand_ring[entry] | return_avail);
-      assign array_write = cand_write[entry] & (|(group_onehot & write_free)) & ~stream_busy_next[cand_write_lane[entry*2 +: 2]]
+      assign array_write = cand_write[entry] & (|(group_onehot & write_free & ~write_hold)) & ~stream_busy_next[cand_write_lane[entry*2 +: 2]]
                          & (~cand_write_cpl[entry] | cpl_room_next);
       assign complete = cand_none[entry] & cpl_room_next;
       assign ready_next[entry] = ~picked[entry] & ~buffer_go[entry] & (array_read | array_write | complete);
       assign route_next[entry*2 +: 2] = array_read ? ROUTE_READ : (array_write ? ROUTE_WRITE : ROUTE_NONE);
+    end
+  endgenerate
+
+  // PASSED COUNTS
+  wire [15:0] passed_now;
+
+  generate
+    for (entry = 0; entry < 16; entry = entry + 1) begin : g_passed
+      assign passed_q[entry] = passes_q[entry] == PASS_LIMIT;
+      assign passed_now[entry] = ready_q[entry] & (route_q[entry*2 +: 2] != ROUTE_WRITE) & (|write_ready)
+                               & (|(array_group & cand_group[entry*GROUPS +: GROUPS]));
     end
   endgenerate
 
@@ -238,11 +275,19 @@ module llc_issue_scheduler #(
     if (!rst_n) begin
       ready_q <= 16'd0;
       route_q <= 32'd0;
+      for (index = 0; index < 16; index = index + 1)
+        passes_q[index] <= 2'd0;
       buffer_q <= 16'd0;
       buffer_fast_q <= 1'b0;
     end else begin
       ready_q <= ready_next;
       route_q <= route_next;
+      for (index = 0; index < 16; index = index + 1) begin
+        if (picked[index] | buffer_go[index] | ~cand_read[index])
+          passes_q[index] <= 2'd0;
+        else if (passed_now[index] & ~passed_q[index])
+          passes_q[index] <= passes_q[index] + 2'd1;
+      end
       buffer_q <= preread_entry & cand_buffer & ~picked & {16{buffer_avail}};
       buffer_fast_q <= preread_fast;
     end
