@@ -63,8 +63,10 @@ Ring-stop ports (west)
 ----------------------
 
 All ring-stop channels are valid/ready. A transfer happens at a rising edge
-of core_clk where both are high. Valid never waits for ready, and the payload
-of a valid that has not yet been taken stays unchanged.
+of core_clk where both are high. Valid never waits for ready, and on every
+channel a valid, once high, stays high until its transfer. The payload of a
+valid that has not yet been taken stays unchanged. ``rs_rd_ready`` and
+``rs_cpl_ready`` must not wait for a transfer on the other channel.
 
 =================  ===  =====  ==============================================
 port               dir  width  meaning
@@ -76,11 +78,13 @@ rs_req_addr        in   46     physical address, bits 5:0 ignored
 rs_req_id          in   12     returned with the completion and data
 rs_wr_valid        in   1      write beat
 rs_wr_ready        out  1
-rs_wr_data         in   256    beat 0 holds bytes 0 to 31 of the line
-rs_wr_be           in   32     byte enables, used by WRITE only
+rs_wr_data         in   256    beat 0 holds bytes 0 to 31 of the line,
+                               byte i of a beat in bits [8i+7:8i]
+rs_wr_be           in   32     bit i enables byte i of its beat
 rs_rd_valid        out  1      read beat
 rs_rd_ready        in   1
-rs_rd_data         out  256    beat 0 holds bytes 0 to 31 of the line
+rs_rd_data         out  256    beat 0 holds bytes 0 to 31 of the line,
+                               byte i of a beat in bits [8i+7:8i]
 rs_rd_id           out  12     id of the request that returns the line
 rs_rd_last         out  1      high on beat 1
 rs_cpl_valid       out  1      completion, exactly one per request
@@ -97,12 +101,15 @@ Write data
 WRITE and every FILL take exactly two beats on ``rs_wr``, beat 0 then beat 1,
 and the beats of successive requests follow their request order. The beats
 may be sent before or after their request; the request waits in the bank
-until its data is there. The ring stop must send a request's write beats
-without waiting for any completion or read beat, because lookups are taken
-in order and a request whose data never comes holds every later one. A FILL writes the whole line and ignores
-``rs_wr_be``. A WRITE with all 64 enables set is a full write. Any other
-WRITE is a partial write: the bank reads the line, merges the enabled bytes
-and writes it back.
+until its data is there. The bank takes data for up to 64 lines ahead of
+their requests, but for at most 8 lines whose beats have an enable clear,
+FILL beats included, so a ring stop that sends FILL data ahead should set
+every enable. The ring stop must send a request's write beats without
+waiting for any completion or read beat, because lookups are taken in order
+and a request whose data never comes holds every later one. A FILL writes
+the whole line whatever its enables. A WRITE with all 64 enables set is a
+full write. Any other WRITE is a partial write: the bank reads the line,
+merges the enabled bytes and writes it back.
 
 Read data
 ~~~~~~~~~
@@ -154,10 +161,11 @@ Pseudo-LRU
 Each set has a 15-bit binary tree. Node 0 is the root, and the children of
 node n are 2n+1 (left, lower ways) and 2n+2 (right). A node bit of 0 points
 the victim search left. The victim is found by walking from the root along
-the bits. A READ or WRITE that hits, and every FILL, touches its way: each
-node on the way's path is set to point away from the way. INVAL and misses
-leave the tree alone. Every lookup sees the effect of all earlier lookups.
-A core reset clears every tree to zero.
+the bits. A READ or WRITE that finds its line present, including one that
+completes ERROR for an uncorrectable data word, and every FILL, touches its
+way: each node on the way's path is set to point away from the way. INVAL
+and misses leave the tree alone. Every lookup sees the effect of all
+earlier lookups. A core reset clears every tree to zero.
 
 ECC
 ~~~
@@ -165,9 +173,11 @@ ECC
 Array words are (72,64) SEC-DED: each 144-bit beat holds two words. Tags are
 (40,33) SEC-DED per way over 30 tag and 3 state bits.
 
-- A single-bit error in an array word is corrected, and counted once for each
-  word each time it is read from the array. A line served from the row
-  buffer is counted nothing.
+- A single-bit error in an array word is corrected. A word is counted once
+  each time it is read from the array, in DATA_CORR when its error is
+  corrected and in DATA_UNC when it is uncorrectable. The read of a partial
+  write counts, also for words that the write then overwrites whole. A line
+  served from the row buffer is counted nothing.
 - A READ that meets an uncorrectable word completes ERROR with the line's
   state, and its two beats still leave on ``rs_rd``. A correctable word
   returns corrected; an uncorrectable word returns its data bits as read.
@@ -186,7 +196,8 @@ Array words are (72,64) SEC-DED: each 144-bit beat holds two words. Tags are
   clears single-bit errors there. A core reset disarms a pending
   TAG_INJECT.
 - A way with an uncorrectable tag makes every request to its set complete
-  ERROR with state I and no data, and change nothing, until a core reset.
+  ERROR with state I, the request's line address and no data, and change
+  nothing, until a core reset.
   Each such lookup is counted.
 
 For READ, INVAL and FILL, ERROR with state I never carries data and ERROR
@@ -201,8 +212,8 @@ Order
   when one of them is a FILL whose victim is the other's line. A reserved
   op touches no line. For two such
   requests the later one's completion and its line on ``rs_rd`` are sent
-  after the earlier one's completion and after the earlier one's last beat
-  on ``rs_rd``.
+  at a later rising edge than the earlier one's completion and the earlier
+  one's last beat on ``rs_rd``.
 - Completions and lines of requests that touch different lines may leave in
   any order. The completion and the data of one request may leave in either
   order.
@@ -220,12 +231,13 @@ Throughput and latency
   write of that single-port sub-bank, so the rate falls to one lookup in two
   cycles for distinct sets. A FILL followed by the first WRITE of the same
   line merge their updates in the queue and run at two lookups in three
-  cycles.
-- It sustains one line every two cycles on ``rs_wr`` and on ``rs_rd`` at
-  once, for half reads and half full writes to random lines that hit.
-- "No request queued ahead" means that no earlier request waits in the
-  queue for its pick; earlier requests already picked may still be moving
-  their data.
+  cycles while the lines' data has been sent ahead with every enable set.
+- For half reads and half full writes to random lines that hit, the bank is
+  built and signed off to goals of 0.95 lookups and 0.475 lines a cycle on
+  ``rs_wr`` and on ``rs_rd`` at once.
+- "No request queued ahead" means that the request is taken with no earlier
+  request waiting in the bank, at most one earlier request still moving its
+  data, ``rs_rd_ready`` high and no group at its refresh threshold.
 - With no request queued ahead, a READ that hits and finds its group idle
   has its command in the group's port register in cycle 6, where cycle 0 is
   the cycle after the edge that takes the request. A READ whose group is
@@ -256,8 +268,9 @@ grp_rd_beat      in   144                     two words
 ===============  ===  ======================  ================================
 
 A beat k (0 to 3) carries words 2k and 2k+1 of the line, where word j is
-bytes 8j to 8j+7. Bits [63:0] hold word 2k's data, [127:64] word 2k+1's
-data, [135:128] word 2k's check bits and [143:136] word 2k+1's.
+bytes 8j to 8j+7 and byte i of a word is its data bits [8i+7:8i]. Bits
+[63:0] hold word 2k's data, [127:64] word 2k+1's data, [135:128] word 2k's
+check bits and [143:136] word 2k+1's.
 
 The array contract:
 
@@ -314,7 +327,7 @@ register address, byte 3 the data. A node handles each frame as follows.
 - Hop count zero, any other command: the frame leaves with command bit 7
   set and data 0.
 
-A response leaves with hop count 0.
+A response leaves with hop count 0 and the frame's register address byte.
 
 Registers
 ~~~~~~~~~
@@ -328,8 +341,9 @@ address   name             access  reset    meaning
                                             clamped to 16 to 86
 0x02      REF_THRESHOLD    rw      16       deadline threshold in rows,
                                             clamped to 1 to 32
-0x03      TAG_INJECT       wo      0x00     writing bit 0 flips codeword
-                                            bit 0, bit 1 codeword bits 0
+0x03      TAG_INJECT       wo      0x00     writing bit 0 alone flips
+                                            codeword bit 0, and bit 1 or
+                                            both bits codeword bits 0
                                             and 1, of the way written by
                                             the next tag write for a
                                             request; reads 0
@@ -347,7 +361,9 @@ address   name             access  reset    meaning
   Only a core reset clears them. The ring node holds a copy that follows the
   core's counts continuously; a read returns a count no older than 2 us.
 - A register write takes effect in the core within 1 us of its response
-  leaving the node.
+  leaving the node. A new REF_INTERVAL also applies to the interval in
+  progress, which ends when its count reaches the new value, or at once if
+  the count has already passed it.
 
 Resets
 ------
@@ -374,7 +390,8 @@ Core reset alone (``core_rst_n``):
 - After it ends the tag array and pseudo-LRU are swept to invalid (256
   cycles) and the core asks the ring node for every register again.
   ``rs_req_ready`` rises once both are done and the first request can be
-  taken in that cycle.
+  taken in that cycle. While the ring node is out of reset, that is within
+  300 cycles of the reset's end (259 cycles as built).
 - The ring node keeps its registers.
 
 Ring reset alone (``ring_rst_n``):
