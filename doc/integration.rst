@@ -201,7 +201,8 @@ The bank expects the following of its ring stop.
   matches responses by ID.
 - Handshakes. Valid never waits for ready on any channel, in either
   direction, and a payload stays unchanged until it is taken. The ring stop
-  may hold rs_rd_ready or rs_cpl_ready low for as long as it needs.
+  may hold rs_rd_ready or rs_cpl_ready low for as long as it needs, but
+  neither may wait for a transfer on the other channel.
 - Rates. The bank is built for one lookup a cycle and one line every two
   cycles in each direction. Its two single-port write-buffer macros bound
   writes at that line rate (*llc_bank plan*, Sustained rates).
