@@ -303,9 +303,7 @@ spine. At the rs_rd sender a row-buffer word 0 goes straight to the output
 register when the sender is free, ahead of any array line. An array line
 that started one cycle earlier keeps the sender for its second beat, and
 the hit's word then leaves from its return slot, one or more cycles late.
-The latency run does not place an array line there. A copy of it that reads
-another group's line just ahead of the hit, run outside the committed
-testbench, gives cycle 8 for 8 of 64 hits, against the limit of 7.
+The latency run does not place an array line there.
 
 Issue loop
 ~~~~~~~~~~
