@@ -203,9 +203,11 @@ The bank expects the following of its ring stop.
   direction, and a payload stays unchanged until it is taken. The ring stop
   may hold rs_rd_ready or rs_cpl_ready low for as long as it needs, but
   neither may wait for a transfer on the other channel.
-- Rates. The bank is built for one lookup a cycle and one line every two
-  cycles in each direction. Its two single-port write-buffer macros bound
-  writes at that line rate (*llc_bank plan*, Sustained rates).
+- Rates. The ports take one lookup a cycle and one line every two cycles
+  in each direction, and the bank is built to somewhat lower sustained
+  goals (*llc_bank interface*, Throughput and latency). Its two single-port
+  write-buffer macros bound writes at the ports' line rate (*llc_bank
+  plan*, Sustained rates).
 
 
 Register ring and test

@@ -4,9 +4,9 @@ llc_bank plan
 ``llc_bank`` is the controller of one 1 MB bank of the eDRAM last-level
 cache. It sits between the ring stop on its west edge and the eDRAM subarray
 groups that abut its north and south edges. Each cycle it can look up one
-request in a 16-way tag array of 1,024 sets, and it moves one 64-byte line
-every two cycles in each direction. Accesses are scheduled around per-group
-busy timers and refresh, and a read that meets a busy group is served from
+request in a 16-way tag array of 1,024 sets, and it can move one 64-byte
+line every two cycles in each direction. Accesses are scheduled around
+per-group busy timers and refresh, and a read that meets a busy group is served from
 that group's row buffer when the line is there. One signed-off database is
 placed 96 times, so nothing in the block depends on its position. There are
 no ID straps and no position parameters.
@@ -301,9 +301,11 @@ Each tier has a row-buffer return tree (256 bits) of its own beside the
 array beat lanes, so an array line never delays a hit on its way to the
 spine. At the rs_rd sender a row-buffer word 0 goes straight to the output
 register when the sender is free, ahead of any array line. An array line
-that started one cycle earlier keeps the sender for its second beat, and
-the hit's word then leaves from its return slot, one or more cycles late.
-The latency run does not place an array line there.
+does not start while a READ pre-read in stage 4 may issue its hit, so that
+the hit's word finds the sender free and keeps cycle 7. For the hit of a
+queued read, an array line that started one cycle earlier keeps the sender
+for its second beat, and the hit's word then leaves from its return slot,
+one or more cycles late.
 
 Issue loop
 ~~~~~~~~~~
