@@ -453,8 +453,9 @@ four times the 16 queue entries. Data that arrives ahead of its request
 waits there. Beat 0 of a line goes to one macro and beat 1 to the other,
 written in the cycle after each beat is taken. The intake always wins the
 macro, so the ring never waits on a lane, and lanes are served in the order
-in which they took their lines. A partial write keeps its 64 byte enables
-in a table of 8 entries until its slot is given back.
+in which they took their lines. A line that arrives with an enable clear,
+a FILL's included, keeps its 64 byte enables in a table of 8 entries until
+its slot is given back.
 
 
 Row buffers
