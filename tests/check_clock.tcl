@@ -121,9 +121,11 @@ foreach clock [all_clocks] {
 }
 
 # SKEW
-# Late rising arrival at SS, with the late derate, at the clock pin of every edge-triggered standard-cell register of
-# the clock. Clock gates are latches and the macros are clocked apart, so both stay out of the figure.
-set arrivals {}
+# Late rising arrival at SS, with the late derate, at every sink of the clock: the clock pin of each edge-triggered
+# standard-cell register and each memory clock pin. The memories are clocked a little ahead of the flops on purpose,
+# and the limit counts that advance. Clock gates are latches and stay out of the figure.
+set flop_arrivals {}
+set macro_arrivals {}
 set unknown {}
 set falling 0
 set found_clock [llength [get_clocks -quiet $skew_clock]]
@@ -136,54 +138,57 @@ if {$found_clock} {
         }
         set arrival [get_property $pin arrival_max_rise]
         if {[is_number $arrival]} {
-            lappend arrivals $arrival
+            lappend flop_arrivals $arrival
+        } else {
+            lappend unknown "[get_full_name $pin] $arrival"
+        }
+    }
+    foreach pin $clock_pins {
+        if {[get_property $pin is_port] || [get_property $pin direction] ne "input" || ![on_macro $pin]} {
+            continue
+        }
+        if {$skew_clock ni [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+            continue
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        if {[is_number $arrival]} {
+            lappend macro_arrivals $arrival
         } else {
             lappend unknown "[get_full_name $pin] $arrival"
         }
     }
 }
+set arrivals [concat $flop_arrivals $macro_arrivals]
 set skew ""
 if {[llength $arrivals]} {
     set earliest [tcl::mathfunc::min {*}$arrivals]
     set latest [tcl::mathfunc::max {*}$arrivals]
-    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
     set skew [expr {$latest - $earliest}]
-    figure ${skew_clock}_skew_ps [format "%.1f over %d flops, late arrival %.1f to %.1f ($parasitics)" \
-        $skew [llength $arrivals] $earliest $latest]
+    figure ${skew_clock}_skew_ps [format "%.1f over %d flops and %d memory clock pins, late arrival %.1f to %.1f ($parasitics)" \
+        $skew [llength $flop_arrivals] [llength $macro_arrivals] $earliest $latest]
 } else {
-    figure ${skew_clock}_skew_ps "none, no flops with a clock arrival"
+    figure ${skew_clock}_skew_ps "none, no sinks with a clock arrival"
+}
+if {[llength $flop_arrivals]} {
+    set flop_min [tcl::mathfunc::min {*}$flop_arrivals]
+    set flop_max [tcl::mathfunc::max {*}$flop_arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$flop_arrivals] / [llength $flop_arrivals]}]
+    figure flop_spread_ps [format "%.1f, late arrival %.1f to %.1f, mean %.1f" [expr {$flop_max - $flop_min}] \
+        $flop_min $flop_max $mean]
+    if {[llength $macro_arrivals]} {
+        figure sram_clock_offset_ps [format "%.1f to %.1f against the flop mean over %d pins" \
+            [expr {[tcl::mathfunc::min {*}$macro_arrivals] - $mean}] [expr {[tcl::mathfunc::max {*}$macro_arrivals] - $mean}] \
+            [llength $macro_arrivals]]
+    }
 }
 foreach item [lrange $unknown 0 9] {
     puts "      no arrival at $item"
 }
-expect {[llength $arrivals] + [llength $unknown] > 0} "$skew_clock clocks flops"
-expect {![llength $unknown]} "every $skew_clock flop has a clock arrival ([llength $unknown] without)"
+expect {[llength $flop_arrivals] > 0} "$skew_clock clocks flops"
+expect {[llength $macro_arrivals] > 0} "$skew_clock clocks memory pins"
+expect {![llength $unknown]} "every $skew_clock sink has a clock arrival ([llength $unknown] without)"
 expect {$falling == 0} "no $skew_clock flop on the falling edge ($falling)"
-expect {[is_number $skew] && $skew <= $skew_limit} "$skew_clock skew at most $skew_limit ps"
-
-# The memories are clocked a little ahead of the flops on purpose, so their pins are shown against the flop mean and
-# not judged.
-set macro_offsets {}
-foreach pin $clock_pins {
-    if {[get_property $pin is_port] || [get_property $pin direction] ne "input" || ![on_macro $pin]} {
-        continue
-    }
-    if {$skew_clock ni [lmap clock [get_property $pin clocks] {get_name $clock}]} {
-        continue
-    }
-    set arrival [get_property $pin arrival_max_rise]
-    if {[llength $arrivals] && [is_number $arrival]} {
-        lappend macro_offsets [expr {$arrival - $mean}]
-    } else {
-        puts "      no arrival at macro clock pin [get_full_name $pin]"
-    }
-}
-if {[llength $macro_offsets]} {
-    figure sram_clock_offset_ps [format "%.1f to %.1f against the flop mean over %d pins, for information ($parasitics)" \
-        [tcl::mathfunc::min {*}$macro_offsets] [tcl::mathfunc::max {*}$macro_offsets] [llength $macro_offsets]]
-} else {
-    figure sram_clock_offset_ps "no macro clock pins on $skew_clock"
-}
+expect {[is_number $skew] && $skew <= $skew_limit} "$skew_clock skew over flops and memory clock pins at most $skew_limit ps"
 
 # CLOCK TRANSITION
 set worst_slew ""
