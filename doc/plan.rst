@@ -322,7 +322,11 @@ return slots and the room in the completion buffer.
 A ready WRITE goes before any other entry, and within each kind the oldest
 goes first. A WRITE waits in its write lane, and picking it frees the lane
 for the next line, which keeps the write-buffer macros busy (see Sustained
-rates).
+rates). An entry that is ready when a WRITE to its own group goes first is
+counted. After the third time, WRITEs to that group are not made ready
+while the rest of what the entry's READ needs is free, so a stream of
+WRITEs to one group cannot hold a READ, a partial write or a dirty INVAL
+back. The pick itself keeps its order of kinds.
 
 The queue, scheduler, timers and refresh stand together in the spine, so the
 loop stays inside a cluster about 60 um across. Only the picked command
@@ -467,10 +471,14 @@ way), not an address. The rules close the windows between a fill and a
 write:
 
 - An entry is allocated and marked pending when a READ request's array read
-  is picked. It becomes valid only when its last word is written.
-- A WRITE that issues to the line clears the entry, valid or pending, so a
-  late fill can never mark it valid. This covers the WRITE that installs a
-  FILL over a victim.
+  is picked. It becomes valid only when its last word is written, and only
+  for the allocation that the fill was picked for.
+- A fill whose entry goes to another line, or whose line gets a WRITE
+  issued, before its last word resolves as lost, also when that happens in
+  the cycle of the last word. The queue copies of the entry's state follow
+  the same rule.
+- A WRITE that issues to the line clears the entry, valid or pending. This
+  covers the WRITE that installs a FILL over a victim.
 - A line with an uncorrectable word is never marked valid, so later
   reads go to the array and report ERROR again.
 - The hit is decided from the entry's state when the hit issues, never
@@ -771,8 +779,9 @@ an update runs below one lookup per cycle even when the updates are spread.
 Latency budgets
 ~~~~~~~~~~~~~~~
 
-A cycle leaves 847 - 25 = 822 ps after the setup uncertainty. The SRAM clock
-pins run 30 ps ahead of the flops (see Clock tree), so a macro's data is out
+A cycle leaves 847 - 25 = 822 ps after the setup uncertainty. This budget
+was set with the SRAM clock pins 30 ps ahead of the flops (they now run
+about 25 ps ahead, see Clock tree), so a macro's data is out
 188 ps after the flops' edge, and its inputs must arrive 80 ps before it. The
 macro figures are estimates. Distances are from the floorplan below, from
 the register that launches a path to the one that takes it.
@@ -975,7 +984,7 @@ port registers on all four edges within sign-off's port-skew bound, and
 the transition on clock nets within 80 ps.
 
 The SRAM clock pins hang on the register tree, not on a separate tree,
-and are clocked 30 ps ahead of the flops that drive them. The advance comes
+and are clocked 25 ps ahead of the median flop clock pin. The advance comes
 from the hold at the SRAM inputs. A path from a flop to an SRAM input needs a
 minimum delay of
 
@@ -983,13 +992,16 @@ minimum delay of
 
 where the hold of 50 ps comes from the typical-only SRAM views (estimate).
 The kit's RVT SDFHx1 at FF has a clock-to-QN of about 35 ps at light load, so
-an advance of 25 ps covers it at B0's 10 ps uncertainty, and 30 ps leaves
-5 ps for correlation. LVT and SLVT flops (about 29 and 25 ps) that drive an
-SRAM input may still need a small hold fix. Without the advance about 5,700
-SRAM inputs would need hold cells at 8 groups. The advance costs 30 ps of
-setup on paths into the SRAMs, where stage 0 uses about 550 of its 822 ps,
-and gives 30 ps to paths out of them (cycles 1 and 5). The skew target
-counts the advance, so the flops share the remaining 30 ps.
+an advance of 25 ps covers it at B0's 10 ps uncertainty. LVT and SLVT flops
+(about 29 and 25 ps) that drive an SRAM input may need a small hold fix.
+Without the advance about 5,700 SRAM inputs would need hold cells at 8
+groups. The advance costs 25 ps of setup on paths into the SRAMs, where
+stage 0 uses about 550 of its 822 ps, and gives 25 ps to paths out of them
+(cycles 1 and 5). The skew target is judged over every flop and SRAM clock
+pin and counts the advance, so the flops share the remaining 35 ps, less
+what the SRAM pins miss their target by. Each tree wire between two of its
+cells is at most 80 um long, since a gated branch with 100 um wires read
+89.7 ps of clock transition once routed.
 
 ring_clk has a small tree near the east edge for the ring node and chain 31.
 In ``shift`` both trees run at 100 MHz.
