@@ -34,15 +34,19 @@ set clock_wire_layer M5
 # the flops 73 ps apart, and group 3's port registers 52 ps after the mean. At 25 ps it saw them 32 ps apart.
 set clock_max_skew 25
 set clock_max_slew 50                  ;# at SS, leaving room under the 80 ps clock-net limit for repair
+# The builder's slew target does not bound its own wires: a gated branch with three buffers 100 um from their driver
+# read 89.7 ps on that net once routed.
+set clock_buffer_distance 80           ;# um of tree wire between two of its cells
 set sram_clock_pins {clk rclk wclk}
 set sram_clock_buffer BUFx16f_ASAP7_75t_SL   ;# beside the pin, which loads 25 fF
 set sram_tap_buffer BUFx8_ASAP7_75t_SL  ;# at the tap, 0.85 fF on the tree net
-set sram_clock_advance 15              ;# ps ahead of the median input arrival of the leaf buffers
+set sram_clock_advance 25              ;# ps ahead of the median flop clock pin
 set sram_tap_reach 400                 ;# um from the pin within which a tree buffer is taken
 set sram_repeater_reach 80             ;# um of wire that one SRAM buffer drives
 set sram_buffer_delay 18               ;# ps through each SRAM clock buffer at SS
 set sram_wire_delay 0.3                ;# ps an um of wire between the SRAM buffers
 set sram_wire_cost 0.1                 ;# ps an um, so that of two taps that come alike the nearer wins
+set sram_early_weight 1.0              ;# cost of each ps foretold ahead of the target, against 1 for each ps behind
 set sram_pin_buffer_offset 10          ;# um of wire from the strong buffer to the pin
 
 # TIMING REPAIR

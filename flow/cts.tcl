@@ -15,7 +15,7 @@ set block [ord::get_db_block]
 # Options that only the installed tree builder takes come from a hook.
 set clock_tree_options {}
 source_hook cts
-# A grade may bound the length of the tree's wires between two of its cells (clock_buffer_distance, um).
+# The length of the tree's wires between two of its cells is bounded (clock_buffer_distance, um).
 if {[info exists clock_buffer_distance]} {
     lappend clock_tree_options -distance_between_buffers $clock_buffer_distance
 }
@@ -53,7 +53,7 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 # SRAM is to be clocked a little ahead of the flops around it, which eases the 50 ps hold time of its inputs and costs
 # the paths into it as much setup.
 set taps {}
-set leaf_arrivals {}
+set flop_pins {}
 foreach root [lsort -unique [lmap item $sram_clocks {lindex $item 1}]] {
     foreach net [fanout_tree [$block findNet $root] 0] {
         set driver [$net getFirstOutput]
@@ -61,15 +61,11 @@ foreach root [lsort -unique [lmap item $sram_clocks {lindex $item 1}]] {
             continue
         }
         dict lappend taps $root [$driver getInst]
-        set flops 0
         foreach iterm [$net getITerms] {
             set master [[$iterm getInst] getMaster]
             if {$iterm ne $driver && [$master isSequential] && ![string match ICG* [$master getName]]} {
-                incr flops
+                dict lappend flop_pins $root "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
             }
-        }
-        if {$flops} {
-            dict lappend leaf_arrivals $root [$driver getInst]
         }
     }
 }
@@ -77,8 +73,9 @@ foreach root [lsort -unique [lmap item $sram_clocks {lindex $item 1}]] {
 # Leaves near the tag macros are few, and leaves picked by their input arrival alone were up to 184 um away, with the
 # pins 60 ps late and 172 ps of slew. So every buffer of the ungated tree is a candidate tap, and the pin's arrival is
 # foretold from the tap's input arrival, the SRAM buffers and the distance. The tap nearest a target ahead of the
-# median leaf wins, with distance weighed in as well. The ungated tree stays near the middle of the core, so the far
-# tag macros are reached through repeaters.
+# median flop clock pin on the ungated leaves wins, with distance weighed in as well. A target taken from the leaf
+# buffers' inputs left out the leaf stage, and the SRAM pins came 38 ps ahead of the flops on average. The ungated
+# tree stays near the middle of the core, so the far tag macros are reached through repeaters.
 estimate_parasitics -placement
 set dbu [$block getDefUnits]
 proc input_arrival {inst} {
@@ -88,6 +85,14 @@ proc input_arrival {inst} {
     }
     return $arrival
 }
+proc pin_arrival {name} {
+    set arrival [get_property [get_pins $name] arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+        error "clock pin $name has no arrival"
+    }
+    return $arrival
+}
+set flop_median {}
 proc repeaters {distance} {
     expr {int(floor($distance / $::sram_repeater_reach))}
 }
@@ -98,11 +103,14 @@ set index 0
 foreach item $sram_clocks {
     lassign $item iterm root
     set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    if {![dict exists $leaf_arrivals $root]} {
-        error "clock net $root has no leaf buffers for $pin_name"
+    if {![dict exists $flop_pins $root]} {
+        error "clock net $root has no flops on its ungated leaves for $pin_name"
     }
-    set sorted [lsort -real [lmap leaf [dict get $leaf_arrivals $root] {input_arrival $leaf}]]
-    set target [expr {[lindex $sorted [expr {[llength $sorted] / 2}]] - $sram_clock_advance}]
+    if {![dict exists $flop_median $root]} {
+        set sorted [lsort -real [lmap flop [dict get $flop_pins $root] {pin_arrival $flop}]]
+        dict set flop_median $root [lindex $sorted [expr {[llength $sorted] / 2}]]
+    }
+    set target [expr {[dict get $flop_median $root] - $sram_clock_advance}]
 
     lassign [$iterm getAvgXY] found pin_x pin_y
     set nearest ""
@@ -113,7 +121,8 @@ foreach item $sram_clocks {
         if {$distance > $sram_tap_reach} {
             continue
         }
-        set cost [expr {abs([foretell [input_arrival $candidate] $distance] - $target) + $sram_wire_cost * $distance}]
+        set miss [expr {[foretell [input_arrival $candidate] $distance] - $target}]
+        set cost [expr {($miss < 0 ? -$sram_early_weight * $miss : $miss) + $sram_wire_cost * $distance}]
         if {$nearest eq "" || $cost < $nearest_cost} {
             set nearest $candidate
             set nearest_cost $cost
