@@ -26,3 +26,9 @@ if {[info exists slew_margin]} {
 # routed, against 50 ps aimed at on the estimates, and the tree's skew grew from 25 ps to 54. The grade bounds the
 # wire between two cells of the tree.
 set clock_buffer_distance 60
+
+# Run G5's skew over flops and SRAM pins read 63.1 ps. Its earliest SRAM pins were two far tag macros whose taps were
+# foretold 17 and 20 ps ahead of the target, and every SRAM pin came 6 to 38 ps after its foretold arrival, so an
+# early tap cannot be made up while a late one still lands inside the flops' spread. Early taps cost three times as
+# much (G6: 51.9 ps).
+set sram_early_weight 3.0
