@@ -274,11 +274,12 @@ eco-check-clock: $(ECO_DIR)/final.def
 eco-picture: $(ECO_DIR)/final.def flow/eco_picture.py tests/eco_layout.py
 	$(PYTHON_EXE) flow/eco_picture.py $(PNR_DIR)/final.def $(ECO_DIR)/final.def runs/$(TOP)_b0_eco.png $(ECO_LEF)
 
-# A0's and B0's finished layouts against release 1.1's digests (runs/release-1.1-digests.txt): the DEFs byte for
-# byte, the GDS files but for their write dates.
+# A0's and B0's finished layouts against release 1.3's digests (runs/release-1.3-digests.txt): the DEFs byte for
+# byte, the GDS files but for their write dates. The grade's are checked by g1250-ci.
+RELEASE_DIGESTS := runs/release-1.3-digests.txt
 .PHONY: release-check
 release-check: $(PNR_DIR)/final.def $(ECO_DIR)/final.def
-	python3 tests/layout_digest.py check runs/release-1.1-digests.txt a0_def=$(PNR_DIR)/final.def \
+	python3 tests/layout_digest.py check $(RELEASE_DIGESTS) a0_def=$(PNR_DIR)/final.def \
 		a0_gds=$(PNR_DIR)/final.gds b0_def=$(ECO_DIR)/final.def b0_gds=$(ECO_DIR)/final.gds
 
 # B0's netlist against A0's RTL and synthesized netlist.
@@ -446,6 +447,8 @@ g1250-%: $(PNR_DIR)/floorplan.def FORCE
 # In CI: the grade to a routed database, its routed slack, and its netlist proved equal to the RTL.
 g1250-ci: $(PNR_DIR)/floorplan.def
 	$(G1250_MAKE) finish route-slack equiv
+	python3 tests/layout_digest.py check $(RELEASE_DIGESTS) g1250_def=$(G1250_BUILD)/pnr/final.def \
+		g1250_gds=$(G1250_BUILD)/pnr/final.gds
 
 # The whole sign-off of the grade, against A0's finished layout for its frozen outline, pins and mesh, then the
 # project's own checks on the grade. Every step runs, and the target fails if any of them failed.
