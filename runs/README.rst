@@ -13,7 +13,7 @@ counts overflowing gcell edges from run 07 on, and tracks before it.
 Run 16's rows are the 1.25 GHz grade at an 800 ps core clock, timed with
 its 10 ps hold uncertainty; their cells are counted in the final DEF without
 taps, fill, decaps and memories, and their overflow is the places over
-capacity after global routing.
+capacity after global routing. Run 17's rows are counted the same way.
 
 ===  ==========  ===========  =========  ===========  ==========  ========  =====  =========  ===================================================
 run  GROUPS      stage        WNS (ps)   TNS (ps)     hold (ps)   overflow  DRC    cells      record
@@ -59,6 +59,14 @@ run  GROUPS      stage        WNS (ps)   TNS (ps)     hold (ps)   overflow  DRC 
 16   8           routed       +6.1       0            +22.6       21        0      183,509    16-grade-1250.rst (grade G3)
 16   8           sign-off     +12.4      0            +1.4 (FF)   --        0      183,509    16-grade-1250.rst (grade G3, slack)
 16   8           routed       +2.1       0            +21.5       18        0      181,682    16-grade-1250.rst (grade G4)
+17   8           routed       +9.3       0            +22.5       54        0      158,618    17-mend.rst (A1, mended RTL)
+17   8           sign-off     +23.8      0            +4.9 (FF)   --        0      158,618    17-mend.rst (A1, slack)
+17   8           routed       +2.5       0            +24.6       64        0      161,810    17-mend.rst (A2)
+17   8           sign-off     +6.3       0            +1.4 (FF)   --        0      161,810    17-mend.rst (A2, slack)
+17   8           B0 ECO       +1.2       0            +24.6       --        0      162,345    17-mend.rst (B0 on A2)
+17   8           routed       +3.0       0            +20.6       49        0      183,639    17-mend.rst (grade G5, 800 ps)
+17   8           sign-off     +11.7      0            +7.1 (FF)   --        0      183,639    17-mend.rst (grade G5, slack)
+17   8           routed       +7.2       0            +22.7       51        0      183,461    17-mend.rst (grade G6)
 ===  ==========  ===========  =========  ===========  ==========  ========  =====  =========  ===================================================
 
 Scratch runs of the same scripts, which decided the channel width, the
