@@ -320,7 +320,11 @@ estimates at SS and FF.
 The clock-tree arcs give the shortest and longest insertion delay from the
 clock pin, without derates. ``make handoff`` in the release build of commit
 ``3eb61fa`` (release 1.1, ``runs/15-release.rst``) read them back at zero
-input transition (rising edge):
+input transition (rising edge). Those layouts are replaced in release 1.3,
+whose views have not been built yet. Its tree is deeper: sign-off's late
+arrival at the core_clk flops of A0 reads 396 to 437 ps at SS with derates
+(``make check-clock``, run 17), against 343 to 374 ps on release 1.1's A0.
+The figures of release 1.1 were:
 
 =========  ========  ==================  ==================  ==================
 clock      revision  SS                  TT                  FF
@@ -426,7 +430,8 @@ in nanoseconds, so they leave the neighbours 47 ps less of the cycle than at
 847 ps. The reset and crossing bounds of the constraints follow the period.
 
 ``make handoff-g1250`` on the grade's layout of run 16 (G3, commit
-``bc8669a``) read these insertion delays of core_clk back from the models,
+``bc8669a``, replaced in release 1.3, whose grade reads 383 to 415 ps of
+late flop arrival at SS in run 17) read these insertion delays of core_clk back from the models,
 at zero input transition (rising edge): 305.8 to 381.2 ps at SS, 239.7 to
 301.3 ps at TT and 203.8 to 260.6 ps at FF. They are 40 ps longer at SS than
 A0's (266.0 to 342.7 ps), because the grade's tree bounds the length of its

@@ -236,9 +236,10 @@ Throughput and latency
   built and signed off to goals of 0.95 lookups and 0.475 lines a cycle on
   ``rs_wr`` and on ``rs_rd`` at once.
 - Every request that the bank takes completes, and its wait does not grow
-  with the requests taken after it. Once its array access could go, at
-  most three WRITEs to its group are picked ahead of it; later WRITEs to
-  other groups go first only in a cycle in which they are ready with it.
+  with the requests taken after it. Of the cycles in which its array
+  access could go, at most three go to WRITEs to its own group, and a
+  WRITE to another group goes first only in a cycle in which both are
+  ready.
 - "No request queued ahead" means that the request is taken with no earlier
   request waiting in the bank, at most one earlier request still moving its
   data, ``rs_rd_ready`` high and no group at its refresh threshold.

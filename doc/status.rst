@@ -13,44 +13,43 @@ Closed
   floorplan of the locked outline.
 - Murphi models of the ring protocol and the tag pipeline (``make model``),
   each seen to fail with its rule switched off (``doc/model_check.rst``).
-- The whole RTL at GROUPS = 8, and a self-checking testbench of twelve runs
-  that passes sign-off's bench, coverage and mutant checks. Both surviving
-  mutants are proved to change no output: the request-queue one of its
-  queue (``make queue-proof``) and the pLRU sweep-row one of the tag pipe
-  after reset (``make plru-proof``, ``tests/plru_proof.rst``). Sign-off still
-  counts them as survivors.
+- The whole RTL at GROUPS = 8, with the three mends of run 17 (row-buffer
+  fill, return-buffer error flags, the issue pick's bound on WRITEs passing
+  a request), and a self-checking testbench of twelve signed-off runs that
+  passes sign-off's bench, coverage and mutant checks. Each mend has a test
+  that fails on release 1.2's RTL (``rowbuf_reuse`` and ``rowbuf_error`` in
+  ``rowbuf_hazard``, ``write_stream`` in ``backpressure``; ``make bench`` also
+  runs them alone). Both surviving mutants are proved to change no output:
+  the request-queue one of its queue (``make queue-proof``) and the pLRU
+  sweep-row one of the tag pipe after reset (``make plru-proof``,
+  ``tests/plru_proof.rst``). Sign-off still counts them as survivors.
 - The flow from synthesis to GDS in make, on the floorplan of the locked
   outline (``runs/11-outline.rst``): tiers west and the two tag blocks
   stacked east, a buffer on every switching port, the SRAM clock pins on
-  the register tree through their own buffers, hold repair in both modes,
-  a grid for the 2.5% drop limit, decap fill.
-- The whole sign-off of A0: run 13 on the layout of ``4f2a6b0``, and runs
-  14 and 15 on the same layout rebuilt from ``2348c59`` and ``3eb61fa``: every
-  check of the command passes, the constraint audit's checks (sdc,
-  constrained, exceptions, clocks) included, and ``runs/signoff.csv`` holds
-  its figures.
-- The whole sign-off of B0: run 15 on the ECO of ``3eb61fa`` gives SIGNOFF
-  PASS with B0's limits, its frozen check against A0 included, and
-  ``runs/signoff.csv`` holds its figures.
+  the register tree through their own buffers, aimed 25 ps ahead of the
+  median flop, tree wires bounded to 80 um, hold repair in both modes, a
+  grid for the 2.5% drop limit, decap fill.
+- Earlier releases' whole sign-off runs (runs 13 to 16), of layouts that
+  release 1.3 replaces. Release 1.3's runs are under Open.
 - The B0 ECO stage (``make eco``, ``eco/``): resizing and Vt swaps first,
   buffers where no size mends a net, hold repair at the endpoints that miss,
   in up to six rounds that route only the changed nets, then a routed
   closing repair that keeps 10% of the transition limit in hand
-  (``runs/12-b0-eco.rst``). It touches 1.13% of A0's cells (limit 3%), its
-  hold buffers are 5.30% of the cell area (limit under 7%), the SLVT share
-  is 13.36%, and B0's netlist is
+  (``runs/12-b0-eco.rst``). On release 1.3's A0 it touches 1.20% of A0's
+  cells (limit 3%), its hold buffers are 5.89% of the cell area (limit
+  under 7%), the SLVT share is 15.01%, and B0's netlist is
   proved equal to the RTL and to the synthesized netlist (``make eco-equiv``,
   in CI). Sign-off's frozen check passes: the ports, logic, pins, clock
   tree, outline and the M8/M9 mesh are A0's.
 - The project's own checks, each seen to fail on a bad input kept in
   ``tests/cases/``: floorplan and scan targets (starting utilization,
-  keep-out, pin sides, macro orientation, chains, routing layers), skew,
-  clock transition and SLVT share, a scan shift through every chain of the
+  keep-out, pin sides, macro orientation, chains, routing layers), skew
+  over every flop and SRAM clock pin, clock transition and SLVT share, a scan shift through every chain of the
   routed netlist at 100 MHz on both clocks, a four-state reset simulation
   on the RTL and the synthesized netlist, routed slack and router
   violations against ``signoff/pending``, and B0's instances touched and
   hold-buffer area.
-- Hand-off views of both revisions (``make handoff``): GDS, LEF abstract, a
+- Hand-off views of both revisions of releases 1.0 and 1.1 (``make handoff``): GDS, LEF abstract, a
   timing model per corner (each written in a session of its own), netlist,
   SPEF and an SDC per mode, each read back by the kind of tool that takes
   it. All read-backs passed in the release builds of ``2348c59`` and
@@ -61,24 +60,67 @@ Closed
 - The 1.25 GHz grade ``llc_bank_1250`` (``runs/16-grade-1250.rst``): A0's
   RTL at 800 ps with the aging margins, in A0's outline with A0's pins and
   M8/M9 mesh, built by ``make g1250-finish`` and signed off by
-  ``make signoff-1250`` (``SIGNOFF PASS llc_bank_1250: 29 passed`` in run
-  16, release 1.2);
-  its netlist proved equal to the RTL in CI (``make g1250-ci``); its
-  hand-off views read back and its LEF abstract compared with A0's
-  (``make handoff-g1250``).
-- A0 and B0 rebuilt by ``make`` are byte for byte release 1.1's databases,
-  the GDS files but for their write dates (``make release-check``, in CI,
-  against ``runs/release-1.1-digests.txt``).
+  ``make signoff-1250``. Release 1.2's layout signed off
+  (``SIGNOFF PASS llc_bank_1250: 29 passed``, run 16) and its hand-off views
+  read back; release 1.3's layout is laid out again from the mended RTL
+  (run 17, see Open), its netlist proved equal to the RTL in CI
+  (``make g1250-ci``).
+- A0, B0 and the grade rebuilt by ``make`` at 8 threads are byte for byte
+  release 1.3's databases, the GDS files but for their write dates
+  (``make release-check`` and ``make g1250-ci``, in CI, against
+  ``runs/release-1.3-digests.txt``). The check against release 1.1's
+  digests runs at ``ea4e9e0``.
 
 Open
 ----
 
-- Nothing in ``signoff/pending``.
+- A0 of release 1.3 is not yet signed off: in its whole run at ``67ff041``
+  every check that had ended passed (23), and the constraint audit was
+  still running when this list was written.
+- B0 is not signed off: its whole run at ``67ff041`` fails hold in shift
+  mode at FF by 2.5 ps (``scan_in[29]`` to a scan input of the tag write
+  queue, 10 ps uncertainty), listed in ``signoff/pending``. The ECO repairs
+  hold under the functional constraints only; it needs a pass under B0's
+  shift constraints, as A0's flow has (``flow/shift_hold.tcl``).
+- The grade's whole run at ``67ff041`` had passed every check that had
+  ended (22), but DRC, mutants and the constraint audit had not ended when
+  this list was written, so the grade is not yet signed off on the mended
+  RTL.
+- The hand-off views of release 1.3's databases have not been built
+  (``make handoff``); ``doc/integration.rst`` gives the insertion delays of
+  release 1.1 and 1.2 and the arrivals that the clock check reads now.
 
 Weaknesses seen and not fixed
 -----------------------------
 
-A0 and B0:
+Release 1.3 (run 17):
+
+- The 80 um bound on the tree's wires made A0's tree about 95 ps deeper,
+  and A0's setup at sign-off fell from +23.8 ps (A1) to +6.3 ps; A0's shift
+  hold at FF is +1.4 ps, and B0's -2.5 ps on the same path.
+- The skew over flops and SRAM pins is within 3.4 ps of the limit on A0
+  and B0; the SRAM pins still come 6 to 38 ps after the arrival that the
+  tree step foretells for them.
+- Mutant 98 of the sign-off draw (``new_ring_free`` of queue entry 11 stuck
+  at 0) survived the bench of ``67ff041``. A check added after it (the
+  latency run counts the WRITEs to its group that pass a READ among queued
+  WRITEs) kills it, and sign-off's mutant check at the head leaves only
+  the two proved survivors, but the check relies on the plan's queue
+  size and pipeline for when the READ could first go, catches the mutant
+  in one or two of 24 samples a group, and the latency limits themselves
+  cannot see the mutant, since entry 11 is reached only with requests
+  waiting.
+- The workload rates of the mended pick equal the old pick's in the mean
+  over 24 seeds, but seven, five and three seeds fall under the lookup,
+  read and write goals (three, four and two with the old pick); the
+  signed-off seed passes.
+- The starvation test streams full WRITEs to one group only; the earlier
+  case of the row-buffer fill defect (a fill resolving after its slot was
+  reallocated) is mended and driven but was not seen to fail at the ports.
+- ``flow/picture.tcl`` draws only rows and wires on this machine, so the
+  run's pictures are congestion maps.
+
+A0 and B0 (earlier releases):
 
 - The return-buffer hand-over of a slot whose last beat the ring still
   holds is reached only twice by the committed bench, and was exercised by a
@@ -94,12 +136,11 @@ A0 and B0:
   in the flow's reading, under the limit but inside the 10% it aims to keep.
 - Sign-off reads single pins up to 7% above the flow's timing (release
   1.0's pin: 94.4 against 100.9 ps).
-- B0's hold at FF in shift mode is +2.3 ps with 10 ps of uncertainty.
 - The ECO's result depends on where the router reroutes unchanged nets at
   the north edge, and is repeatable at a fixed thread count (three
   identical runs at 8 threads) but not shown stable under other changes.
 
-The grade:
+The grade, on run 16's layout (replaced in release 1.3):
 
 - Its hold at FF is +1.4 ps with 10 ps of uncertainty, on scan links inside
   the tag write queue, in both modes (run 16, G3).

@@ -7,111 +7,146 @@ It sits between the ring stop on its west edge and the eDRAM subarray groups
 that abut its north and south edges. Each cycle it looks up one request in a
 16-way, 1,024-set tag array held in SEC-DED-protected SRAM macros, schedules
 array commands around per-group busy timers and hidden refresh, serves reads
-that meet a busy group from per-group row buffers, and moves one 64-byte line
-every two cycles in each direction. A register ring node on its own 100 MHz
+that meet a busy group from per-group row buffers, and can move one 64-byte
+line every two cycles in each direction. A register ring node on its own 100 MHz
 clock holds the refresh settings and error counters. One database serves all
 96 banks of the chip. The bank is built with GROUPS = 8 subarray groups.
 
-![floorplan with placement density](runs/13-signoff.png)
+![congestion of A0 after global routing](runs/17-a0-congestion.png)
 
-The picture shows the floorplan of A0's signed-off layout (run 13, the same
-layout as the releases): the memories, the placement density of the cells
-(blue sparse to red dense), and the fuse keep-out in the south-east corner,
-with the routing and the power grid hidden. The grade's routing demand on
-the same floorplan is in `runs/16-grade-1250.rst`.
+The picture shows the routing demand of A0's layout of release 1.3 after
+global routing (run 17, blue low to red over capacity) over the memories:
+the spine between the north and south tiers and the channel between the two
+tag blocks carry the most. The grade's map is in `runs/17-mend.rst`.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit `bc8669a` (tag `v1.2`). Three databases are delivered
-from it, each built by `make` from committed files:
+Release 1.3 is the head of `main`; its databases and sign-off runs come
+from commit `67ff041`. The commits after it change documents, run
+records, the release digests, and the testbench by one check in the
+latency run (sign-off's bench, coverage and mutant checks pass on the
+head, with only the two proved survivors). It mends three RTL defects of
+release 1.2 and judges the skew of core_clk over every flop and SRAM
+clock pin (`runs/17-mend.rst`):
 
-- **A0**, the routed layout of the flow at 847 ps, and **B0**, the ECO on it
-  for the B0 stepping's aging margins (10 ps hold uncertainty, 100 ps
-  signal transition). Both are **signed off** and unchanged from release
-  1.1: rebuilt at `bc8669a`, their DEFs are byte for byte release 1.1's and
-  their GDS files too but for the write dates (`make release-check`, run in
-  CI). Their whole runs of release 1.1 (run 15, `runs/15-release.rst`)
-  ended with `SIGNOFF PASS llc_bank: 28 passed` and `SIGNOFF PASS
-  llc_bank_b0: 29 passed`. At `bc8669a` A0's slack and electrical checks
-  were run again, since A0's constraint files gained a guard that lets the
-  grade set the period: they read the same figures (+35.6 ps setup, +6.2 ps
-  hold).
-- **llc_bank_1250**, the 1.25 GHz grade: A0's RTL and memories laid out for
-  an 800 ps core clock with B0's aging margins, in A0's outline, with A0's
-  pins and M8/M9 mesh (`make g1250-finish`). It is **signed off**: the
-  whole run of `make signoff-1250` from a clean clone of `bc8669a` ended
-  with `SIGNOFF PASS llc_bank_1250: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`,
-  and the project's own checks after it passed (`runs/16-grade-1250.rst`).
+- A READ that waited behind a reuse of its line's row-buffer slot could
+  return the next line's data. A fill now marks its slot valid only for the
+  allocation it was picked for.
+- A row-buffer hit could complete ERROR when another line's uncorrectable
+  word reached the return buffer in the same cycle. A slot now takes error
+  flags only from its own quarter.
+- A READ, partial WRITE or dirty INVAL behind a stream of WRITEs to its
+  group waited until the stream stopped. After three WRITEs to its group
+  have gone first, that group's WRITEs now wait for it.
 
-`signoff/pending` is empty. The commits after `bc8669a` change documents
-and run records only.
+Each has a test in the testbench that fails on release 1.2's RTL
+(`rowbuf_reuse`, `rowbuf_error`, `write_stream`). A0, B0 and the grade
+were laid out again from the mended RTL, with the SRAM clock pins aimed at
+the flops' median arrival less 25 ps and the tree's wires bounded
+(80 um, the grade's 60 um).
 
-Release 1.1 (`3eb61fa`, tag `v1.1`) delivered A0 and B0, and release 1.0
-(`2348c59`, tag `v1.0`) A0 and a B0 that missed one pin (`runs/14-release.rst`).
+Sign-off of release 1.3 (run 17, whole runs of the sign-off command at
+`67ff041`, each database built at 8 threads; `runs/17-mend.rst`):
+
+- **A0**: **not yet signed off** when this README was written: every
+  check that had ended passed (23, DRC, LVS, equivalence, slack and
+  electrical among them), and the constraint audit (sdc, constrained,
+  exceptions, clocks), which takes the longest, was still running.
+- **B0**: **not signed off**. Its whole run fails one item: hold in shift
+  mode at FF reads -2.5 ps with B0's 10 ps of uncertainty, from
+  `scan_in[29]` to a scan input of the tag write queue. The ECO repairs
+  hold under the functional constraints only, and A0 leaves +1.4 ps on that
+  path at its own 6 ps. Every other check that had ended when this README
+  was written passed (22 checks, DRC, LVS, equivalence, frozen against A0
+  and the electrical check with 94.5 ps worst transition among them); the
+  constraint audit (sdc, constrained, exceptions, clocks) was still
+  running. The miss is listed in `signoff/pending`.
+- **The grade**: **not yet signed off**. Every check that had ended passed
+  (22 checks, slack and electrical, LVS, equivalence and frozen against A0
+  among them); DRC, mutants and the constraint audit were still running.
+  A first run was stopped by the machine running out of memory with three
+  sign-off runs side by side.
+
+The project's own checks pass on all three: skew over every flop and SRAM
+clock pin 56.6 ps (A0), 56.5 ps (B0) and 51.9 ps (grade), clock transition
+under 80 ps, routed slack, floorplan, scan shift and reset simulations,
+equivalence with the RTL, and B0's touched cells (1.20%) and hold-buffer
+area (5.89%).
+
+Release 1.2 (`bc8669a`, tag `v1.2`) delivered the grade beside release
+1.1's A0 and B0; release 1.1 (`3eb61fa`, tag `v1.1`) A0 and B0, and
+release 1.0 (`2348c59`, tag `v1.0`) A0 and a B0 that missed one pin
+(`runs/14-release.rst`). Their databases are replaced. The check of a
+rebuild against release 1.1's digests (`runs/release-1.1-digests.txt`)
+runs at `ea4e9e0` (`make release-check` there); at the head it compares
+with release 1.3's.
 
 **RTL freeze** was declared at commit `a30c51a`, and the outline was fixed
-with it. The return-buffer change of commit `222c2c3` (`runs/10-read-return.rst`)
-is the one RTL change since; the grade uses the same RTL. The outline is a
-core of 506.844 x 194.940 um in a die of 509.004 x 197.100 um (100,325 um²),
-at 62.0% starting utilization of the cells and memories at 847 ps (62.2% at
-800 ps).
+with it. The RTL changes since are the return-buffer change of commit
+`222c2c3` (`runs/10-read-return.rst`) and the three mends above; the grade
+uses the same RTL. The outline is a core of 506.844 x 194.940 um in a die
+of 509.004 x 197.100 um (100,325 um²), at 62.0% starting utilization of
+the cells and memories at 847 ps (62.3% at 800 ps).
 
 ## Targets and results
 
-Each column names the run and commit of its figures: A0 and B0 from the
-whole sign-off runs of release 1.1 (run 15), the grade from the whole run
-of release 1.2 (run 16). Where the sign-off command does not measure a
-figure it comes from the project's own checks on the same layout, run by
-`make signoff`, `make signoff-b0` and `make signoff-1250`. Timing is at SS
-(0.63 V, 100 C) with 5% OCV and 25 ps setup uncertainty unless a corner is
-named.
+Every column comes from run 17 at commit `67ff041`: the sign-off
+command's whole runs where it measures a figure (for B0 and the grade,
+from the checks that had ended, see above), else the project's own checks
+on the same layout (`make signoff`, `make signoff-b0`, `make
+signoff-1250` run them). Timing is at SS (0.63 V, 100 C) with 5% OCV and
+25 ps setup uncertainty unless a corner is named.
 
-| target | A0 limit | A0: run 15, `3eb61fa` | B0 limit | B0: run 15, `3eb61fa` | grade limit | grade: run 16, `bc8669a` | source |
+| target | A0 limit | A0 | B0 limit | B0 | grade limit | grade | source |
 |---|---|---|---|---|---|---|---|
-| setup slack, 25 ps uncertainty | >= 0 at 847 ps | +35.6 ps at SS, +173.6 at TT, +231.4 at FF (func); outputs +88.6 at SS; shift +238.8 at SS | >= 0 at 847 ps | +22.3 ps at SS, +173.1 at TT, +231.6 at FF (func); outputs +55.2 at SS; shift +238.3 at SS | >= 0 at 800 ps | +12.4 ps at SS, +132.4 at TT, +180.9 at FF (func); outputs +47.8 at SS; shift +342.9 at SS | sign-off |
-| hold slack | >= 0 with 6 ps uncertainty | +23.5 ps at SS, +14.5 at TT, +7.6 at FF (func); +6.2 at FF (shift) | >= 0 with 10 ps uncertainty | +20.5 ps at SS, +10.9 at TT, +3.7 at FF (func); +2.3 at FF (shift) | >= 0 with 10 ps uncertainty | +22.2 ps at SS, +12.1 at TT, +1.4 at FF (func); +1.4 at FF (shift) | sign-off |
-| max transition, signal nets | <= 150 ps | none over, both modes, SS, TT and FF | <= 100 ps | none over (worst 94.2 ps at SS) | <= 100 ps | none over (worst 89.8 ps at SS) | sign-off |
-| max transition, clock nets at SS | <= 80 ps | 73.5 ps | <= 80 ps | 73.7 ps | <= 80 ps | 69.7 ps | `check-clock`, `eco-check-clock`, `g1250-check-clock` |
-| skew within core_clk | <= 60 ps | 31.0 ps | <= 60 ps | 30.6 ps | <= 60 ps | 30.2 ps | as above |
-| SLVT share of cells | <= 28% | 13.26% | <= 28% | 13.36% | <= 28% | 16.00% | as above |
-| static IR drop per rail at SS | <= 2.5% | VDD 1.15%, VSS 1.16% at 242 mW | <= 2.5% | VDD 1.15%, VSS 1.16% at 243 mW | <= 2.5% | VDD 1.19%, VSS 1.21% at 261 mW | sign-off |
-| die area | <= 100,500 um² | 100,325 um² | <= 100,500 um² | 100,325 um² (A0's, frozen) | <= 100,500 um² | 100,325 um² (A0's, frozen) | sign-off goals |
-| starting utilization | 62% within 1 point | 62.0% | -- | A0's placement | 62% within 1 point | 62.2% | `check-final` |
-| router violations, DRC deck, LVS | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | sign-off |
-| equivalence with the RTL | proved | pass | proved | pass (and `eco-equiv` in CI) | proved | pass (and `g1250-equiv` in CI) | sign-off; equivalence in make |
+| setup slack, 25 ps uncertainty | >= 0 at 847 ps | +6.3 ps at SS, +121.2 at TT, +182.9 at FF (func); shift +239.0 at SS | >= 0 at 847 ps | +4.8 ps at SS, +121.8 at TT, +183.4 at FF (func); shift +238.0 at SS | >= 0 at 800 ps | +17.6 ps at SS, +128.8 at TT, +180.1 at FF (func); shift +346.2 at SS | sign-off |
+| hold slack | >= 0 with 6 ps uncertainty | +24.5 ps at SS, +15.5 at TT, +9.2 at FF (func); +1.4 at FF (shift) | >= 0 with 10 ps uncertainty | +20.5 ps at SS, +11.5 at TT, +5.7 at FF (func); **-2.5 at FF (shift), a miss** | >= 0 with 10 ps uncertainty | +21.5 ps at SS, +11.1 at TT, +5.7 at FF (func and shift) | sign-off |
+| max transition, signal nets | <= 150 ps | none over (worst 137.2 ps at SS) | <= 100 ps | none over (worst 94.5 ps at SS) | <= 100 ps | none over (worst 90.4 ps at SS) | sign-off |
+| max transition, clock nets at SS | <= 80 ps | 74.1 ps | <= 80 ps | 76.9 ps | <= 80 ps | 64.1 ps | `check-clock`, `eco-check-clock`, `g1250-check-clock` |
+| skew within core_clk, flops and SRAM clock pins | <= 60 ps | 56.6 ps (flops 40.6) | <= 60 ps | 56.5 ps (flops 40.6) | <= 60 ps | 51.9 ps (flops 32.3) | as above |
+| SLVT share of cells | <= 28% | 14.89% | <= 28% | 15.01% | <= 28% | 17.97% | as above |
+| static IR drop per rail at SS | <= 2.5% | VDD 1.19%, VSS 1.03% | <= 2.5% | VDD 1.19%, VSS 1.03% | <= 2.5% | VDD 1.04%, VSS 1.36% | sign-off |
+| die area | <= 100,500 um² | 100,325 um² | <= 100,500 um² | 100,325 um² (A0's, frozen) | <= 100,500 um² | 100,325 um² (A0's, frozen) | sign-off |
+| starting utilization | 62% within 1 point | 62.2% | -- | A0's placement | 62% within 1 point | 62.3% | `check-final` |
+| router violations, DRC deck, LVS | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, DRC still running, pass | sign-off |
+| equivalence with the RTL | proved | pass (and `equiv`) | proved | pass (and `eco-equiv`) | proved | pass (and `g1250-equiv`) | sign-off; equivalence in make |
 | frozen against A0 | -- | -- | ports, logic, tree, pins, outline, M8/M9 mesh | pass | ports, pins, pin order, outline, M8/M9 mesh | pass | sign-off |
-| instances touched by the ECO | -- | -- | <= 3% | 1.13% (1,791 of 158,003) | -- | -- | `eco-check` |
-| hold buffers, share of cell area | -- | 5.31% | < 7% | 5.30% | -- | 5.94% | `eco-check`; the grade's flow report |
-| lookups, read lines, write lines per cycle | >= 0.95, 0.475, 0.475 | 0.970, 0.475, 0.499 | same RTL | 0.970, 0.475, 0.499 | >= 0.95, 0.475, 0.475 | 0.970, 0.475, 0.499 | sign-off goals |
-| idle read command, row-buffer first beat (cycles) | <= 6, 7 | 6, 7 | same RTL | 6, 7 | <= 6, 7 | 6, 7 | sign-off goals |
-| cells, macros | at most 156,000 synthesized | 109,073 synthesized, 157,971 placed, 32 macros | same | 109,073 synthesized, 158,449 placed, 32 macros | at most 156,000 synthesized | 111,656 synthesized, 183,509 placed, 32 macros | synthesis; sign-off's placed count |
+| instances touched by the ECO | -- | -- | <= 3% | 1.20% (1,935 of 161,842) | -- | -- | `eco-check` |
+| hold buffers, share of cell area | -- | 5.90% | < 7% | 5.89% | -- | not read | `eco-check` |
+| lookups, read lines, write lines per cycle | >= 0.95, 0.475, 0.475 | 0.961, 0.477, 0.498 | same RTL | 0.961, 0.477, 0.498 | >= 0.95, 0.475, 0.475 | 0.961, 0.477, 0.498 | sign-off's bench |
+| idle read command, row-buffer first beat (cycles) | <= 6, 7 | 6, 7 | same RTL | 6, 7 | <= 6, 7 | 6, 7 | sign-off's bench |
+| cells, macros | at most 156,000 synthesized | 109,891 synthesized, 161,810 with a function in the layout, 32 macros | same | 162,345 with a function, 32 macros | at most 156,000 synthesized | 111,821 synthesized, 183,461 with a function, 32 macros | synthesis; `check-clock` |
 
-Placed cells are given as the sign-off command counts them (taps, fill and
-memories aside); the README of release 1.1 gave 157,942 and 158,420 for A0
-and B0 by an older count. The grade's IR figures assume every M9 strap fed,
-as A0's do.
+Cells with a function are counted by the clock check in the final DEF,
+without taps, end caps, fillers, decaps and memories. The IR figures
+assume every M9 strap fed. The flow's own figures, attempt by attempt, are
+in `runs/17-mend.rst`.
 
 The plan's first estimate of about 78,000 placed instances and 40 macros
 was made for 16 subarray groups. The bank is built with 8 (see *llc_bank
 plan*, Size), and the specification's size at 8 groups is what synthesis
 gave at RTL freeze: 107,958 cells (17,002 um²) and 32 macros (44,212 um²),
-now 109,073 cells after the return-buffer change (111,656 at 800 ps).
+now 109,891 cells with the mends of release 1.3 (111,821 at 800 ps).
 
 ## What is closed and what is open
 
 `doc/status.rst` holds the full list. In short:
 
-- Closed: the specification and its documents, the RTL and its
-  self-checking bench, the flow from synthesis to GDS, the whole sign-off
-  of all three databases (`runs/`), the B0 ECO, the 1.25 GHz grade, the
-  project's own checks with their failing cases, and the hand-off views of
-  A0, B0 and the grade (`make handoff`, `doc/integration.rst`).
-- Open: nothing in `signoff/pending`.
+- Closed: the specification and its documents, the RTL with the three
+  mends of release 1.3 and its self-checking bench, the flow from
+  synthesis to GDS, the B0 ECO, the 1.25 GHz grade, the project's own
+  checks with their failing cases (the skew now over every core_clk flop
+  and SRAM clock pin), and the earlier releases' whole sign-off runs
+  (`runs/`), whose databases release 1.3 replaces.
+- Open: the whole sign-off of release 1.3 (A0's constraint audit still
+  running, B0's shift hold miss of -2.5 ps in `signoff/pending`, the
+  grade's DRC, mutants and audit still running; see Release 1.3 above),
+  and the hand-off views of release 1.3's databases, which were not built.
 - Weaknesses seen and not fixed, listed in `doc/status.rst`: among them
-  the thin hold margins at FF (B0 +2.3 ps in shift, the grade +1.4 ps), the
-  grade's setup margin (+12.4 ps) that moves by about 15 ps with placement
-  and the tree, and the return-buffer hand-over that the bench reaches only
-  twice.
+  the thin margins of A0 (setup +6.3 ps at SS, shift hold +1.4 ps at FF)
+  after the 80 um tree bound made the tree about 95 ps deeper, a third
+  surviving mutant, and the return-buffer hand-over that the bench reaches
+  only twice.
 
 ## Building and testing
 
@@ -124,13 +159,15 @@ proofs of both surviving mutants, the reset simulation, A0 from synthesis
 to GDS with its placed and routed slack, floorplan and scan checks,
 sign-off's early checks on the placed DEF, the scan shift simulation and
 equivalence with the RTL, then the B0 ECO with its touched and hold-area
-checks and equivalence, A0 and B0 against release 1.1's digests
+checks and equivalence, A0 and B0 against release 1.3's digests
 (`release-check`), and the grade to a routed database with its routed
-slack and its equivalence with the RTL (`g1250-ci`).
-A clean clone of `bc8669a` ran `.ci/run` with an empty HOME in 51 minutes
-on this machine, beside the grade's whole sign-off run; its A0 and B0
-databases passed `release-check`, and its grade's DEF was byte for byte
-the one signed off.
+slack, its equivalence with the RTL and its digests (`g1250-ci`).
+`.ci/run` was not run on this release's head before it was committed.
+Most of its parts were run one by one: sign-off's bench, coverage and
+mutant checks on the head, the two proofs, the reset and scan
+simulations, the three layouts at 8 threads with their digests, routed
+slack, B0's checks and the equivalence runs. The placed-stage slack and
+floorplan checks and sign-off's early checks were not run separately.
 
 `make signoff`, `make signoff-b0` and `make signoff-1250` each build their
 database and run its whole sign-off, then the project's own checks
@@ -140,6 +177,10 @@ fails if any of its steps fails, and they run outside CI. A whole run takes
 about three hours (the grade's: 171 minutes from a clean clone, with
 `SIGNOFF_JOBS=12`) on this machine, most of it in the sign-off command's audit of the
 constraints; two side by side need about 40 GB of memory.
+
+Scripts and checks that belong to replaced databases stay in the tree but
+outside the build and CI: `runs/release-1.1-digests.txt`, which `make
+release-check` at `ea4e9e0` compares with.
 
 Any A0 target runs for the grade as `g1250-TARGET` (`g1250-finish`,
 `g1250-check-clock`, ...) in `build/g1250`. Other targets: `make bench`,
@@ -176,4 +217,4 @@ ASAP7 kit under `$FLOW_HOME/platforms/asap7`.
 | `tests/` | the project's own checks and their failing cases |
 | `signoff/` | the sign-off configurations, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, review table, model notes, status |
-| `runs/` | the table of runs, a record of each, `signoff.csv` and release 1.1's layout digests |
+| `runs/` | the table of runs, a record of each, `signoff.csv` and the layout digests of releases 1.1 and 1.3 |
