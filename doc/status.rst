@@ -81,7 +81,8 @@ Open
   mode at FF by 2.5 ps (``scan_in[29]`` to a scan input of the tag write
   queue, 10 ps uncertainty), listed in ``signoff/pending``. The ECO repairs
   hold under the functional constraints only; it needs a pass under B0's
-  shift constraints, as A0's flow has (``flow/shift_hold.tcl``).
+  shift constraints, as A0's flow has (``flow/shift_hold.tcl``). The run
+  was stopped during the constraint audit, so that check has no verdict.
 - The grade's whole run at ``67ff041`` had passed every check that had
   ended (22), but DRC, mutants and the constraint audit had not ended when
   this list was written, so the grade is not yet signed off on the mended

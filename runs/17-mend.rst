@@ -173,7 +173,7 @@ State of the runs when this record was written:
 ======  ======================================================================
 A0      23 checks passed; sdc, constrained, exceptions, clocks and goals
         still running (the audit, started about 20 minutes into the run)
-B0      22 checks passed, slack failed (above); the audit still running
+B0      22 checks passed, slack failed (above); stopped during the audit
 G6      22 checks passed; drc, mutants and the audit still running
 ======  ======================================================================
 

@@ -58,9 +58,10 @@ Sign-off of release 1.3 (run 17, whole runs of the sign-off command at
   hold under the functional constraints only, and A0 leaves +1.4 ps on that
   path at its own 6 ps. Every other check that had ended when this README
   was written passed (22 checks, DRC, LVS, equivalence, frozen against A0
-  and the electrical check with 94.5 ps worst transition among them); the
-  constraint audit (sdc, constrained, exceptions, clocks) was still
-  running. The miss is listed in `signoff/pending`.
+  and the electrical check with 94.5 ps worst transition among them). The
+  run was stopped during the constraint audit (sdc, constrained,
+  exceptions, clocks), to free memory once its verdict was known. The miss
+  is listed in `signoff/pending`.
 - **The grade**: **not yet signed off**. Every check that had ended passed
   (22 checks, slack and electrical, LVS, equivalence and frozen against A0
   among them); DRC, mutants and the constraint audit were still running.
