@@ -29,8 +29,12 @@ Closed
   the register tree through their own buffers, aimed 25 ps ahead of the
   median flop, tree wires bounded to 80 um, hold repair in both modes, a
   grid for the 2.5% drop limit, decap fill.
+- The whole sign-off of release 1.3's A0 (run 17, ``67ff041``): ``SIGNOFF
+  PASS llc_bank: 28 passed``, the constraint audit's checks included, with
+  the project's own checks on the same layout; ``runs/signoff.csv`` holds
+  its figures.
 - Earlier releases' whole sign-off runs (runs 13 to 16), of layouts that
-  release 1.3 replaces. Release 1.3's runs are under Open.
+  release 1.3 replaces. Release 1.3's B0 and grade are under Open.
 - The B0 ECO stage (``make eco``, ``eco/``): resizing and Vt swaps first,
   buffers where no size mends a net, hold repair at the endpoints that miss,
   in up to six rounds that route only the changed nets, then a routed
@@ -74,9 +78,6 @@ Closed
 Open
 ----
 
-- A0 of release 1.3 is not yet signed off: in its whole run at ``67ff041``
-  every check that had ended passed (23), and the constraint audit was
-  still running when this list was written.
 - B0 is not signed off: its whole run at ``67ff041`` fails hold in shift
   mode at FF by 2.5 ps (``scan_in[29]`` to a scan input of the tag write
   queue, 10 ps uncertainty), listed in ``signoff/pending``. The ECO repairs

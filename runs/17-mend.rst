@@ -164,15 +164,17 @@ which do not give this path the shift budget, and release 1.1's B0 read
 ``signoff/pending``; the mend is a hold pass of the ECO under B0's shift
 constraints.
 
-Worst signal transition at SS: A0 137.2 ps (limit 150), B0 94.5 ps and the
+A0's run read 242.7 mW at SS on the workload. Worst signal transition at
+SS: A0 137.2 ps (limit 150), B0 94.5 ps and the
 grade 90.4 ps (limit 100). Static IR drop: A0 and B0 1.19% on VDD and 1.03%
 on VSS, the grade 1.04% and 1.36%.
 
 State of the runs when this record was written:
 
 ======  ======================================================================
-A0      23 checks passed; sdc, constrained, exceptions, clocks and goals
-        still running (the audit, started about 20 minutes into the run)
+A0      ``SIGNOFF PASS llc_bank: 28 passed; not applicable: frozen,
+        antenna, rebuilt, levels, faults, record`` after 10,199 s (the
+        audit's exceptions, clocks, constrained and sdc last)
 B0      22 checks passed, slack failed (above); stopped during the audit
 G6      22 checks passed; drc, mutants and the audit still running
 ======  ======================================================================

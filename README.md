@@ -48,10 +48,10 @@ the flops' median arrival less 25 ps and the tree's wires bounded
 Sign-off of release 1.3 (run 17, whole runs of the sign-off command at
 `67ff041`, each database built at 8 threads; `runs/17-mend.rst`):
 
-- **A0**: **not yet signed off** when this README was written: every
-  check that had ended passed (23, DRC, LVS, equivalence, slack and
-  electrical among them), and the constraint audit (sdc, constrained,
-  exceptions, clocks), which takes the longest, was still running.
+- **A0**: **signed off**. `signoff run signoff/llc_bank.toml` ended with
+  `SIGNOFF PASS llc_bank: 28 passed; not applicable: frozen, antenna,
+  rebuilt, levels, faults, record` after 10,199 s, and the project's own
+  checks passed on the same layout.
 - **B0**: **not signed off**. Its whole run fails one item: hold in shift
   mode at FF reads -2.5 ps with B0's 10 ps of uncertainty, from
   `scan_in[29]` to a scan input of the tag write queue. The ECO repairs
@@ -106,7 +106,7 @@ signoff-1250` run them). Timing is at SS (0.63 V, 100 C) with 5% OCV and
 | max transition, clock nets at SS | <= 80 ps | 74.1 ps | <= 80 ps | 76.9 ps | <= 80 ps | 64.1 ps | `check-clock`, `eco-check-clock`, `g1250-check-clock` |
 | skew within core_clk, flops and SRAM clock pins | <= 60 ps | 56.6 ps (flops 40.6) | <= 60 ps | 56.5 ps (flops 40.6) | <= 60 ps | 51.9 ps (flops 32.3) | as above |
 | SLVT share of cells | <= 28% | 14.89% | <= 28% | 15.01% | <= 28% | 17.97% | as above |
-| static IR drop per rail at SS | <= 2.5% | VDD 1.19%, VSS 1.03% | <= 2.5% | VDD 1.19%, VSS 1.03% | <= 2.5% | VDD 1.04%, VSS 1.36% | sign-off |
+| static IR drop per rail at SS | <= 2.5% | VDD 1.19%, VSS 1.03% at 242.7 mW | <= 2.5% | VDD 1.19%, VSS 1.03% | <= 2.5% | VDD 1.04%, VSS 1.36% | sign-off |
 | die area | <= 100,500 um² | 100,325 um² | <= 100,500 um² | 100,325 um² (A0's, frozen) | <= 100,500 um² | 100,325 um² (A0's, frozen) | sign-off |
 | starting utilization | 62% within 1 point | 62.2% | -- | A0's placement | 62% within 1 point | 62.3% | `check-final` |
 | router violations, DRC deck, LVS | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, DRC still running, pass | sign-off |
@@ -137,12 +137,13 @@ now 109,891 cells with the mends of release 1.3 (111,821 at 800 ps).
   mends of release 1.3 and its self-checking bench, the flow from
   synthesis to GDS, the B0 ECO, the 1.25 GHz grade, the project's own
   checks with their failing cases (the skew now over every core_clk flop
-  and SRAM clock pin), and the earlier releases' whole sign-off runs
-  (`runs/`), whose databases release 1.3 replaces.
-- Open: the whole sign-off of release 1.3 (A0's constraint audit still
-  running, B0's shift hold miss of -2.5 ps in `signoff/pending`, the
-  grade's DRC, mutants and audit still running; see Release 1.3 above),
-  and the hand-off views of release 1.3's databases, which were not built.
+  and SRAM clock pin), the whole sign-off of release 1.3's A0 (run 17),
+  and the earlier releases' whole sign-off runs (`runs/`), whose databases
+  release 1.3 replaces.
+- Open: the sign-off of B0 (its shift hold miss of -2.5 ps, in
+  `signoff/pending`) and of the grade (DRC, mutants and the constraint
+  audit had not ended), see Release 1.3 above, and the hand-off views of
+  release 1.3's databases, which were not built.
 - Weaknesses seen and not fixed, listed in `doc/status.rst`: among them
   the thin margins of A0 (setup +6.3 ps at SS, shift hold +1.4 ps at FF)
   after the 80 um tree bound made the tree about 95 ps deeper, a third
