@@ -85,9 +85,9 @@ Open
   shift constraints, as A0's flow has (``flow/shift_hold.tcl``). The run
   was stopped during the constraint audit, so that check has no verdict.
 - The grade's whole run at ``67ff041`` had passed every check that had
-  ended (22), but DRC, mutants and the constraint audit had not ended when
-  this list was written, so the grade is not yet signed off on the mended
-  RTL.
+  ended (24, DRC and mutants included), but its constraint audit had not
+  ended when this list was written, so the grade is not yet signed off on
+  the mended RTL.
 - The hand-off views of release 1.3's databases have not been built
   (``make handoff``); ``doc/integration.rst`` gives the insertion delays of
   release 1.1 and 1.2 and the arrivals that the clock check reads now.

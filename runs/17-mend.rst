@@ -176,7 +176,8 @@ A0      ``SIGNOFF PASS llc_bank: 28 passed; not applicable: frozen,
         antenna, rebuilt, levels, faults, record`` after 10,199 s (the
         audit's exceptions, clocks, constrained and sdc last)
 B0      22 checks passed, slack failed (above); stopped during the audit
-G6      22 checks passed; drc, mutants and the audit still running
+G6      24 checks passed (drc at 6,744 s, mutants at 6,916 s); the audit
+        still running
 ======  ======================================================================
 
 What was not run or not checked

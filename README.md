@@ -63,10 +63,11 @@ Sign-off of release 1.3 (run 17, whole runs of the sign-off command at
   exceptions, clocks), to free memory once its verdict was known. The miss
   is listed in `signoff/pending`.
 - **The grade**: **not yet signed off**. Every check that had ended passed
-  (22 checks, slack and electrical, LVS, equivalence and frozen against A0
-  among them); DRC, mutants and the constraint audit were still running.
-  A first run was stopped by the machine running out of memory with three
-  sign-off runs side by side.
+  (24 checks: slack and electrical, DRC, LVS, equivalence, mutants and
+  frozen against A0 among them); only the constraint audit (sdc,
+  constrained, exceptions, clocks) had not ended when this release was
+  committed. A first run was stopped by the machine running out of memory
+  with three sign-off runs side by side.
 
 The project's own checks pass on all three: skew over every flop and SRAM
 clock pin 56.6 ps (A0), 56.5 ps (B0) and 51.9 ps (grade), clock transition
@@ -109,7 +110,7 @@ signoff-1250` run them). Timing is at SS (0.63 V, 100 C) with 5% OCV and
 | static IR drop per rail at SS | <= 2.5% | VDD 1.19%, VSS 1.03% at 242.7 mW | <= 2.5% | VDD 1.19%, VSS 1.03% | <= 2.5% | VDD 1.04%, VSS 1.36% | sign-off |
 | die area | <= 100,500 um² | 100,325 um² | <= 100,500 um² | 100,325 um² (A0's, frozen) | <= 100,500 um² | 100,325 um² (A0's, frozen) | sign-off |
 | starting utilization | 62% within 1 point | 62.2% | -- | A0's placement | 62% within 1 point | 62.3% | `check-final` |
-| router violations, DRC deck, LVS | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, DRC still running, pass | sign-off |
+| router violations, DRC deck, LVS | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | sign-off |
 | equivalence with the RTL | proved | pass (and `equiv`) | proved | pass (and `eco-equiv`) | proved | pass (and `g1250-equiv`) | sign-off; equivalence in make |
 | frozen against A0 | -- | -- | ports, logic, tree, pins, outline, M8/M9 mesh | pass | ports, pins, pin order, outline, M8/M9 mesh | pass | sign-off |
 | instances touched by the ECO | -- | -- | <= 3% | 1.20% (1,935 of 161,842) | -- | -- | `eco-check` |
@@ -141,8 +142,8 @@ now 109,891 cells with the mends of release 1.3 (111,821 at 800 ps).
   and the earlier releases' whole sign-off runs (`runs/`), whose databases
   release 1.3 replaces.
 - Open: the sign-off of B0 (its shift hold miss of -2.5 ps, in
-  `signoff/pending`) and of the grade (DRC, mutants and the constraint
-  audit had not ended), see Release 1.3 above, and the hand-off views of
+  `signoff/pending`) and of the grade (its constraint audit had not
+  ended), see Release 1.3 above, and the hand-off views of
   release 1.3's databases, which were not built.
 - Weaknesses seen and not fixed, listed in `doc/status.rst`: among them
   the thin margins of A0 (setup +6.3 ps at SS, shift hold +1.4 ps at FF)
