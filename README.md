@@ -165,7 +165,7 @@ equivalence with the RTL, then the B0 ECO with its touched and hold-area
 checks and equivalence, A0 and B0 against release 1.3's digests
 (`release-check`), and the grade to a routed database with its routed
 slack, its equivalence with the RTL and its digests (`g1250-ci`).
-`.ci/run` on a clean clone of `4199e91` (empty HOME) passed every step
+`.ci/run` on a clean clone of `4cf4048` (empty HOME) passed every step
 up to and including `release-check`, whose A0 and B0 were byte for byte
 the digested databases; its last step, `g1250-ci`, had not ended when
 this release was committed.
