@@ -33,3 +33,15 @@ proc eco_close_repair {} {
         -route_args [list -bottom_routing_layer $::bottom_layer -top_routing_layer $::top_layer]
 }
 set eco_routed_close eco_close_repair
+
+# SHIFT-MODE CLOSE
+# The same routed repair under B0's shift constraints, for hold alone: no slew or capacitance repair, and setup is
+# not aimed at beyond what the shift clocks ask.
+proc eco_shift_close_repair {} {
+    repair_routed_timing -rounds 2 -skip_design -skip_layers -hold_margin $::eco_hold_margin \
+        -repair_args $::eco_repair_options \
+        -hold_args [concat $::eco_repair_options $::eco_hold_options] \
+        -extract_args [list -ext_model_file $::extraction_rules] \
+        -route_args [list -bottom_routing_layer $::bottom_layer -top_routing_layer $::top_layer]
+}
+set eco_routed_shift_close eco_shift_close_repair
