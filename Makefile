@@ -233,7 +233,7 @@ eco: $(ECO_DIR)/final.def
 $(PNR_DIR)/final.odb:
 	$(MAKE) --no-print-directory finish
 
-$(ECO_DIR)/final.def: $(PNR_DIR)/final.odb eco/eco.tcl eco/report.tcl $(ECO_HOOKS) $(ECO_SDC) $(BACK_COMMON) \
+$(ECO_DIR)/final.def: $(PNR_DIR)/final.odb eco/eco.tcl eco/report.tcl eco/modes.tcl $(ECO_HOOKS) $(ECO_SDC) $(BACK_COMMON) \
 		flow/finish.tcl flow/gds_merge.py
 	@mkdir -p $(ECO_DIR)
 	$(call eco_stage,eco/eco.tcl,$(ECO_DIR),$(PNR_DIR),$(ECO_DIR)/eco.log)
@@ -242,6 +242,7 @@ $(ECO_DIR)/final.def: $(PNR_DIR)/final.odb eco/eco.tcl eco/report.tcl $(ECO_HOOK
 	FLOW_CORNER=slow $(call layout_stage,eco/report.tcl,$(ECO_DIR),,$(ECO_DIR)/report_slow.log)
 	FLOW_CORNER=fast $(call layout_stage,eco/report.tcl,$(ECO_DIR),,$(ECO_DIR)/report_fast.log)
 	@head -n 12 $(ECO_DIR)/b0_slow_timing.rpt $(ECO_DIR)/b0_fast_timing.rpt
+	@head -n 1 $(ECO_DIR)/b0_slow_shift_timing.rpt $(ECO_DIR)/b0_fast_shift_timing.rpt
 
 # The whole sign-off of B0 on its finished layout, then the ECO's own checks and B0's equivalence with A0's RTL. Every
 # step runs, and the target fails if any of them failed.

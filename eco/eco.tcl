@@ -7,6 +7,7 @@ set_thread_count $threads
 # Every later read of the constraints, those inside with_test_ports_free too, takes B0's file.
 set func_sdc constraints/b0_func.sdc
 set start_dir $::env(FLOW_ECO_START)
+source [file join [file dirname [info script]] modes.tcl]
 
 read_corner_libraries
 read_db $start_dir/final.odb
@@ -42,6 +43,7 @@ set eco_length_release {}
 set eco_route_open {global_route -start_incremental}
 set eco_route_changed {}               ;# a command that routes the changed nets alone, congestion allowed, where there is one
 set eco_routed_close {}                ;# a command that repairs and routes on extracted wires until a round loses
+set eco_routed_shift_close {}          ;# the same for hold alone, called under the shift constraints
 set eco_length_hold_from 70            ;# percent of the limit over which a net that keeps its wires is held
 set eco_length_growth 5                ;# percent of its length that a held net may grow
 source_hook eco
@@ -351,8 +353,12 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         set left [llength [nets_over_slew $slew_target ${prefix}_slew_left.rpt]]
     }
 
-    # Hold, also with the test ports free, so that the scan paths of shift mode are repaired as well.
+    # Hold, also with the test ports free, so that the scan paths of shift mode are repaired as well. The paths from
+    # the scan inputs are timed only in shift mode, and are repaired there with the same margin.
     with_test_ports_free {
+        repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_repair_options {*}$eco_hold_options
+    }
+    with_shift_mode {
         repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_repair_options {*}$eco_hold_options
     }
 
@@ -487,10 +493,16 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 
     set hold_slack [worst_slack min]
     set setup_slack [worst_slack max]
+    with_shift_mode {
+        set shift_hold_slack [worst_slack min]
+    }
+    puts [format "ECO round %d: hold %.1f ps, shift-mode hold %.1f ps, setup %.1f ps" \
+        $round $hold_slack $shift_hold_slack $setup_slack]
     with_test_ports_free {
         set left_now [llength [nets_over_slew $b0_max_transition ${prefix}_slew_end.rpt]]
     }
-    if {$hold_slack >= $eco_hold_margin && $setup_slack >= 0 && $left_now == 0} {
+    if {$hold_slack >= $eco_hold_margin && $shift_hold_slack >= $eco_hold_margin && $setup_slack >= 0
+            && $left_now == 0} {
         break
     }
 }
@@ -535,6 +547,42 @@ if {$left_now > 0 && $eco_routed_close ne ""} {
     puts [exec cat ${prefix}_changes.rpt]
 }
 
+# SHIFT-MODE CLOSE
+# The closing repair works under the functional constraints, and its routes move wires near the chain heads. Where a
+# path from a scan input is left under the hold margin in shift mode, the router's routed repair takes it under the
+# shift constraints, for hold alone. Without such a repair the ECO ends with what the rounds left.
+with_shift_mode {
+    set shift_hold_slack [worst_slack min]
+}
+puts [format "ECO shift-mode hold after the closing repair: %.1f ps" $shift_hold_slack]
+if {$shift_hold_slack < $eco_hold_margin && $eco_routed_shift_close ne ""} {
+    set prefix $build_dir/eco_shift_close
+    set close_cells [cell_state]
+    with_shift_mode {
+        {*}$eco_routed_shift_close
+    }
+    detailed_route -check_only -output_drc ${prefix}_drc.rpt
+    extract_wires ${prefix}.spef
+    report_timing_summary ${prefix}_timing.rpt $hold_report_floor $b0_max_transition
+    with_shift_mode {
+        set shift_hold_after [worst_slack min]
+    }
+    with_test_ports_free {
+        set left_now [llength [nets_over_slew $b0_max_transition ${prefix}_slew_end.rpt]]
+    }
+    lassign [changed_cells $close_cells] changed counts
+    set out [open ${prefix}_changes.rpt w]
+    puts $out [format "shift-mode hold before: %.1f ps, after: %.1f ps; nets over %s ps after: %d" \
+        $shift_hold_slack $shift_hold_after $b0_max_transition $left_now]
+    puts $out "router violations: [count_violations ${prefix}_drc.rpt]"
+    dict for {kind count} $counts {
+        puts $out "cells $kind in the shift-mode close: $count"
+    }
+    close $out
+    puts [exec cat ${prefix}_changes.rpt]
+    set shift_hold_slack $shift_hold_after
+}
+
 # ROUTER VIOLATIONS AND OPENS
 set drc_violations [count_violations ${prefix}_drc.rpt]
 set unrouted {}
@@ -554,6 +602,7 @@ puts $out "router drc violations: $drc_violations"
 puts $out "unrouted nets: [llength $unrouted]"
 puts $out [format "touched share: %.2f%%" $touched_share]
 puts $out [format "slvt share: %.2f%%" $slvt]
+puts $out [format "shift-mode hold, both corners: %.1f ps" $shift_hold_slack]
 close $out
 
 foreach inst [lsort -unique $locked_tree] {

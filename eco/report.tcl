@@ -18,6 +18,7 @@ read_sdc $func_sdc
 source_hook constraints
 source $platform_dir/setRC.tcl
 read_spef $build_dir/final.spef
+source [file join [file dirname [info script]] modes.tcl]
 
 # REPORTS
 set prefix $build_dir/b0_${corner}
@@ -25,3 +26,13 @@ report_timing_summary ${prefix}_timing.rpt $hold_report_floor $b0_max_transition
 report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} > ${prefix}_paths.rpt
 report_checks -path_delay min -group_path_count 5 -fields {fanout capacitance slew} > ${prefix}_hold_paths.rpt
 report_clock_tree ${prefix}_clock.rpt
+
+# SHIFT MODE
+# Hold in shift mode, where the paths from the scan inputs are timed.
+with_shift_mode {
+    set out [open ${prefix}_shift_timing.rpt w]
+    puts $out [format "shift-mode worst slack min %.1f" [expr {[sta::worst_slack_cmd min] * 1e12}]]
+    close $out
+    report_checks -path_delay min -group_path_count 5 -fields {fanout capacitance slew} >> ${prefix}_shift_timing.rpt
+}
+
