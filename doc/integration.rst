@@ -318,28 +318,27 @@ estimates at SS and FF.
   it.
 
 The clock-tree arcs give the shortest and longest insertion delay from the
-clock pin, without derates. ``make handoff`` in the release build of commit
-``3eb61fa`` (release 1.1, ``runs/15-release.rst``) read them back at zero
-input transition (rising edge). Those layouts are replaced in release 1.3,
-whose views have not been built yet. Its tree is deeper: sign-off's late
-arrival at the core_clk flops of A0 reads 396 to 437 ps at SS with derates
-(``make check-clock``, run 17), against 343 to 374 ps on release 1.1's A0.
-The figures of release 1.1 were:
+clock pin, without derates. ``make handoff`` on release 1.3's databases
+(A0 and the grade from commit ``67ff041``, B0 from ``e164f1b``; run 18,
+``runs/18-close.rst``) read them back at zero input transition (rising
+edge), one session a corner:
 
 =========  ========  ==================  ==================  ==================
 clock      revision  SS                  TT                  FF
 =========  ========  ==================  ==================  ==================
-core_clk   A0        266.0 to 342.7 ps   211.6 to 273.2 ps   182.9 to 237.4 ps
-core_clk   B0        266.0 to 342.3 ps   211.6 to 272.9 ps   182.9 to 237.2 ps
-ring_clk   A0        106.1 to 114.7 ps   82.7 to 89.9 ps     70.7 to 78.0 ps
-ring_clk   B0        106.0 to 114.6 ps   82.7 to 89.9 ps     70.7 to 78.0 ps
+core_clk   A0        343.6 to 404.1 ps   266.8 to 311.4 ps   224.2 to 265.4 ps
+core_clk   B0        343.6 to 404.0 ps   266.8 to 311.7 ps   224.2 to 265.6 ps
+ring_clk   A0        193.8 to 209.1 ps   152.3 to 163.4 ps   130.0 to 139.0 ps
+ring_clk   B0        193.8 to 209.3 ps   152.3 to 163.8 ps   130.0 to 139.0 ps
 =========  ========  ==================  ==================  ==================
 
 B0's tree is A0's (the frozen check holds its cells, places and sinks); the
 small differences come from the loads that the ECO resized next to it.
-Release 1.0's build (commit ``2348c59``) read the same figures to 0.1 ps
-for both revisions, although release 1.1's ECO changes 1,791 cells where
-release 1.0's changed 844.
+Release 1.3's trees are deeper than release 1.1's, whose A0 read 266.0 to
+342.7 ps (core_clk) and 106.1 to 114.7 ps (ring_clk) at SS: the tree's wires
+are bounded to 80 um between two of its cells, and the SRAM clock pins are
+aimed 25 ps ahead of the flops' median arrival. A chip that balanced its
+clock to release 1.1's figures must use these.
 
 The port budgets count from the register nearest the mean arrival,
 counted with the BUFx4 driving cell that the constraints put on the clock
@@ -429,14 +428,14 @@ The port budgets (340 ps at the ring stop, 380 ps at the groups) are A0's
 in nanoseconds, so they leave the neighbours 47 ps less of the cycle than at
 847 ps. The reset and crossing bounds of the constraints follow the period.
 
-``make handoff-g1250`` on the grade's layout of run 16 (G3, commit
-``bc8669a``, replaced in release 1.3, whose grade reads 383 to 415 ps of
-late flop arrival at SS in run 17) read these insertion delays of core_clk back from the models,
-at zero input transition (rising edge): 305.8 to 381.2 ps at SS, 239.7 to
-301.3 ps at TT and 203.8 to 260.6 ps at FF. They are 40 ps longer at SS than
-A0's (266.0 to 342.7 ps), because the grade's tree bounds the length of its
-wires at 60 um (``runs/16-grade-1250.rst``). A chip that balances its clock
-to the grade must use these figures, not A0's.
+``make handoff-g1250`` on the grade's layout of release 1.3 (G6, commit
+``67ff041``, run 18) read these insertion delays back from the models, at
+zero input transition (rising edge): core_clk 314.6 to 373.0 ps at SS, 249.7
+to 292.7 ps at TT and 215.3 to 250.4 ps at FF; ring_clk 219.2 to 230.1 ps,
+169.9 to 180.0 ps and 143.5 to 153.5 ps. The grade's core_clk tree is now
+about 30 ps shorter than A0's at SS, with its wires bounded at 60 um and
+more of its cells in SLVT; its ring_clk tree is about 22 ps longer. A chip
+that balances its clock to the grade must use these figures, not A0's.
 
 Power: the limits take the memories at 1.25/1.18 of A0's power (2.65, 2.12
 and 1.06 mW for the three macros). Sign-off's power check read 260.9 mW on
