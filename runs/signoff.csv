@@ -24,31 +24,32 @@ llc_bank,setup_slack_ns,0.006272
 llc_bank,synth_cells,109859
 llc_bank,timed_endpoints,128027
 llc_bank,wire_length_um,1.98005e+06
-llc_bank_1250,bench_cycles,5687
+llc_bank_1250,bench_cycles,5682
 llc_bank_1250,bench_idle_read_command_cycles,6
 llc_bank_1250,bench_idle_row_buffer_beat_cycles,7
-llc_bank_1250,bench_lookups_per_cycle,0.97
-llc_bank_1250,bench_read_lines_per_cycle,0.475
-llc_bank_1250,bench_refresh_max_row_age_cycles,45647
+llc_bank_1250,bench_lookups_per_cycle,0.961
+llc_bank_1250,bench_read_lines_per_cycle,0.477
+llc_bank_1250,bench_refresh_max_row_age_cycles,45648
 llc_bank_1250,bench_spread_random_lookups_per_cycle,0.93
 llc_bank_1250,bench_spread_turn_lookups_per_cycle,1
 llc_bank_1250,bench_subbank_lookups_per_cycle,0.692
 llc_bank_1250,bench_workload_end_ns,4266
 llc_bank_1250,bench_workload_start_ns,2266
-llc_bank_1250,bench_write_lines_per_cycle,0.499
-llc_bank_1250,cell_area_um2,26025.2
+llc_bank_1250,bench_write_lines_per_cycle,0.498
+llc_bank_1250,bench_writes_ahead_of_waiting_read,3
+llc_bank_1250,cell_area_um2,26139.6
 llc_bank_1250,core_area_um2,98804.2
 llc_bank_1250,die_area_um2,100325
 llc_bank_1250,excepted_endpoints,457
 llc_bank_1250,exceptions,15
-llc_bank_1250,hold_slack_ns,0.001416
+llc_bank_1250,hold_slack_ns,0.005699
 llc_bank_1250,max_delays_ns,6.6
 llc_bank_1250,period_ns,0.8
-llc_bank_1250,power_mw,260.918
-llc_bank_1250,setup_slack_ns,0.012374
-llc_bank_1250,synth_cells,111624
-llc_bank_1250,timed_endpoints,127899
-llc_bank_1250,wire_length_um,1.96887e+06
+llc_bank_1250,power_mw,260.228
+llc_bank_1250,setup_slack_ns,0.017619
+llc_bank_1250,synth_cells,111789
+llc_bank_1250,timed_endpoints,128027
+llc_bank_1250,wire_length_um,1.95108e+06
 llc_bank_b0,bench_cycles,5682
 llc_bank_b0,bench_idle_read_command_cycles,6
 llc_bank_b0,bench_idle_row_buffer_beat_cycles,7
