@@ -33,15 +33,24 @@ Closed
   PASS llc_bank: 28 passed``, the constraint audit's checks included, with
   the project's own checks on the same layout; ``runs/signoff.csv`` holds
   its figures.
+- The whole sign-off of release 1.3's grade (run 18, clean clone of
+  ``20221c1`` on run 17's layout): ``SIGNOFF PASS llc_bank_1250: 29
+  passed``, with the project's own checks on the same layout.
+- The whole sign-off of release 1.3's B0 (run 18, clean clone of
+  ``581c9b3``, on the ECO of ``e164f1b``): ``SIGNOFF PASS llc_bank_b0: 29
+  passed``, with the ECO's own checks and B0's equivalence after it. Run
+  17's shift-mode hold miss is mended by the ECO's hold repair in shift
+  mode (``runs/18-close.rst``).
 - Earlier releases' whole sign-off runs (runs 13 to 16), of layouts that
-  release 1.3 replaces. Release 1.3's B0 and grade are under Open.
+  release 1.3 replaces.
 - The B0 ECO stage (``make eco``, ``eco/``): resizing and Vt swaps first,
-  buffers where no size mends a net, hold repair at the endpoints that miss,
-  in up to six rounds that route only the changed nets, then a routed
-  closing repair that keeps 10% of the transition limit in hand
-  (``runs/12-b0-eco.rst``). On release 1.3's A0 it touches 1.20% of A0's
+  buffers where no size mends a net, hold repair at the endpoints that miss
+  under the functional constraints and in shift mode, in up to six rounds
+  that route only the changed nets, then a routed closing repair that keeps
+  10% of the transition limit in hand (``runs/12-b0-eco.rst``,
+  ``runs/18-close.rst``). On release 1.3's A0 it touches 1.37% of A0's
   cells (limit 3%), its hold buffers are 5.89% of the cell area (limit
-  under 7%), the SLVT share is 15.01%, and B0's netlist is
+  under 7%), the SLVT share is 15.02%, and B0's netlist is
   proved equal to the RTL and to the synthesized netlist (``make eco-equiv``,
   in CI). Sign-off's frozen check passes: the ports, logic, pins, clock
   tree, outline and the M8/M9 mesh are A0's.
@@ -53,24 +62,22 @@ Closed
   on the RTL and the synthesized netlist, routed slack and router
   violations against ``signoff/pending``, and B0's instances touched and
   hold-buffer area.
-- Hand-off views of both revisions of releases 1.0 and 1.1 (``make handoff``): GDS, LEF abstract, a
-  timing model per corner (each written in a session of its own), netlist,
-  SPEF and an SDC per mode, each read back by the kind of tool that takes
-  it. All read-backs passed in the release builds of ``2348c59`` and
-  ``3eb61fa`` (``runs/14-release.rst``, ``runs/15-release.rst``).
-  They are built from the databases, never committed.
+- Hand-off views of A0, B0 and the grade (``make handoff``): GDS, LEF
+  abstract, a timing model per corner (each written in a session of its
+  own), netlist, SPEF and an SDC per mode, each read back by the kind of
+  tool that takes it. All read-backs passed on release 1.3's databases
+  (run 18, ``runs/18-close.rst``), as on releases 1.0 to 1.2. They are
+  built from the databases, never committed.
 - The block is flat, so no flat-timing script across a hierarchy is needed.
 
 - The 1.25 GHz grade ``llc_bank_1250`` (``runs/16-grade-1250.rst``): A0's
   RTL at 800 ps with the aging margins, in A0's outline with A0's pins and
   M8/M9 mesh, built by ``make g1250-finish`` and signed off by
-  ``make signoff-1250``. Release 1.2's layout signed off
-  (``SIGNOFF PASS llc_bank_1250: 29 passed``, run 16) and its hand-off views
-  read back; release 1.3's layout is laid out again from the mended RTL
-  (run 17, see Open), its netlist proved equal to the RTL in CI
-  (``make g1250-ci``).
-- A0, B0 and the grade rebuilt by ``make`` at 8 threads are byte for byte
-  release 1.3's databases, the GDS files but for their write dates
+  ``make signoff-1250``. Release 1.3's layout, laid out again from the
+  mended RTL (run 17), is signed off (run 18, above), its netlist proved
+  equal to the RTL in CI (``make g1250-ci``).
+- A0, B0 and the grade rebuilt by ``make`` at 8 threads are meant to be
+  byte for byte release 1.3's databases, the GDS files but for their write dates
   (``make release-check`` and ``make g1250-ci``, in CI, against
   ``runs/release-1.3-digests.txt``). The check against release 1.1's
   digests runs at ``ea4e9e0``.
@@ -78,19 +85,8 @@ Closed
 Open
 ----
 
-- B0 is not signed off: its whole run at ``67ff041`` fails hold in shift
-  mode at FF by 2.5 ps (``scan_in[29]`` to a scan input of the tag write
-  queue, 10 ps uncertainty), listed in ``signoff/pending``. The ECO repairs
-  hold under the functional constraints only; it needs a pass under B0's
-  shift constraints, as A0's flow has (``flow/shift_hold.tcl``). The run
-  was stopped during the constraint audit, so that check has no verdict.
-- The grade's whole run at ``67ff041`` had passed every check that had
-  ended (24, DRC and mutants included), but its constraint audit had not
-  ended when this list was written, so the grade is not yet signed off on
-  the mended RTL.
-- The hand-off views of release 1.3's databases have not been built
-  (``make handoff``); ``doc/integration.rst`` gives the insertion delays of
-  release 1.1 and 1.2 and the arrivals that the clock check reads now.
+- No target of the requirements is open, and ``signoff/pending`` is
+  empty. The weaknesses below stay.
 
 Weaknesses seen and not fixed
 -----------------------------
@@ -99,7 +95,18 @@ Release 1.3 (run 17):
 
 - The 80 um bound on the tree's wires made A0's tree about 95 ps deeper,
   and A0's setup at sign-off fell from +23.8 ps (A1) to +6.3 ps; A0's shift
-  hold at FF is +1.4 ps, and B0's -2.5 ps on the same path.
+  hold at FF is +1.4 ps (B0's ECO now repairs that path in shift mode).
+- The ECO's flow timing read B0's scan-input path about 3 ps better than
+  sign-off (+0.46 against -2.5 ps in run 17); the shift-mode repair keeps
+  the ECO's 6 ps margin, which covered it in run 18, but the gap was read
+  on one path only.
+- The ECO's switch to shift mode reads the shift constraints over the
+  functional ones in one session. A probe read the same functional setup
+  before and after the switch, and functional hold one endpoint different
+  (the port budgets then count from the extracted clock arrivals); no
+  exception of the functional file was checked to be inactive while in
+  shift mode, beyond reading them (they are the shift file's, and the
+  scan-output bound is a setup bound).
 - The skew over flops and SRAM pins is within 3.4 ps of the limit on A0
   and B0; the SRAM pins still come 6 to 38 ps after the arrival that the
   tree step foretells for them.

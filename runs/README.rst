@@ -67,6 +67,9 @@ run  GROUPS      stage        WNS (ps)   TNS (ps)     hold (ps)   overflow  DRC 
 17   8           routed       +3.0       0            +20.6       49        0      183,639    17-mend.rst (grade G5, 800 ps)
 17   8           sign-off     +11.7      0            +7.1 (FF)   --        0      183,639    17-mend.rst (grade G5, slack)
 17   8           routed       +7.2       0            +22.7       51        0      183,461    17-mend.rst (grade G6)
+18   8           B0 ECO       +7.8       0            +20.6       --        0      162,435    18-close.rst (B0 on A2, shift-mode hold)
+18   8           B0 sign-off  +15.9      0            +5.7 (FF)   --        0      162,435    18-close.rst (B0, whole run)
+18   8           sign-off     +17.6      0            +5.7 (FF)   --        0      183,461    18-close.rst (grade G6, whole run)
 ===  ==========  ===========  =========  ===========  ==========  ========  =====  =========  ===================================================
 
 Scratch runs of the same scripts, which decided the channel width, the
