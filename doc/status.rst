@@ -76,7 +76,7 @@ Closed
   ``make signoff-1250``. Release 1.3's layout, laid out again from the
   mended RTL (run 17), is signed off (run 18, above), its netlist proved
   equal to the RTL in CI (``make g1250-ci``).
-- A0, B0 and the grade rebuilt by ``make`` at 8 threads are meant to be
+- A0, B0 and the grade rebuilt by ``make`` at 8 threads are
   byte for byte release 1.3's databases, the GDS files but for their write dates
   (``make release-check`` and ``make g1250-ci``, in CI, against
   ``runs/release-1.3-digests.txt``). The check against release 1.1's

@@ -146,5 +146,7 @@ A CI run of ``20221c1`` stopped in the ECO when the machine's disk was full
 (the database write failed): the machine then held 56 GB of swap files and
 three clone builds besides the working build. The second swap file and the
 old clone builds were removed. ``.ci/run`` was then run on a clean clone
-of ``581c9b3`` with an empty HOME; it was still running when this record was
-written (see the README for its result).
+of ``581c9b3`` with an empty HOME: every step passed in 63 minutes, beside
+B0's whole run, with A0, B0 and the grade byte for byte the digested
+databases (``release-check`` and ``g1250-ci``). Its build folder held 13 GB
+at the end.
