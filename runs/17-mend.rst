@@ -162,7 +162,8 @@ repairs hold with the test ports free under the functional constraints,
 which do not give this path the shift budget, and release 1.1's B0 read
 +2.3 ps there only because A0 then left +6.2 ps. It is listed in
 ``signoff/pending``; the mend is a hold pass of the ECO under B0's shift
-constraints.
+constraints. That pass was added in run 18 (``runs/18-close.rst``), whose B0
+signed off.
 
 A0's run read 242.7 mW at SS on the workload. Worst signal transition at
 SS: A0 137.2 ps (limit 150), B0 94.5 ps and the
