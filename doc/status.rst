@@ -91,7 +91,7 @@ Open
 Weaknesses seen and not fixed
 -----------------------------
 
-Release 1.3 (run 17):
+Release 1.3 (runs 17 and 18):
 
 - The 80 um bound on the tree's wires made A0's tree about 95 ps deeper,
   and A0's setup at sign-off fell from +23.8 ps (A1) to +6.3 ps; A0's shift
@@ -102,11 +102,16 @@ Release 1.3 (run 17):
   on one path only.
 - The ECO's switch to shift mode reads the shift constraints over the
   functional ones in one session. A probe read the same functional setup
-  before and after the switch, and functional hold one endpoint different
-  (the port budgets then count from the extracted clock arrivals); no
+  before and after the switch, and functional hold +6.4 ps after it against
+  +5.1 ps before (the port budgets then count from the extracted clock
+  arrivals, as in the ECO's one-corner report); no
   exception of the functional file was checked to be inactive while in
   shift mode, beyond reading them (they are the shift file's, and the
   scan-output bound is a setup bound).
+- B0's worst signal transition at SS is 96.0 ps against its 100 ps limit
+  (run 17's B0: 94.5 ps), inside the 10% that the closing repair aims to
+  keep, and the closing repair still touches most of the ECO's cells
+  (1,727 of 2,221).
 - The skew over flops and SRAM pins is within 3.4 ps of the limit on A0
   and B0; the SRAM pins still come 6 to 38 ps after the arrival that the
   tree step foretells for them.
