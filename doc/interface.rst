@@ -231,7 +231,8 @@ Throughput and latency
   write of that single-port sub-bank, so the rate falls to one lookup in two
   cycles for distinct sets. A FILL followed by the first WRITE of the same
   line merge their updates in the queue and run at two lookups in three
-  cycles while the lines' data has been sent ahead with every enable set.
+  cycles while the lines' data has been sent ahead with every enable set
+  and each pair's group differs from those of the two pairs before it.
 - For half reads and half full writes to random lines that hit, the bank is
   built and signed off to goals of 0.95 lookups and 0.475 lines a cycle on
   ``rs_wr`` and on ``rs_rd`` at once.

@@ -249,8 +249,8 @@ These were decided while writing the models. The models hold with them.
 By counting, not by the model: with one write per sub-bank per cycle, a
 stream in which every lookup updates the sub-bank it reads drains one update
 per stall cycle, so it runs at one lookup in two cycles rather than about two
-in three. The interface states that rate, and two in three for a FILL and
-the first WRITE of one line, whose updates share a row of the queue.
+in three. The interface states that rate, and the rate of a FILL and the
+first WRITE of one line, whose updates share a row of the queue.
 
 The model and the built pipeline
 --------------------------------

@@ -765,7 +765,10 @@ cycle for every lookup and one for every update that the queue writes:
   and the rate is 1 lookup in 2 cycles.
 - A FILL followed by the first WRITE of the same line makes two lookups but
   writes one row, because the WRITE's update rewrites the FILL's queued
-  row. Such pairs run at 2 lookups in 3 cycles.
+  row. Such pairs run at 2 lookups in 3 cycles when each pair's group
+  differs from those of the two pairs before it. Each pair writes its
+  group twice and every command holds its group for 4 cycles, so pairs
+  that follow one another in one group back up the queue.
 
 FILL and WRITE each carry a line on rs_wr, which moves one line every 2
 cycles, so such streams reach these rates only while line data has been
