@@ -322,11 +322,14 @@ return slots and the room in the completion buffer.
 A ready WRITE goes before any other entry, and within each kind the oldest
 goes first. A WRITE waits in its write lane, and picking it frees the lane
 for the next line, which keeps the write-buffer macros busy (see Sustained
-rates). An entry that is ready when a WRITE to its own group goes first is
-counted. After the third time, WRITEs to that group are not made ready
-while the rest of what the entry's READ needs is free, so a stream of
-WRITEs to one group cannot hold a READ, a partial write or a dirty INVAL
-back. The pick itself keeps its order of kinds.
+rates). An entry that waits for its array READ counts every WRITE picked
+to its own group. After the third, WRITEs to that group are not made ready
+until the entry's READ has been picked, whatever else the READ still waits
+for (a beat lane of its tier, a return slot). Neither a stream of WRITEs
+to the group nor READs to the other groups of its tier, which can keep its
+beat lanes busy in every cycle in which the group is free, can then hold a
+READ, a partial write or a dirty INVAL back. The pick itself keeps its
+order of kinds.
 
 The queue, scheduler, timers and refresh stand together in the spine, so the
 loop stays inside a cluster about 60 um across. Only the picked command

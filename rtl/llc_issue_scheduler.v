@@ -72,11 +72,11 @@ module llc_issue_scheduler #(
   // busy. Ready bits and routes are registered, so the pick is a masked
   // AND-OR over the age matrix.
   //
-  // An entry that is ready when a WRITE to its group goes first is
-  // counted. After the third time, WRITEs to its group wait whenever the
-  // rest of what its READ needs is free, so that a stream of WRITEs to one
-  // group cannot hold it back. The count is kept only while it is a READ
-  // candidate, and it never stalls WRITEs on a full return buffer.
+  // An entry that waits for its array READ counts the WRITEs picked to its
+  // group. After the third, WRITEs to that group wait until the READ has
+  // gone, whatever else it still waits for, so that READs to the other
+  // groups of its tier cannot take the beat lanes in every cycle in which
+  // its group is free.
   reg  [15:0] ready_q;
   reg  [31:0] route_q;
   reg  [1:0]  passes_q [0:15];
@@ -224,19 +224,11 @@ module llc_issue_scheduler #(
   wire [15:0] ready_next;
   wire [31:0] route_next;
   reg  [GROUPS-1:0] write_hold;
-  wire [GROUPS-1:0] read_lanes_free;
-
-  generate
-    for (slice = 0; slice < GROUPS; slice = slice + 1) begin : g_hold
-      assign read_lanes_free[slice] = tier_free_next[slice >= HALF] & ~block_next[slice];
-    end
-  endgenerate
 
   always @(*) begin
     write_hold = {GROUPS{1'b0}};
     for (index = 0; index < 16; index = index + 1) begin
-      if (passed_q[index] & cand_read[index] & (~cand_ring[index] | return_avail)
-          & (|(cand_group[index*GROUPS +: GROUPS] & read_lanes_free)))
+      if (passed_q[index] & cand_read[index])
         write_hold = write_hold | cand_group[index*GROUPS +: GROUPS];
     end
   end
@@ -264,8 +256,7 @@ module llc_issue_scheduler #(
   generate
     for (entry = 0; entry < 16; entry = entry + 1) begin : g_passed
       assign passed_q[entry] = passes_q[entry] == PASS_LIMIT;
-      assign passed_now[entry] = ready_q[entry] & (route_q[entry*2 +: 2] != ROUTE_WRITE) & (|write_ready)
-                               & (|(array_group & cand_group[entry*GROUPS +: GROUPS]));
+      assign passed_now[entry] = cand_read[entry] & (|write_ready) & (|(array_group & cand_group[entry*GROUPS +: GROUPS]));
     end
   endgenerate
 
