@@ -10,7 +10,7 @@ RTL := $(sort $(wildcard rtl/*.v))
 MODELS := $(sort $(wildcard models/*.v))
 BENCH_SOURCES := tb/llc_tb_pkg.sv tb/llc_ref_model.sv tb/llc_scoreboard.sv tb/llc_array_model.sv tb/llc_ring_master.sv tb/llc_bank_tb.sv
 BENCH_RUNS := workload latency core_reset ring_reset fill_evict partial_write subbank_stream backpressure ecc regring \
-	refresh_deadline rowbuf_hazard rowbuf_reuse rowbuf_error write_stream
+	refresh_deadline rowbuf_hazard rowbuf_reuse rowbuf_error write_stream tier_stream
 BENCH_TOP ?= llc_bank_tb
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
