@@ -44,6 +44,13 @@ set eco_route_open {global_route -start_incremental}
 set eco_route_changed {}               ;# a command that routes the changed nets alone, congestion allowed, where there is one
 set eco_routed_close {}                ;# a command that repairs and routes on extracted wires until a round loses
 set eco_routed_shift_close {}          ;# the same for hold alone, called under the shift constraints
+set eco_layer_range {}                 ;# a command that gives nets a range of layers through routing, where there is one
+set eco_layer_release {}
+set eco_trial_begin {}                 ;# commands that open a trial and keep or take back all it did, wires and all
+set eco_trial_keep {}
+set eco_trial_undo {}
+set eco_mend_layers M5-M7              ;# the layers over the memories, whose obstructions end at M4
+set eco_mend_passes 4
 set eco_length_hold_from 70            ;# percent of the limit over which a net that keeps its wires is held
 set eco_length_growth 5                ;# percent of its length that a held net may grow
 source_hook eco
@@ -581,6 +588,184 @@ if {$shift_hold_slack < $eco_hold_margin && $eco_routed_shift_close ne ""} {
     close $out
     puts [exec cat ${prefix}_changes.rpt]
     set shift_hold_slack $shift_hold_after
+}
+
+# LAST SLEW MEND
+# The closing repair can end with a few nets over the limit: in run 19, three nets from buffers that the repair had
+# put west of group 1's row-buffer macro, which reaches the north edge, to loads east of it, 44 um away, over 69 to
+# 101 um of wire round the congestion above the macro. Each pass takes the nets over the limit. A driver first takes
+# the first larger equivalent cell that brings its net under the closing target on the present wires, those with the
+# same pins first; a driver that moves has the wires of its nets taken off. The nets that no size mends are routed
+# again on the layers over the memories, and nets over eco_length_hold_from of the limit are held to their length
+# meanwhile. A pass is kept only if it leaves fewer nets over the limit, or as many with a lower worst slew, with
+# no router violation, setup no worse than before or met, and hold no worse than before or at the margin; else it
+# is taken back and the mend ends. Without trial and layer commands the ECO ends with what the repairs left.
+proc worst_over {file} {
+    set worst 0.0
+    set in [open $file]
+    foreach line [split [read $in] "\n"] {
+        if {[regexp {^\S+\s+\S+\s+(\S+)\s+\S+ \(VIOLATED\)} $line -> slew] && $slew > $worst} {
+            set worst $slew
+        }
+    }
+    close $in
+    return $worst
+}
+
+proc mend_drivers {limit aim nets} {
+    set left {}
+    set moved {}
+    set mended 0
+    foreach net_name $nets {
+        set net [get_nets $net_name]
+        set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+        set fixed 0
+        if {[llength $drivers] == 1} {
+            set inst [get_cells -of_objects $drivers]
+            set db_inst [sta::sta_to_db_inst $inst]
+            if {![$db_inst isDoNotTouch] && ![[$db_inst getMaster] isBlock]} {
+                set start_master [$db_inst getMaster]
+                set cell [lindex [get_lib_cells -of_objects $inst] 0]
+                set start_name [get_name $cell]
+                set inputs {}
+                foreach pin [get_pins -quiet -of_objects $inst -filter "direction == input"] {
+                    set input_net [get_nets -quiet -of_objects $pin]
+                    if {$input_net ne ""} {
+                        lappend inputs $input_net [worst_net_slew $input_net]
+                    }
+                }
+                foreach name [larger_cells $cell $start_master] {
+                    replace_cell $inst [lindex [get_lib_cells */$name] 0]
+                    set fixed [expr {[worst_net_slew $net] <= $aim}]
+                    foreach {input_net before} $inputs {
+                        if {[worst_net_slew $input_net] > max($limit, $before)} {
+                            set fixed 0
+                        }
+                    }
+                    if {$fixed} {
+                        break
+                    }
+                }
+                if {!$fixed} {
+                    replace_cell $inst [lindex [get_lib_cells */$start_name] 0]
+                } elseif {![same_pins $start_master [$db_inst getMaster]]} {
+                    foreach iterm [$db_inst getITerms] {
+                        set other [$iterm getNet]
+                        if {$other ne "NULL" && [$other getSigType] ni {POWER GROUND}} {
+                            lappend moved [$other getName]
+                        }
+                    }
+                }
+            }
+        }
+        if {$fixed} {
+            incr mended
+        } else {
+            lappend left $net_name
+        }
+    }
+    list $mended $left [lsort -unique $moved]
+}
+
+with_test_ports_free {
+    set_load $tester_load [all_outputs]
+    set mend_nets [nets_over_slew $b0_max_transition $build_dir/eco_mend_start.rpt]
+}
+set mend_worst [worst_over $build_dir/eco_mend_start.rpt]
+if {[llength $mend_nets] && $eco_trial_begin ne "" && $eco_layer_range ne ""} {
+    set mend_out [open $build_dir/eco_mend.rpt w]
+    puts $mend_out [format "start: %d nets over %s ps, worst %.2f ps" [llength $mend_nets] $b0_max_transition $mend_worst]
+    set dbu [$block getDefUnits]
+    set layered {}
+    for {set pass 1} {$pass <= $eco_mend_passes && [llength $mend_nets]} {incr pass} {
+        set prefix $build_dir/eco_mend$pass
+        set setup_before [worst_slack max]
+        set hold_before [worst_slack min]
+        {*}$eco_trial_begin
+        {*}$eco_route_open
+        with_test_ports_free {
+            set_load $tester_load [all_outputs]
+            set_max_transition $b0_max_transition [current_design]
+            lassign [mend_drivers $b0_max_transition $close_target $mend_nets] mended to_route moved
+            set near [nets_over_slew [expr {$b0_max_transition * $eco_length_hold_from / 100.0}] ${prefix}_near.rpt]
+        }
+        if {[llength $to_route]} {
+            {*}$eco_layer_range $eco_mend_layers $to_route
+            lappend layered {*}$to_route
+        }
+        set by_length [dict create]
+        set held_nets {}
+        foreach name $near {
+            set net [$block findNet $name]
+            if {$name in $to_route || $name in $moved || [$net getWire] eq "NULL"} {
+                continue
+            }
+            set length [expr {[[$net getWire] getLength] / double($dbu)}]
+            dict lappend by_length [expr {int(ceil($length * (1.0 + $eco_length_growth / 100.0) + 1.0))}] $name
+            lappend held_nets $name
+        }
+        if {$eco_length_hold ne ""} {
+            dict for {length names} $by_length {
+                {*}$eco_length_hold $length $names
+            }
+        }
+        foreach name [lsort -unique [concat $to_route $moved]] {
+            set net [$block findNet $name]
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        if {$eco_route_changed ne ""} {
+            puts "ECO mend $pass route of the changed nets: [{*}$eco_route_changed]"
+        }
+        global_route -end_incremental
+        detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+            -output_drc ${prefix}_drc.rpt -verbose 1
+        set violations [count_violations ${prefix}_drc.rpt]
+        if {[llength $held_nets] && $eco_length_release ne ""} {
+            {*}$eco_length_release $held_nets
+        }
+        extract_wires ${prefix}.spef
+        with_test_ports_free {
+            set_load $tester_load [all_outputs]
+            set after [nets_over_slew $b0_max_transition ${prefix}_slew_end.rpt]
+        }
+        set worst_after [worst_over ${prefix}_slew_end.rpt]
+        set setup_after [worst_slack max]
+        set hold_after [worst_slack min]
+        set gain [expr {[llength $after] < [llength $mend_nets]
+            || ([llength $after] == [llength $mend_nets] && $worst_after < $mend_worst)}]
+        set keep [expr {$gain && $violations <= $start_violations
+            && ($setup_after >= 0 || $setup_after >= $setup_before)
+            && ($hold_after >= $eco_hold_margin || $hold_after >= $hold_before)}]
+        puts $mend_out [format "pass %d: %d drivers resized, %d nets on %s, %d moved nets, %d held; %d nets over, worst %.2f ps, router violations %d, setup %.1f ps, hold %.1f ps: %s" \
+            $pass $mended [llength $to_route] $eco_mend_layers [llength $moved] [llength $held_nets] [llength $after] \
+            $worst_after $violations $setup_after $hold_after [expr {$keep ? "kept" : "taken back"}]]
+        if {!$keep} {
+            {*}$eco_trial_undo
+            extract_wires ${prefix}_undone.spef
+            break
+        }
+        {*}$eco_trial_keep
+        set mend_nets $after
+        set mend_worst $worst_after
+    }
+    if {[llength $layered] && $eco_layer_release ne ""} {
+        {*}$eco_layer_release [lsort -unique $layered]
+    }
+    set prefix $build_dir/eco_mend
+    detailed_route -check_only -output_drc ${prefix}_drc.rpt
+    with_test_ports_free {
+        set_load $tester_load [all_outputs]
+        set left_now [llength [nets_over_slew $b0_max_transition ${prefix}_slew_end.rpt]]
+    }
+    with_shift_mode {
+        set shift_hold_slack [worst_slack min]
+    }
+    puts $mend_out [format "end: %d nets over %s ps, worst %.2f ps, shift-mode hold %.1f ps" $left_now \
+        $b0_max_transition [worst_over ${prefix}_slew_end.rpt] $shift_hold_slack]
+    close $mend_out
+    puts [exec cat $build_dir/eco_mend.rpt]
 }
 
 # ROUTER VIOLATIONS AND OPENS
