@@ -45,3 +45,11 @@ proc eco_shift_close_repair {} {
         -route_args [list -bottom_routing_layer $::bottom_layer -top_routing_layer $::top_layer]
 }
 set eco_routed_shift_close eco_shift_close_repair
+
+# LAST SLEW MEND
+# The installed router keeps a net on a range of layers while it routes, and takes a trial back with its wires.
+set eco_layer_range {set_net_routing -layers}
+set eco_layer_release {set_net_routing -reset}
+set eco_trial_begin begin_trial
+set eco_trial_keep {end_trial -keep}
+set eco_trial_undo {end_trial -undo}
