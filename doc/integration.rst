@@ -318,7 +318,10 @@ estimates at SS and FF.
   it.
 
 The clock-tree arcs give the shortest and longest insertion delay from the
-clock pin, without derates. ``make handoff`` on release 1.3's databases
+clock pin, without derates. Release 1.4's views have not been built yet,
+so the figures below are release 1.3's; its trees were built by the same
+flow, but release 1.4's layouts differ, and a chip must take the figures
+from ``make handoff`` on release 1.4's databases. ``make handoff`` on release 1.3's databases
 (A0 and the grade from commit ``67ff041``, B0 from ``e164f1b``; run 18,
 ``runs/18-close.rst``) read them back at zero input transition (rising
 edge), one session a corner:

@@ -15,34 +15,28 @@ Closed
   each seen to fail with its rule switched off (``doc/model_check.rst``).
 - The whole RTL at GROUPS = 8, with the three mends of run 17 (row-buffer
   fill, return-buffer error flags, the issue pick's bound on WRITEs passing
-  a request), and a self-checking testbench of twelve signed-off runs that
-  passes sign-off's bench, coverage and mutant checks. Each mend has a test
-  that fails on release 1.2's RTL (``rowbuf_reuse`` and ``rowbuf_error`` in
-  ``rowbuf_hazard``, ``write_stream`` in ``backpressure``; ``make bench`` also
-  runs them alone). Both surviving mutants are proved to change no output:
-  the request-queue one of its queue (``make queue-proof``) and the pLRU
-  sweep-row one of the tag pipe after reset (``make plru-proof``,
-  ``tests/plru_proof.rst``). Sign-off still counts them as survivors.
+  a request) and run 19's mend of that bound behind a busy tier, and a
+  self-checking testbench of twelve signed-off runs that passes sign-off's
+  bench, coverage and mutant checks. Each mend has a test that fails on the
+  RTL before it (``rowbuf_reuse`` and ``rowbuf_error`` in ``rowbuf_hazard``,
+  ``write_stream`` and ``tier_stream`` in ``backpressure``; ``make bench``
+  also runs them alone). Two surviving mutants are proved to change no
+  output: the request-queue one of its queue (``make queue-proof``) and the
+  pLRU sweep-row one of the tag pipe after reset (``make plru-proof``,
+  ``tests/plru_proof.rst``). Sign-off still counts them as survivors, with
+  mutant 98, which has neither a killing test nor a proof (below).
 - The flow from synthesis to GDS in make, on the floorplan of the locked
   outline (``runs/11-outline.rst``): tiers west and the two tag blocks
   stacked east, a buffer on every switching port, the SRAM clock pins on
   the register tree through their own buffers, aimed 25 ps ahead of the
   median flop, tree wires bounded to 80 um, hold repair in both modes, a
   grid for the 2.5% drop limit, decap fill.
-- The whole sign-off of release 1.3's A0 (run 17, ``67ff041``): ``SIGNOFF
-  PASS llc_bank: 28 passed``, the constraint audit's checks included, with
-  the project's own checks on the same layout; ``runs/signoff.csv`` holds
-  its figures.
-- The whole sign-off of release 1.3's grade (run 18, clean clone of
-  ``20221c1`` on run 17's layout): ``SIGNOFF PASS llc_bank_1250: 29
-  passed``, with the project's own checks on the same layout.
-- The whole sign-off of release 1.3's B0 (run 18, clean clone of
-  ``581c9b3``, on the ECO of ``e164f1b``): ``SIGNOFF PASS llc_bank_b0: 29
-  passed``, with the ECO's own checks and B0's equivalence after it. Run
-  17's shift-mode hold miss is mended by the ECO's hold repair in shift
-  mode (``runs/18-close.rst``).
-- Earlier releases' whole sign-off runs (runs 13 to 16), of layouts that
-  release 1.3 replaces.
+- The whole sign-off runs of release 1.4 (run 19, ``runs/19-mend.rst``):
+  A0's ended ``SIGNOFF FAIL`` on the workload's read-line goal alone, with
+  every other check passed; B0's and the grade's are in the README and
+  the run record. ``runs/signoff.csv`` holds their figures.
+- Earlier releases' whole sign-off runs (runs 13 to 18), of layouts that
+  release 1.4 replaces.
 - The B0 ECO stage (``make eco``, ``eco/``): resizing and Vt swaps first,
   buffers where no size mends a net, hold repair at the endpoints that miss
   under the functional constraints and in shift mode, in up to six rounds
@@ -67,31 +61,75 @@ Closed
   own), netlist, SPEF and an SDC per mode, each read back by the kind of
   tool that takes it. All read-backs passed on release 1.3's databases
   (run 18, ``runs/18-close.rst``), as on releases 1.0 to 1.2. They are
-  built from the databases, never committed.
+  built from the databases, never committed. Release 1.4's views were not
+  built in run 19, so the insertion delays in ``doc/integration.rst`` are
+  release 1.3's.
 - The block is flat, so no flat-timing script across a hierarchy is needed.
 
 - The 1.25 GHz grade ``llc_bank_1250`` (``runs/16-grade-1250.rst``): A0's
   RTL at 800 ps with the aging margins, in A0's outline with A0's pins and
   M8/M9 mesh, built by ``make g1250-finish`` and signed off by
-  ``make signoff-1250``. Release 1.3's layout, laid out again from the
-  mended RTL (run 17), is signed off (run 18, above), its netlist proved
-  equal to the RTL in CI (``make g1250-ci``).
+  ``make signoff-1250``. Release 1.4's layout, laid out again from the
+  mended RTL (run 19), has its netlist proved equal to the RTL in CI
+  (``make g1250-ci``).
 - A0, B0 and the grade rebuilt by ``make`` at 8 threads are
-  byte for byte release 1.3's databases, the GDS files but for their write dates
+  byte for byte release 1.4's databases, the GDS files but for their write dates
   (``make release-check`` and ``make g1250-ci``, in CI, against
-  ``runs/release-1.3-digests.txt``). The check against release 1.1's
-  digests runs at ``ea4e9e0``.
+  ``runs/release-1.4-digests.txt``). The checks against release 1.3's and
+  release 1.1's digests run at ``b8f08f8`` and ``ea4e9e0``.
 
 Open
 ----
 
-- No target of the requirements is open, and ``signoff/pending`` is
-  empty. The weaknesses below stay.
-
+- The workload run's read lines a cycle (seed 1, the signed-off figure):
+  0.466 against the 0.475 goal, on A0, B0 and the grade, which share the
+  RTL. The pick's bound behind a busy tier holds WRITEs that the old pick
+  let go, and the rate fell from 0.477. Over seeds 1 to 24 the mean is
+  0.4765, and 11 of 24 seeds fall under some goal (12 with release 1.3's
+  RTL). ``signoff/pending`` lists it for all three.
+- The skew of core_clk over every flop and SRAM clock pin: 63.0 ps on A0
+  and 63.3 ps on B0 against 60 ps (``make check-clock``, ``make
+  eco-check-clock``). The flops spread 37.5 ps, and the earliest SRAM clock
+  pin arrives 36.2 ps before the flops' mean where the tree aims at 25 ps.
+  The grade reads 53.5 ps. Mending it needs A0 and the grade laid out
+  again, with B0's ECO after.
 Weaknesses seen and not fixed
 -----------------------------
 
-Release 1.3 (runs 17 and 18):
+Release 1.4 (run 19):
+
+- Mutant 98 of the sign-off draw (``new_ring_free`` of queue entry 11
+  stuck at 0) survives the bench again with the mended pick, and has no
+  proof. Reading of the RTL and a probe that is not committed show that it
+  delays by one cycle, from cycle 6 to 7, the array command of a READ that
+  lands in entry 11 while entries 0 to 10 hold requests still waiting for
+  their data. No rule of *llc_bank interface* bounds that case (the
+  latency limits hold with no request queued ahead), so no check was
+  written for it.
+- Mutant 2 of the whole run's draw (a stuck bit in the write buffer's
+  choice of the next free row) survived the bench of ``6ce75b6``; the
+  ``partial_write`` run now fills the write buffer with 64 lines ahead of
+  their WRITEs and reads each back, and sign-off's mutant check in CI
+  reports it caught. The whole sign-off runs of run 19 ran the bench
+  before that change.
+- The tier_stream check of at most three WRITEs ahead bites only for the
+  partial WRITE: for a READ or INVAL it counts from the first array READ of
+  a younger request, a proxy that reads 0 by construction there and can
+  undercount. Its 200-cycle bound is loose against the 36 to 61 cycles
+  measured, and seeds 1 to 4 vary the traffic little.
+- B0's setup margin in the flow is +0.8 ps at SS (+10.5 ps in
+  sign-off), and its worst signal transition in the flow 99.04 ps against
+  100 ps after the last slew mend (96.7 ps in sign-off).
+- The grade's hold at FF reads +1.6 ps in sign-off with its 10 ps of
+  uncertainty, in both modes (release 1.3's grade: +5.7 ps).
+- The ECO's rounds still do not settle: pins over 100 ps after each route
+  were 23, 9, 14, 26, 12 and 41 on the new A0, and the last slew mend was
+  needed to finish. Its two passes held 15,662 nets to their length.
+- The array of queues in ``tb/llc_array_model.sv`` that logs refresh
+  bursts was not checked against a suspected simulator fault with such
+  arrays.
+
+Release 1.3 (runs 17 and 18), on layouts that release 1.4 replaces:
 
 - The 80 um bound on the tree's wires made A0's tree about 95 ps deeper,
   and A0's setup at sign-off fell from +23.8 ps (A1) to +6.3 ps; A0's shift
@@ -118,12 +156,9 @@ Release 1.3 (runs 17 and 18):
 - Mutant 98 of the sign-off draw (``new_ring_free`` of queue entry 11 stuck
   at 0) survived the bench of ``67ff041``. A check added after it (the
   latency run counts the WRITEs to its group that pass a READ among queued
-  WRITEs) kills it, and sign-off's mutant check at the head leaves only
-  the two proved survivors, but the check relies on the plan's queue
-  size and pipeline for when the READ could first go, catches the mutant
-  in one or two of 24 samples a group, and the latency limits themselves
-  cannot see the mutant, since entry 11 is reached only with requests
-  waiting.
+  WRITEs) killed it on release 1.3's RTL but no longer does with release
+  1.4's pick (above); the latency limits themselves cannot see the
+  mutant, since entry 11 is reached only with requests waiting.
 - The workload rates of the mended pick equal the old pick's in the mean
   over 24 seeds, but seven, five and three seeds fall under the lookup,
   read and write goals (three, four and two with the old pick); the

@@ -64,7 +64,7 @@ repair took it back. The DEF and GDS digests of this B0 are in
 Cells of the ECO, against A0 (``make eco-picture``: red added, yellow
 resized or swapped, blue moved):
 
-.. image:: llc_bank_b0_eco.png
+.. image:: 18-b0-eco.png
 
 Whole sign-off runs
 -------------------

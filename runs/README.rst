@@ -13,7 +13,7 @@ counts overflowing gcell edges from run 07 on, and tracks before it.
 Run 16's rows are the 1.25 GHz grade at an 800 ps core clock, timed with
 its 10 ps hold uncertainty; their cells are counted in the final DEF without
 taps, fill, decaps and memories, and their overflow is the places over
-capacity after global routing. Run 17's rows are counted the same way.
+capacity after global routing. Runs 17 to 19 are counted the same way.
 
 ===  ==========  ===========  =========  ===========  ==========  ========  =====  =========  ===================================================
 run  GROUPS      stage        WNS (ps)   TNS (ps)     hold (ps)   overflow  DRC    cells      record
@@ -70,6 +70,13 @@ run  GROUPS      stage        WNS (ps)   TNS (ps)     hold (ps)   overflow  DRC 
 18   8           B0 ECO       +7.8       0            +20.6       --        0      162,435    18-close.rst (B0 on A2, shift-mode hold)
 18   8           B0 sign-off  +15.9      0            +5.7 (FF)   --        0      162,435    18-close.rst (B0, whole run)
 18   8           sign-off     +17.6      0            +5.7 (FF)   --        0      183,461    18-close.rst (grade G6, whole run)
+19   8           routed       +13.0      0            +23.7       49        0      160,222    19-mend.rst (A0, pick bound behind a busy tier)
+19   8           sign-off     +32.1      0            +9.6 (FF)   --        0      160,222    19-mend.rst (A0, whole run)
+19   8           routed       +1.8       0            +18.2       68        0      179,889    19-mend.rst (grade, 800 ps)
+19   8           B0 ECO       +0.8       0            +6.1 (FF)   --        0      not read   19-mend.rst (B0, 3 nets over 100 ps)
+19   8           B0 ECO       +0.8       0            +6.1 (FF)   --        0      160,738    19-mend.rst (B0, last slew mend)
+19   8           B0 sign-off  +10.5      0            +6.0 (FF)   --        0      160,738    19-mend.rst (B0, whole run)
+19   8           sign-off     +10.8      0            +1.6 (FF)   --        0      179,889    19-mend.rst (grade, whole run)
 ===  ==========  ===========  =========  ===========  ==========  ========  =====  =========  ===================================================
 
 Scratch runs of the same scripts, which decided the channel width, the

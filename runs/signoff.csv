@@ -1,29 +1,32 @@
 name,figure,value
-llc_bank,bench_cycles,5677
+llc_bank,bench_cycles,5687
 llc_bank,bench_idle_read_command_cycles,6
 llc_bank,bench_idle_row_buffer_beat_cycles,7
-llc_bank,bench_lookups_per_cycle,0.961
-llc_bank,bench_read_lines_per_cycle,0.477
+llc_bank,bench_lookups_per_cycle,0.97
+llc_bank,bench_read_lines_per_cycle,0.466
 llc_bank,bench_refresh_max_row_age_cycles,45648
 llc_bank,bench_spread_random_lookups_per_cycle,0.93
 llc_bank,bench_spread_turn_lookups_per_cycle,1
 llc_bank,bench_subbank_lookups_per_cycle,0.692
+llc_bank,bench_tier_stream_wait_cycles,58
+llc_bank,bench_tier_stream_writes_ahead,3
 llc_bank,bench_workload_end_ns,4512.4
 llc_bank,bench_workload_start_ns,2394.9
-llc_bank,bench_write_lines_per_cycle,0.498
-llc_bank,cell_area_um2,24142.8
+llc_bank,bench_write_lines_per_cycle,0.5
+llc_bank,bench_writes_ahead_of_waiting_read,3
+llc_bank,cell_area_um2,24053.9
 llc_bank,core_area_um2,98804.2
 llc_bank,die_area_um2,100325
 llc_bank,excepted_endpoints,457
 llc_bank,exceptions,15
-llc_bank,hold_slack_ns,0.001369
+llc_bank,hold_slack_ns,0.009602
 llc_bank,max_delays_ns,6.694
 llc_bank,period_ns,0.847
-llc_bank,power_mw,242.678
-llc_bank,setup_slack_ns,0.006272
-llc_bank,synth_cells,109859
+llc_bank,power_mw,243.713
+llc_bank,setup_slack_ns,0.032101
+llc_bank,synth_cells,109995
 llc_bank,timed_endpoints,128027
-llc_bank,wire_length_um,1.98005e+06
+llc_bank,wire_length_um,1.96649e+06
 llc_bank_1250,bench_cycles,5682
 llc_bank_1250,bench_idle_read_command_cycles,6
 llc_bank_1250,bench_idle_row_buffer_beat_cycles,7
@@ -50,29 +53,31 @@ llc_bank_1250,setup_slack_ns,0.017619
 llc_bank_1250,synth_cells,111789
 llc_bank_1250,timed_endpoints,128027
 llc_bank_1250,wire_length_um,1.95108e+06
-llc_bank_b0,bench_cycles,5677
+llc_bank_b0,bench_cycles,5687
 llc_bank_b0,bench_idle_read_command_cycles,6
 llc_bank_b0,bench_idle_row_buffer_beat_cycles,7
-llc_bank_b0,bench_lookups_per_cycle,0.961
-llc_bank_b0,bench_read_lines_per_cycle,0.477
+llc_bank_b0,bench_lookups_per_cycle,0.97
+llc_bank_b0,bench_read_lines_per_cycle,0.466
 llc_bank_b0,bench_refresh_max_row_age_cycles,45648
 llc_bank_b0,bench_spread_random_lookups_per_cycle,0.93
 llc_bank_b0,bench_spread_turn_lookups_per_cycle,1
 llc_bank_b0,bench_subbank_lookups_per_cycle,0.692
+llc_bank_b0,bench_tier_stream_wait_cycles,58
+llc_bank_b0,bench_tier_stream_writes_ahead,3
 llc_bank_b0,bench_workload_end_ns,4512.4
 llc_bank_b0,bench_workload_start_ns,2394.9
-llc_bank_b0,bench_write_lines_per_cycle,0.498
+llc_bank_b0,bench_write_lines_per_cycle,0.5
 llc_bank_b0,bench_writes_ahead_of_waiting_read,3
-llc_bank_b0,cell_area_um2,24196.1
+llc_bank_b0,cell_area_um2,24097.9
 llc_bank_b0,core_area_um2,98804.2
 llc_bank_b0,die_area_um2,100325
 llc_bank_b0,excepted_endpoints,457
 llc_bank_b0,exceptions,15
-llc_bank_b0,hold_slack_ns,0.005656
+llc_bank_b0,hold_slack_ns,0.005982
 llc_bank_b0,max_delays_ns,6.694
 llc_bank_b0,period_ns,0.847
-llc_bank_b0,power_mw,242.842
-llc_bank_b0,setup_slack_ns,0.015908
-llc_bank_b0,synth_cells,109859
+llc_bank_b0,power_mw,243.846
+llc_bank_b0,setup_slack_ns,0.010509
+llc_bank_b0,synth_cells,109995
 llc_bank_b0,timed_endpoints,128027
-llc_bank_b0,wire_length_um,1.98409e+06
+llc_bank_b0,wire_length_um,1.9705e+06
