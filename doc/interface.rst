@@ -237,16 +237,14 @@ Throughput and latency
   built and signed off to goals of 0.95 lookups and 0.475 lines a cycle on
   ``rs_wr`` and on ``rs_rd`` at once.
 - Every request that the bank takes completes, and its wait does not grow
-  with the requests taken after it. A request that needs an array read (a
-  READ not served from the row buffer, a partial WRITE, an INVAL of an M
-  line, a FILL with an M victim) lets at most three WRITE commands to its
-  group reach the group port ahead of its own READ command once it can be
-  picked. A READ or INVAL taken with at most 14 requests waiting and no
-  earlier request to its line can be picked from cycle 5, so the count
-  starts with the commands of cycle 6. A partial WRITE can be picked once
-  a write lane holds its data. Later WRITEs to the group wait for its READ
-  command, whatever else the READ still waits for (a beat lane of its
-  tier, a return slot).
+  with the requests taken after it. A READ not served from the row
+  buffer, an INVAL of an M line or a FILL with an M victim, taken with no
+  earlier request to its line or victim, lets at most three WRITE commands
+  to its group, of WRITEs taken after it, reach the group port ahead of
+  its own READ command. A partial WRITE starts that count only once it
+  holds its tier's first write lane. Later WRITEs to the group wait for
+  its READ command, whatever else the READ still waits for (a beat lane of
+  its tier, a return slot).
 - "No request queued ahead" means that the request is taken with no earlier
   request waiting in the bank, at most one earlier request still moving its
   data, ``rs_rd_ready`` high and no group at its refresh threshold.
