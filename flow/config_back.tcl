@@ -48,6 +48,10 @@ set sram_wire_delay 0.3                ;# ps an um of wire between the SRAM buff
 set sram_wire_cost 0.1                 ;# ps an um, so that of two taps that come alike the nearer wins
 set sram_early_weight 1.0              ;# cost of each ps foretold ahead of the target, against 1 for each ps behind
 set sram_pin_buffer_offset 10          ;# um of wire from the strong buffer to the pin
+set sram_skew_window 35                ;# ps that an SRAM pin may come ahead of the latest flop on the placed tree
+set sram_arrival_tolerance 4           ;# ps ahead of its aim that an SRAM pin may come before it gets a pad buffer
+set sram_pad_buffer BUFx4_ASAP7_75t_SL
+set sram_pad_rounds 4
 
 # TIMING REPAIR
 # A0 is repaired to the B0 figures where that costs no setup: transition to 90 ps (150 ps less 40%), and hold to

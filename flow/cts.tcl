@@ -44,6 +44,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 source_hook estimates
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -max_skew $clock_max_skew -max_slew $clock_max_slew {*}$clock_tree_options
+set_propagated_clock [all_clocks]
 
 # SRAMS ON THE REGISTER TREE
 # Each SRAM clock pin gets buffers of its own, fed from the input net of a buffer of the ungated part of its clock's
@@ -54,6 +55,7 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 # the paths into it as much setup.
 set taps {}
 set flop_pins {}
+set sram_aims {}
 foreach root [lsort -unique [lmap item $sram_clocks {lindex $item 1}]] {
     foreach net [fanout_tree [$block findNet $root] 0] {
         set driver [$net getFirstOutput]
@@ -155,9 +157,69 @@ foreach item $sram_clocks {
         -buffer_name sram_clktap_$index -net_name sram_clktapnet_$index
     puts [format "SRAM clock %s from %s, %.1f um, foretold %.1f ps against %.1f ps" $pin_name [$nearest getName] \
         $nearest_distance [foretell [input_arrival $nearest] $nearest_distance] $target]
+    lappend sram_aims [list $iterm $pin_name $target $index]
     incr index
 }
 detailed_placement
+
+# SRAM CLOCK ARRIVALS
+# Foretold arrivals missed the pins by 6 to 38 ps on earlier layouts, and the skew limit counts the SRAM pins. So each
+# pin's arrival is read on the placed tree, and a pin more than sram_arrival_tolerance ahead of its aim gets one more
+# buffer in front of its strong buffer in each round. The aim is the target above, but never further ahead of the
+# latest flop of its clock than sram_skew_window, which leaves the flops room to spread once routed.
+estimate_parasitics -placement
+set flop_latest {}
+foreach clock [all_clocks] {
+    set arrivals {}
+    foreach pin [all_registers -rise_clock $clock -clock_pins -edge_triggered] {
+        if {![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+            lappend arrivals [pin_arrival [get_full_name $pin]]
+        }
+    }
+    if {[llength $arrivals]} {
+        dict set flop_latest [get_name $clock] [tcl::mathfunc::max {*}$arrivals]
+    }
+}
+proc sram_aim {pin_name target} {
+    set clock [get_name [lindex [get_property [get_pins $pin_name] clocks] 0]]
+    expr {max($target, [dict get $::flop_latest $clock] - $::sram_skew_window)}
+}
+set pads {}
+for {set round 1} {$round <= $sram_pad_rounds} {incr round} {
+    set padded 0
+    foreach item $sram_aims {
+        lassign $item iterm pin_name target index
+        if {[pin_arrival $pin_name] >= [sram_aim $pin_name $target] - $sram_arrival_tolerance} {
+            continue
+        }
+        set strong [[[$iterm getNet] getFirstOutput] getInst]
+        lassign [$strong getLocation] buffer_x buffer_y
+        insert_buffer -buffer_cell $sram_pad_buffer -load_pins [get_pins "[$strong getName]/A"] \
+            -location [list [expr {double($buffer_x) / $dbu}] [expr {double($buffer_y) / $dbu}]] \
+            -buffer_name sram_clkpad_${index}_$round -net_name sram_clkpadnet_${index}_$round
+        dict incr pads $pin_name
+        incr padded
+    }
+    puts "SRAM clock pad round $round: $padded buffers"
+    if {!$padded} {
+        break
+    }
+    detailed_placement
+    estimate_parasitics -placement
+}
+set out [open $build_dir/cts_sram_clock.rpt w]
+dict for {clock latest} $flop_latest {
+    puts $out [format "clock %s: latest flop %.1f ps on the placed tree" $clock $latest]
+}
+foreach item $sram_aims {
+    lassign $item iterm pin_name target
+    set aim [sram_aim $pin_name $target]
+    set arrival [pin_arrival $pin_name]
+    puts $out [format "%s: arrival %.1f ps, aim %.1f ps, %+.1f ps, %d pad buffers%s" $pin_name $arrival $aim \
+        [expr {$arrival - $aim}] [expr {[dict exists $pads $pin_name] ? [dict get $pads $pin_name] : 0}] \
+        [expr {$arrival < $aim - $sram_arrival_tolerance ? ", early" : ""}]]
+}
+close $out
 
 # CONSTRAINTS AFTER THE TREE
 # Port budgets count from the mean clock arrival, which only exists once the tree is built.
