@@ -275,9 +275,9 @@ eco-check-clock: $(ECO_DIR)/final.def
 eco-picture: $(ECO_DIR)/final.def flow/eco_picture.py tests/eco_layout.py
 	$(PYTHON_EXE) flow/eco_picture.py $(PNR_DIR)/final.def $(ECO_DIR)/final.def runs/$(TOP)_b0_eco.png $(ECO_LEF)
 
-# A0's and B0's finished layouts against release 1.4's digests (runs/release-1.4-digests.txt): the DEFs byte for
+# A0's and B0's finished layouts against release 1.5's digests (runs/release-1.5-digests.txt): the DEFs byte for
 # byte, the GDS files but for their write dates. The grade's are checked by g1250-ci.
-RELEASE_DIGESTS := runs/release-1.4-digests.txt
+RELEASE_DIGESTS := runs/release-1.5-digests.txt
 .PHONY: release-check
 release-check: $(PNR_DIR)/final.def $(ECO_DIR)/final.def
 	python3 tests/layout_digest.py check $(RELEASE_DIGESTS) a0_def=$(PNR_DIR)/final.def \
