@@ -27,7 +27,8 @@ lassign [split $signal_layers -] bottom_layer top_layer
 # Hold is repaired 6 ps past B0's 10 ps of uncertainty, because the flow read A0's hold at FF 5 ps better than
 # sign-off did (+7.1 against +2.0 ps, run 09).
 set eco_hold_margin 6
-set eco_slew_margin 5                  ;# percent of the limit kept in hand for sign-off's extraction
+# Sign-off's extraction read a pin that the flow put at 94.22 ps at 100.03 ps (run 20).
+set eco_slew_margin 7                  ;# percent of the limit kept in hand for sign-off's extraction
 set eco_close_margin 10                ;# percent kept in hand by the closing repair (run 16: sign-off read 94.4 ps as 100.9)
 set eco_rounds 6
 set eco_resize_tries 8                 ;# larger cells tried for one driver
@@ -505,8 +506,10 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
     puts [format "ECO round %d: hold %.1f ps, shift-mode hold %.1f ps, setup %.1f ps" \
         $round $hold_slack $shift_hold_slack $setup_slack]
+    # The rounds end only once no net is over the slew target, since sign-off reads single pins up to 7% over the
+    # flow (run 20: five pins were left between 93 and 95.2 ps when the rounds ended at the limit).
     with_test_ports_free {
-        set left_now [llength [nets_over_slew $b0_max_transition ${prefix}_slew_end.rpt]]
+        set left_now [llength [nets_over_slew $slew_target ${prefix}_slew_end.rpt]]
     }
     if {$hold_slack >= $eco_hold_margin && $shift_hold_slack >= $eco_hold_margin && $setup_slack >= 0
             && $left_now == 0} {
@@ -593,13 +596,13 @@ if {$shift_hold_slack < $eco_hold_margin && $eco_routed_shift_close ne ""} {
 # LAST SLEW MEND
 # The closing repair can end with a few nets over the limit: in run 19, three nets from buffers that the repair had
 # put west of group 1's row-buffer macro, which reaches the north edge, to loads east of it, 44 um away, over 69 to
-# 101 um of wire round the congestion above the macro. Each pass takes the nets over the limit. A driver first takes
-# the first larger equivalent cell that brings its net under the closing target on the present wires, those with the
-# same pins first; a driver that moves has the wires of its nets taken off. The nets that no size mends are routed
-# again on the layers over the memories, and nets over eco_length_hold_from of the limit are held to their length
-# meanwhile. A pass is kept only if it leaves fewer nets over the limit, or as many with a lower worst slew, with
-# no router violation, setup no worse than before or met, and hold no worse than before or at the margin; else it
-# is taken back and the mend ends. Without trial and layer commands the ECO ends with what the repairs left.
+# 101 um of wire round the congestion above the macro. Each pass takes the nets over the slew target. A driver first
+# takes the first larger equivalent cell that brings its net under the closing target on the present wires, those
+# with the same pins first; a driver that moves has the wires of its nets taken off. The nets that no size mends are
+# routed again on the layers over the memories, and nets over eco_length_hold_from of the limit are held to their
+# length meanwhile. A pass is kept only if it leaves fewer nets over the slew target, or as many with a lower worst
+# slew, with no router violation, setup no worse than before or met, and hold no worse than before or at the margin;
+# else it is taken back and the mend ends. Without trial and layer commands the ECO ends with what the repairs left.
 proc worst_over {file} {
     set worst 0.0
     set in [open $file]
@@ -669,12 +672,12 @@ proc mend_drivers {limit aim nets} {
 
 with_test_ports_free {
     set_load $tester_load [all_outputs]
-    set mend_nets [nets_over_slew $b0_max_transition $build_dir/eco_mend_start.rpt]
+    set mend_nets [nets_over_slew $slew_target $build_dir/eco_mend_start.rpt]
 }
 set mend_worst [worst_over $build_dir/eco_mend_start.rpt]
 if {[llength $mend_nets] && $eco_trial_begin ne "" && $eco_layer_range ne ""} {
     set mend_out [open $build_dir/eco_mend.rpt w]
-    puts $mend_out [format "start: %d nets over %s ps, worst %.2f ps" [llength $mend_nets] $b0_max_transition $mend_worst]
+    puts $mend_out [format "start: %d nets over %s ps, worst %.2f ps" [llength $mend_nets] $slew_target $mend_worst]
     set dbu [$block getDefUnits]
     set layered {}
     for {set pass 1} {$pass <= $eco_mend_passes && [llength $mend_nets]} {incr pass} {
@@ -728,7 +731,7 @@ if {[llength $mend_nets] && $eco_trial_begin ne "" && $eco_layer_range ne ""} {
         extract_wires ${prefix}.spef
         with_test_ports_free {
             set_load $tester_load [all_outputs]
-            set after [nets_over_slew $b0_max_transition ${prefix}_slew_end.rpt]
+            set after [nets_over_slew $slew_target ${prefix}_slew_end.rpt]
         }
         set worst_after [worst_over ${prefix}_slew_end.rpt]
         set setup_after [worst_slack max]
