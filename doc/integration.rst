@@ -318,30 +318,25 @@ estimates at SS and FF.
   it.
 
 The clock-tree arcs give the shortest and longest insertion delay from the
-clock pin, without derates. Release 1.4's views have not been built yet,
-so the figures below are release 1.3's; its trees were built by the same
-flow, but release 1.4's layouts differ, and a chip must take the figures
-from ``make handoff`` on release 1.4's databases. ``make handoff`` on release 1.3's databases
-(A0 and the grade from commit ``67ff041``, B0 from ``e164f1b``; run 18,
-``runs/18-close.rst``) read them back at zero input transition (rising
+clock pin, without derates. ``make handoff`` on release 1.5's databases
+(A0 from commit ``937a42a``, B0 from the ECO of ``fe7b5cc``; run 20,
+``runs/20-skew.rst``) read them back at zero input transition (rising
 edge), one session a corner:
 
 =========  ========  ==================  ==================  ==================
 clock      revision  SS                  TT                  FF
 =========  ========  ==================  ==================  ==================
-core_clk   A0        343.6 to 404.1 ps   266.8 to 311.4 ps   224.2 to 265.4 ps
-core_clk   B0        343.6 to 404.0 ps   266.8 to 311.7 ps   224.2 to 265.6 ps
-ring_clk   A0        193.8 to 209.1 ps   152.3 to 163.4 ps   130.0 to 139.0 ps
-ring_clk   B0        193.8 to 209.3 ps   152.3 to 163.8 ps   130.0 to 139.0 ps
+core_clk   A0        314.6 to 372.7 ps   249.0 to 294.7 ps   213.8 to 253.8 ps
+core_clk   B0        314.7 to 372.8 ps   249.0 to 294.8 ps   213.8 to 253.9 ps
+ring_clk   A0        156.6 to 169.6 ps   123.9 to 138.1 ps   106.6 to 122.2 ps
+ring_clk   B0        156.6 to 169.6 ps   123.9 to 138.1 ps   106.6 to 122.2 ps
 =========  ========  ==================  ==================  ==================
 
 B0's tree is A0's (the frozen check holds its cells, places and sinks); the
-small differences come from the loads that the ECO resized next to it.
-Release 1.3's trees are deeper than release 1.1's, whose A0 read 266.0 to
-342.7 ps (core_clk) and 106.1 to 114.7 ps (ring_clk) at SS: the tree's wires
-are bounded to 80 um between two of its cells, and the SRAM clock pins are
-aimed 25 ps ahead of the flops' median arrival. A chip that balanced its
-clock to release 1.1's figures must use these.
+small differences come from the loads that the ECO resized next to it. The
+tree's wires are bounded to 80 um between two of its cells, and the SRAM
+clock pins are aimed up to 25 ps ahead of the flops' median arrival. A chip
+that balanced its clock to an earlier release's figures must use these.
 
 The port budgets count from the register nearest the mean arrival,
 counted with the BUFx4 driving cell that the constraints put on the clock
@@ -431,14 +426,14 @@ The port budgets (340 ps at the ring stop, 380 ps at the groups) are A0's
 in nanoseconds, so they leave the neighbours 47 ps less of the cycle than at
 847 ps. The reset and crossing bounds of the constraints follow the period.
 
-``make handoff-g1250`` on the grade's layout of release 1.3 (G6, commit
-``67ff041``, run 18) read these insertion delays back from the models, at
-zero input transition (rising edge): core_clk 314.6 to 373.0 ps at SS, 249.7
-to 292.7 ps at TT and 215.3 to 250.4 ps at FF; ring_clk 219.2 to 230.1 ps,
-169.9 to 180.0 ps and 143.5 to 153.5 ps. The grade's core_clk tree is now
-about 30 ps shorter than A0's at SS, with its wires bounded at 60 um and
-more of its cells in SLVT; its ring_clk tree is about 22 ps longer. A chip
-that balances its clock to the grade must use these figures, not A0's.
+``make handoff-g1250`` on the grade's layout of release 1.5 (commit
+``937a42a``, run 20) read these insertion delays back from the models, at
+zero input transition (rising edge): core_clk 385.1 to 436.9 ps at SS, 297.4
+to 340.8 ps at TT and 247.2 to 288.7 ps at FF; ring_clk 186.3 to 207.2 ps,
+146.2 to 165.4 ps and 124.7 to 143.3 ps. The grade's core_clk tree is about
+65 ps longer than A0's at SS, since its wires are bounded at 60 um and it
+has more stages; its ring_clk tree is about 33 ps longer. A chip that
+balances its clock to the grade must use these figures, not A0's.
 
 Power: the limits take the memories at 1.25/1.18 of A0's power (2.65, 2.12
 and 1.06 mW for the three macros). Sign-off's power check read 260.2 mW on

@@ -699,39 +699,27 @@ lane, so each macro makes two accesses per line and writes cannot exceed
 cycle in which neither the intake nor a lane uses a macro is lost for good.
 This bound does not depend on GROUPS.
 
-The workload run at 8 groups (RTL of ``c5ae120``) gives these figures
-against the goals of 0.95 lookups and 0.475 lines per cycle:
+The workload run offers each pair of requests as one READ and one full
+WRITE in random order, so its mix is exactly half reads. At 8 groups (RTL
+of ``15a3e63``, bench of ``a7ab38f``) it gives these figures over its
+window of 2,500 cycles, against the goals of 0.95 lookups and 0.475 lines
+per cycle:
 
 ======  =======  ==========  ===========
 seed    lookups  read lines  write lines
 ======  =======  ==========  ===========
-1       0.929    0.456       0.488
-2       0.951    0.473       0.484
-3       0.939    0.482       0.472
-4       0.935    0.454       0.499
+1       0.985    0.492       0.500
+2       0.984    0.492       0.500
+3       0.980    0.490       0.498
+4       0.987    0.493       0.493
+5       0.986    0.493       0.500
+6       0.981    0.492       0.500
+7       0.964    0.482       0.482
+8       0.985    0.493       0.500
 ======  =======  ==========  ===========
 
-A count of macro accesses added to a copy of the workload run, outside the
-committed testbench, finds the two macros busy in 93 to 98% of the window
-cycles. The rest of the loss was not broken down on that RTL.
-
-The return-buffer change of run 10 frees a slot one cycle earlier, and on
-the RTL of ``222c2c3`` the same run gives:
-
-======  =======  ==========  ===========
-seed    lookups  read lines  write lines
-======  =======  ==========  ===========
-1       0.970    0.475       0.499
-2       0.962    0.476       0.477
-3       0.952    0.475       0.493
-======  =======  ==========  ===========
-
-Every goal is met at the bench's default seed (1). The read lines are
-close to what the request mix allows: with rs_wr carrying one beat a
-cycle, a window whose read share is f gives at most 0.5 f / (1 - f) read
-lines per cycle, and seed 1 has f = 0.489, a bound of 0.478. Of twelve
-seeds, two stay under 0.475 (0.472 and 0.461), and the second of them is
-under that bound (0.468).
+The write lines stop at 0.5, the write-buffer bound above, and the read
+lines follow the lookups.
 
 The same derivation at the other accepted sizes:
 
@@ -787,7 +775,7 @@ Latency budgets
 
 A cycle leaves 847 - 25 = 822 ps after the setup uncertainty. This budget
 was set with the SRAM clock pins 30 ps ahead of the flops (they now run
-about 25 ps ahead, see Clock tree), so a macro's data is out
+up to 25 ps ahead, see Clock tree), so a macro's data is out
 188 ps after the flops' edge, and its inputs must arrive 80 ps before it. The
 macro figures are estimates. Distances are from the floorplan below, from
 the register that launches a path to the one that takes it.
@@ -990,8 +978,8 @@ port registers on all four edges within sign-off's port-skew bound, and
 the transition on clock nets within 80 ps.
 
 The SRAM clock pins hang on the register tree, not on a separate tree,
-and are clocked 25 ps ahead of the median flop clock pin. The advance comes
-from the hold at the SRAM inputs. A path from a flop to an SRAM input needs a
+and are clocked up to 25 ps ahead of the median flop clock pin. The advance
+comes from the hold at the SRAM inputs. A path from a flop to an SRAM input needs a
 minimum delay of
 
    hold + uncertainty - advance = 50 + 10 - advance
@@ -1004,10 +992,15 @@ Without the advance about 5,700 SRAM inputs would need hold cells at 8
 groups. The advance costs 25 ps of setup on paths into the SRAMs, where
 stage 0 uses about 550 of its 822 ps, and gives 25 ps to paths out of them
 (cycles 1 and 5). The skew target is judged over every flop and SRAM clock
-pin and counts the advance, so the flops share the remaining 35 ps, less
-what the SRAM pins miss their target by. Each tree wire between two of its
-cells is at most 80 um long, since a gated branch with 100 um wires read
-89.7 ps of clock transition once routed.
+pin and counts the advance. The arrival that the tree stage foretells for
+an SRAM pin from its tap, buffers and wire missed the routed pin by 6 to
+38 ps, so the stage reads each SRAM pin's arrival once its buffers are
+placed and puts one more buffer in front of a pin that comes more than
+4 ps ahead of its aim, until none does. The aim is never more than 35 ps
+ahead of the latest flop on the placed tree, which leaves the flops about
+20 ps to spread in routing. Each tree wire between two of its cells is at
+most 80 um long, since a gated branch with 100 um wires read 89.7 ps of
+clock transition once routed.
 
 ring_clk has a small tree near the east edge for the ring node and chain 31.
 In ``shift`` both trees run at 100 MHz.

@@ -182,7 +182,7 @@ The ECO ran in about 10 minutes at 8 threads. Cells of the ECO, against A0
 with the congested band along the north edge at the west tier and the
 spine between the tiers:
 
-.. image:: llc_bank_b0_eco.png
+.. image:: 19-b0-eco.png
 
 A0 after global routing (``make congestion-map``, blue low to red over
 capacity):
