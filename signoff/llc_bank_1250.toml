@@ -3,7 +3,8 @@ name = "llc_bank_1250"
 # The grade's design file is design.json with the core clock at 800 ps and the grade's constraints; the RTL, the
 # bench and its run list are the released ones.
 design = "design_1250.json"
-patience = 3
+# The constraint audit runs on one thread: beside two other whole runs it passed 180 minutes on the grade (run 20).
+patience = 6
 
 # The 1.25 GHz grade is A0's RTL laid out for an 800 ps core clock, in a build folder of its own (make g1250-finish).
 [vars]
