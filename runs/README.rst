@@ -13,7 +13,7 @@ counts overflowing gcell edges from run 07 on, and tracks before it.
 Run 16's rows are the 1.25 GHz grade at an 800 ps core clock, timed with
 its 10 ps hold uncertainty; their cells are counted in the final DEF without
 taps, fill, decaps and memories, and their overflow is the places over
-capacity after global routing. Runs 17 to 19 are counted the same way.
+capacity after global routing. Runs 17 to 20 are counted the same way.
 
 ===  ==========  ===========  =========  ===========  ==========  ========  =====  =========  ===================================================
 run  GROUPS      stage        WNS (ps)   TNS (ps)     hold (ps)   overflow  DRC    cells      record
@@ -77,6 +77,14 @@ run  GROUPS      stage        WNS (ps)   TNS (ps)     hold (ps)   overflow  DRC 
 19   8           B0 ECO       +0.8       0            +6.1 (FF)   --        0      160,738    19-mend.rst (B0, last slew mend)
 19   8           B0 sign-off  +10.5      0            +6.0 (FF)   --        0      160,738    19-mend.rst (B0, whole run)
 19   8           sign-off     +10.8      0            +1.6 (FF)   --        0      179,889    19-mend.rst (grade, whole run)
+20   8           routed       +5.8       0            +22.4       67        0      154,976    20-skew.rst (A0, SRAM pins padded)
+20   8           sign-off     +17.9      0            +5.1 (FF)   --        0      154,976    20-skew.rst (A0, whole run, PASS)
+20   8           routed       +2.5       0            +17.7       56        0      180,023    20-skew.rst (grade, 800 ps)
+20   8           sign-off     +27.8      0            +1.9 (FF)   --        0      180,023    20-skew.rst (grade, whole run, audit timed out)
+20   8           B0 ECO       +5.8       0            +6.1 (FF)   --        0      155,200    20-skew.rst (B0, 5% margin)
+20   8           B0 sign-off  not read   --           not read    --        --     155,200    20-skew.rst (B0, electrical: 1 pin at 100.03 ps)
+20   8           B0 ECO       +2.6       0            +6.1 (FF)   --        0      155,226    20-skew.rst (B0, 7% margin)
+20   8           B0 sign-off  +10.4      0            +3.5 (FF)   --        0      155,226    20-skew.rst (B0, whole run, PASS)
 ===  ==========  ===========  =========  ===========  ==========  ========  =====  =========  ===================================================
 
 Scratch runs of the same scripts, which decided the channel width, the
