@@ -436,11 +436,11 @@ has more stages; its ring_clk tree is about 33 ps longer. A chip that
 balances its clock to the grade must use these figures, not A0's.
 
 Power: the limits take the memories at 1.25/1.18 of A0's power (2.65, 2.12
-and 1.06 mW for the three macros). Sign-off's power check read 260.2 mW on
-the workload at 800 ps and SS for the grade (run 18), against A0's 242.7 mW
-at 847 ps (run 17), and its static IR drop 1.04% on VDD and 1.36% on VSS
-(A0: 1.19% and 1.03%), both with every M9 strap fed. The grade has 13% more
-cells than A0 (183,461 placed, as sign-off counts them, against 161,810):
-1,930 more from synthesis at 800 ps, the rest added by placement, the tree
-and the repairs, which were not counted by kind.
+and 1.06 mW for the three macros). Sign-off's power check read 258.9 mW on
+the workload at 800 ps and SS for the grade, against A0's 243.6 mW at
+847 ps, and its static IR drop 1.17% on VDD and 1.05% on VSS (A0: 1.25%
+and 1.42%), both with every M9 strap fed (run 20). The grade has 16% more
+cells than A0 (180,023 with a function in the final layout, against
+154,976): 1,515 more from synthesis at 800 ps, the rest added by
+placement, the tree and the repairs, which were not counted by kind.
 
